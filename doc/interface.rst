@@ -1,0 +1,156 @@
+Fujieda-FP interface
+====================
+
+This is what is seen at the ports and registers of ``fp_top`` and of its
+hardened tile ``fp_tile``. Formats and arithmetic are in the specification.
+W is 8.
+
+Top ports
+---------
+
+===================== ===== ====== ===== ===================================================
+port                  dir   width  edge  function
+===================== ===== ====== ===== ===================================================
+clk_core              in    1      west  core clock, 888 ps
+rst_core_n            in    1      west  core reset, low, asserted asynchronously
+clk_fabric            in    1      east  AHB-Lite clock, 2.0 ns
+rst_fabric_n          in    1      east  AHB-Lite HRESETn, released synchronously
+vox_in_valid          in    1      west  beat valid
+vox_in_data           in    128    west  two stream words, word 0 in 63:0
+vox_in_ready          out   1      west  beat accepted when valid and ready are both high
+sum_out_valid         out   1      east  word valid
+sum_out_data          out   64     east  two sums, zero-extended to 32 bits each
+sum_out_last          out   1      east  last word of a pass
+sum_out_ready         in    1      east  word taken when valid and ready are both high
+ahb_hsel              in    1      east  slave select
+ahb_haddr             in    12     east  byte address
+ahb_htrans            in    2      east  transfer type
+ahb_hwrite            in    1      east  write
+ahb_hsize             in    3      east  transfer size; only 2 (word) is accepted
+ahb_hwdata            in    32     east  write data
+ahb_hready            in    1      east  bus ready, from the interconnect
+ahb_hreadyout         out   1      east  slave ready
+ahb_hrdata            out   32     east  read data
+ahb_hresp             out   1      east  ERROR when high
+scan_en               in    1      west  scan shift enable
+scan_mode             in    1      west  scan mode, bypasses the reset synchroniser
+scan_in               in    9      west  chain inputs: 0 to 7 core (tile t first), 8 fabric
+scan_out              out   9      west  chain outputs
+===================== ===== ====== ===== ===================================================
+
+Both streams are valid/ready: the sender holds data and valid until the
+transfer, and the receiver may raise or drop ready at any time.
+``vox_in_ready`` and ``sum_out_valid`` are low while ``rst_core_n`` is low,
+from the moment it falls, so no transfer happens in the cycle in which the
+reset is asserted. Both come from flops once the reset is released, and the
+first beat can be accepted in the first cycle after the core leaves reset.
+
+Tile ports
+----------
+
+All tile pins are on the edge that faces the spine. Every input goes straight
+to a flop and every output comes straight from one.
+
+=================== ===== ======= ============================================================
+port                dir   width   function
+=================== ===== ======= ============================================================
+clk_core            in    1       core clock
+rst_core_n          in    1       synchronous reset, low, from the top's synchroniser
+run_valid           in    1       a row or a token this cycle
+run_data            in    64      four voxels, voxel k in 16k+15:16k
+run_x               in    10      row x
+run_y               in    10      row y
+run_z               in    10      height of voxel 0
+run_last            in    1       this item is the pass-end token; data and coordinates ignored
+run_credit          out   1       one-cycle pulse for each pop from the voxel queue
+cfg_valid           in    1       write to this tile's view registers
+cfg_address         in    5       bank in bit 4, parameter index 0 to 8 in bits 3:0
+cfg_data            in    24      parameter value
+drain_req           out   1       sums of a pass wait to be drained
+drain_grant         in    1       the result collector serves this tile
+drain_ready         in    1       read and clear the next column
+drain_valid         out   1       drain_column and drain_data hold a column
+drain_column        out   3       column index 0 to W - 1
+drain_data          out   112     sums of rows 0 to 3, row j in 28j+27:28j
+stat_busy           out   1       a row, token or sum is in the tile, or a drain is pending
+stat_saturated      out   1       a sum has saturated since the last drain of this tile
+scan_en             in    1       scan shift enable
+scan_in             in    1       chain input
+scan_out            out   1       chain output
+=================== ===== ======= ============================================================
+
+Registers
+---------
+
+The AHB-Lite slave has 32-bit registers at word-aligned byte addresses.
+Reserved bits read 0 and ignore writes.
+
+============================ ======= ====== ====================================================
+address                      name    access function
+============================ ======= ====== ====================================================
+0x000                        CTRL    W      bit 0 APPLY: 1 starts an apply of the view table
+0x004                        STATUS  R      see below
+0x100 + 0x40 t + 4 p         VIEW    R/W    tile t (0 to 7), parameter p (0 to 8) in bits 23:0
+============================ ======= ====== ====================================================
+
+``CTRL`` reads 0.
+
+STATUS bits:
+
+=== ================ =============================================================
+bit name             meaning
+=== ================ =============================================================
+0   APPLY_PENDING    an apply is outstanding: requested and not yet acknowledged and
+                     released
+1   CORE_RESET       the core domain is in reset
+2   CORE_BUSY        a pass is in flight in the core domain
+3   OVERRUN          sticky: a slab exceeded 1024 words
+4   SATURATED        sticky: a sum saturated in some tile
+=== ================ =============================================================
+
+Sticky bits are cleared by writing 1 to them at 0x004, and by the fabric reset.
+
+AHB-Lite responses
+~~~~~~~~~~~~~~~~~~
+
+Every transfer completes with zero wait states and OKAY, except the following,
+which get the two-cycle ERROR response and change nothing:
+
+- ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` other than 0;
+- an address that no register decodes;
+- a write to a VIEW register while an apply is outstanding;
+- a write of 1 to ``CTRL.APPLY`` while an apply is outstanding or while the
+  core domain is in reset.
+
+IDLE and BUSY transfers get OKAY with zero wait states. Read data is valid in
+the data phase and comes from a flop.
+
+Where requests meet
+-------------------
+
+======================================== =====================================================
+case                                     outcome
+======================================== =====================================================
+same-cycle updates to one accumulator    summed before the write; the sum saturates once
+entry
+back-to-back updates to one entry        the second sees the first's sum, with no stall
+drain against updates                    the next pass's updates wait ahead of the file until
+                                         the drain ends; no update meets a column being drained
+AHB write to VIEW during an apply        ERROR response, the table is unchanged
+APPLY during an outstanding apply        ERROR response, no second apply
+APPLY while the core is in reset         ERROR response, no apply
+fabric reset during an apply             the apply completes; the core gets the whole frozen
+                                         table, and the request clears when acknowledged
+core reset during an apply               the apply is dropped on both sides, and nothing of it
+                                         reaches the tiles' next pass
+apply with both banks in use             the apply waits, ``APPLY_PENDING`` stays 1, until the
+                                         older pass has drained
+first row of a pass without its          held in the broadcast until the apply for that pass
+configuration                            has been distributed
+voxel beat while both slab sets are full ``vox_in_ready`` is low until a set is free
+pass sums while both result buffers are  the collector grants no tile until a buffer is free
+full
+access in the first cycle after a reset  accepted: the first AHB transfer after
+ends                                     ``rst_fabric_n`` rises, and the first voxel beat after
+                                         the core leaves reset
+======================================== =====================================================

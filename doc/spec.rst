@@ -1,0 +1,348 @@
+Fujieda-FP specification
+========================
+
+Fujieda-FP is the distance-driven forward projector of a helical CT
+reconstruction accelerator. Voxel data streams in from the west edge and is
+written into slab buffers. The top reads each slab back and broadcasts it, one
+voxel row per cycle, to eight identical tiles. Each tile projects the rows for
+its own view onto a window of W detector columns by 4 detector rows and keeps
+the window's 4W running sums in flip-flops. At the end of a pass the sums are
+drained into a result buffer and stream out of the east edge. Configuration
+and status go through an AHB-Lite slave on the fabric clock.
+
+The block is built in ASAP7 as two levels. ``fp_tile`` is hardened once and
+placed eight times. ``fp_top`` holds the tiles, ten SRAMs and the logic that
+feeds them. The core clock runs at 1.125 GHz, which we constrain as an 888 ps
+period. The window width W is 8.
+
+Terms
+-----
+
+A voxel row is four voxels stacked along z at one (x, y). It is exactly one
+64-bit word, voxel k in bits ``16k+15:16k``, and voxel k lies at height z + k.
+A span is a run of voxel rows at consecutive x with one y and one z. A slab is
+a sequence of spans that fills one set of slab buffers, at most 1024 words
+including the span descriptors. A pass is one or more slabs whose
+contributions are summed into the same windows before the sums are drained.
+The host sends only spans that fall in at least one window's shadow, so a slab
+is shaped by the union of the eight shadows rather than as a box.
+
+Formats
+-------
+
+============================= ===============================================
+quantity                      format
+============================= ===============================================
+voxel                         16-bit unsigned
+coordinate x, y, z            10-bit unsigned
+view parameter                24-bit two's complement, 12 fraction bits
+boundary u or v               24-bit two's complement, 12 fraction bits, in
+                              detector pitches from the window's column 0 or
+                              row 0
+overlap                       10-bit unsigned fraction of the pitch; a full
+                              pitch clamps to 1023
+area weight                   10-bit unsigned fraction
+contribution                  20-bit unsigned, 4 fraction bits
+sum                           28-bit unsigned, 4 fraction bits, saturating at
+                              2^28 - 1
+reciprocal                    16-bit unsigned mantissa with 15 fraction bits,
+                              and an exponent
+============================= ===============================================
+
+Projection arithmetic
+---------------------
+
+This section defines every result bit. The reference model follows it line by
+line, and the RTL must match the model exactly. All quantities are integers;
+Q12.12 values are written as their integer codes.
+
+View parameters
+~~~~~~~~~~~~~~~
+
+Each tile has nine view parameters: ``D0 Dx Dy N0 Nx Ny Wn M0 Mz``, indexed 0
+to 8 in that order. For a row at (x, y, z) the mapper forms three exact sums,
+each held in 37-bit two's complement::
+
+    n = N0 + Nx*x + Ny*y
+    d = D0 + Dx*x + Dy*y
+    m = M0 + Mz*z
+
+A row with d <= 0 misses the window. It produces no update, but it still
+passes through the tile and costs a cycle in each merge.
+
+Reciprocal
+~~~~~~~~~~
+
+Let p be the position of the most significant one of d (0 <= p <= 35). The
+normalised mantissa is ``dn = floor(d * 2^(15-p))``, a shift left when p < 15
+and a truncating shift right otherwise, so 2^15 <= dn < 2^16.
+
+The seed table has 256 entries of 16 bits, indexed by
+``i = (dn >> 7) & 255``. Entry i is 2^24 / (513 + 2i) rounded half up::
+
+    seed[i] = (2^25 + 513 + 2i) div (2 * (513 + 2i))
+
+It runs from 32704 at i = 0 down to 16400 at i = 255. One Newton step then
+gives the reciprocal mantissa r::
+
+    t = dn * seed[i]                      (32-bit unsigned)
+    e = (2^31 - t) >> 14                  (18-bit unsigned)
+    r = (seed[i] * e + 2^15) >> 16        (16-bit unsigned, at most 0x8000)
+
+r approximates 2^30 / dn with a relative error below 2^-14.
+
+Boundaries
+~~~~~~~~~~
+
+For a signed numerator q, the boundary function is::
+
+    B(q) = sat24( floor( q * r / 2^(p+3) ) )
+
+where the shift is arithmetic and ``sat24`` clamps to [-2^23, 2^23 - 1]. The
+mapper computes::
+
+    ua = B(n)
+    ub = B(n + Wn)
+    v0 = B(m)
+    s  = B(Mz)
+    vk = sat24(v0 + k*s)        for k = 1 to 4, each from the exact sum
+
+The transaxial footprint is ``[ulo, uhi)`` with ``ulo = min(ua, ub)`` and
+``uhi = max(ua, ub)``. Voxel k spans ``[min(vk, vk+1), max(vk, vk+1))``.
+
+Transaxial segments
+~~~~~~~~~~~~~~~~~~~
+
+Column c of the window (0 <= c < W) spans ``[4096c, 4096(c+1))``. For each
+column, in ascending order, the overlap length is::
+
+    L = min(uhi, 4096(c+1)) - max(ulo, 4096c)
+
+A column with L > 0 gives one transaxial segment (c, ovl_u) with
+``ovl_u = min(1023, L >> 2)``. The merge emits at most one segment per cycle,
+and walks only from the first column that the footprint touches to the last.
+
+Axial segments
+~~~~~~~~~~~~~~
+
+Detector row j of the window (0 <= j < 4) spans ``[4096j, 4096(j+1))``. For
+each voxel k and row j, with ``vlo`` and ``vhi`` the ends of the voxel's span::
+
+    L = min(vhi, 4096(j+1)) - max(vlo, 4096j)
+
+A pair with L > 0 gives an axial segment (k, j, ovl_v) with
+``ovl_v = min(1023, L >> 2)``. Because the voxels' spans are contiguous, at
+most seven pairs qualify. The list is ordered by k, then by j.
+
+Updates
+~~~~~~~
+
+A row's updates are the cross product of its transaxial and axial segments,
+transaxial-major. For transaxial segment (c, ovl_u) and axial segment
+(k, j, ovl_v), the multiply lane computes::
+
+    weight       = (ovl_u * ovl_v + 512) >> 10
+    contribution = (voxel[k] * weight + 32) >> 6
+
+and the accumulator file adds the contribution into entry (j, c)::
+
+    S[j][c] = min(2^28 - 1, S[j][c] + contribution)
+
+Because every contribution is non-negative, the saturating sum does not depend
+on the order of updates. Packing of updates into lanes and cycles is therefore
+free, and the RTL may carry updates of two rows in one cycle. A segment with
+an overlap of 0 still gives its updates, which add 0.
+
+Example: a row with ``ulo = 2048`` and ``uhi = 7168`` touches columns 0 and 1
+with overlaps 2048 and 3072 in Q12.12, or ``ovl_u`` of 512 and 768.
+
+Voxel input stream
+------------------
+
+The stream is a sequence of 64-bit words, two in each 128-bit beat, with word 0
+in bits 63:0. A slab begins with word 0 of a beat. Its words are span
+descriptors, each followed by the rows of its span:
+
+=========== ========================================================
+bits        descriptor field
+=========== ========================================================
+9:0         x of the span's first row
+19:10       y
+29:20       z
+40:30       row count, 0 to 1023
+61:41       reserved, written 0
+62          slab end: this span is the slab's last
+63          pass end: the slab is its pass's last (only with slab end)
+=========== ========================================================
+
+Row i of a span lies at (x + i, y, z), with x + i taken modulo 1024. After
+the last row of the span whose descriptor has slab end, the slab is complete.
+If that row is word 0 of its beat, word 1 is ignored. A slab holds at most 1024
+words. Words beyond that are dropped and set the sticky ``OVERRUN`` status bit,
+and the slab still ends at its slab end.
+
+The slab writer stores word n of a slab in slab buffer n mod 4 of the filling
+set, at address n div 4. The broadcast reads the draining set back in the same
+order.
+
+Tile
+----
+
+The tile's units, in data-flow order, one module each:
+
+======================== ======================================================
+unit                     function
+======================== ======================================================
+``fp_voxel_queue``       four entries, each a voxel row with (x, y, z) or a
+                         pass-end token; returns one credit per pop
+``fp_boundary_mapper``   n, d, m; reciprocal by seed table and one Newton step;
+                         ua, ub and v0 to v4; pipelined over about eight stages
+``fp_transaxial_merge``  walks [ulo, uhi) across the window's columns, one
+                         segment a cycle; skips rows that miss
+``fp_axial_merge``       the axial segment list of each row, and the issue stage
+                         that packs the cross product into four lanes
+``fp_multiply_lane``     weight, then contribution, both rounded half up
+``fp_accumulator_file``  4W entries of 28 bits, four read-modify-write ports, a
+                         same-cycle merge of equal addresses one stage ahead, and
+                         a drain port that reads and clears one column
+``fp_view_registers``    two banks of the nine view parameters
+======================== ======================================================
+
+Two loops close in one cycle, because each step needs the previous result. The
+transaxial merge's position register feeds its own compare and subtract. The
+accumulator's read, add, saturate and write feed the next cycle's read, so
+back-to-back updates see the previous sum without a stall. The same-cycle
+merge depends only on the four addresses and contributions, so it is computed
+one stage ahead of the file, and only the file's read mux, one 28-bit adder,
+saturation and the write enable are inside the loop.
+
+View banks
+~~~~~~~~~~
+
+Each tile holds two banks of view parameters. Pass P uses bank P mod 2,
+counted from 0 after a core reset. Each row carries its bank bit down the
+mapper, and every stage reads its parameters from that bank, so a row never
+mixes two views. The tile's bank bit toggles when a pass-end token enters the
+mapper. The top writes the configuration of pass P into bank P mod 2 only
+after pass P - 2 has drained, and holds the first row of pass P until that
+configuration is written. The view registers have no reset.
+
+Pass end and drain
+~~~~~~~~~~~~~~~~~~
+
+The pass end is a token of its own in the row stream. It passes through both
+merges, the lanes and the file stage even when the rows before it made no
+update. When it leaves the file stage, the tile raises ``drain_req`` and holds
+further updates ahead of the file. Once ``drain_grant`` is high, the tile
+answers each cycle in which it samples ``drain_ready`` high by reading and
+clearing the next column, and presents it on ``drain_column`` and
+``drain_data`` with ``drain_valid`` in the following cycle. After column W - 1
+it drops ``drain_req``. The top pulses ``drain_ready`` at most every second
+cycle, because the result buffer takes one 64-bit word a cycle. Rows of the
+next pass may enter the queue, the mapper and the merges during the drain.
+
+Credit loop
+~~~~~~~~~~~
+
+The broadcast keeps four credits for each tile, one for each queue entry. It
+sends a row or a token only while every tile holds a credit, and takes one from
+each. A tile pulses ``run_credit`` for one cycle for each pop from its queue.
+From a credit taken to the same credit usable again is six cycles: broadcast
+flop, feeder flop, tile input flop, queue write, pop with the credit flop, and
+the top's credit flop. Four credits cover two-thirds of a row a cycle for each
+tile, above the rate at which a tile that hits retires rows.
+
+Top
+---
+
+======================== ======================================================
+unit                     function
+======================== ======================================================
+``fp_voxel_ingress``     west-edge input flops, two-entry skid buffer,
+                         ``vox_in_ready`` from a flop
+``fp_slab_writer``       parses descriptors, writes two words a beat into two
+                         buffers of the filling set, closes the slab at its end
+``fp_slab_buffers``      eight ``fp_sram_256x64`` in two ping-pong sets of four
+``fp_broadcast``         reads the draining set one word a cycle, turns
+                         descriptors into coordinates, sends rows and pass-end
+                         tokens to all tiles through feeder flops, under credits
+``fp_result_collector``  grants tile drains in order 0 to 7 and writes one word
+                         a cycle
+``fp_result_buffers``    two ``fp_sram_128x64``, ping-pong, one pass each
+``fp_sum_egress``        streams a full result buffer on ``sum_out_*``
+``fp_ahb_slave``         AHB-Lite protocol on ``clk_fabric``
+``fp_config_registers``  view table, control and status on ``clk_fabric``
+``fp_config_bridge``     four-phase apply handshake into the core domain, and
+                         status back
+``fp_config_distributor`` writes each tile's view bank over the shared bus
+``fp_sequencer``         set and buffer states, pass counts and bank rules
+======================== ======================================================
+
+Wrappers keep kit cells and macros out of the units: ``fp_clock_gate``
+(ICGx1 with a test enable), ``fp_sync_bit`` (two flops), ``fp_reset_sync``,
+``fp_sram_256x64`` (fakeram_256x64) and ``fp_sram_128x64``
+(fakeram7_128x64). Each SRAM has a simulation model of its own, with plain
+write semantics and read data one cycle after the address.
+
+Result format
+~~~~~~~~~~~~~
+
+A pass gives 32W sums, 256 at W = 8, in 16W words. For tile t, column c and
+row pair h (rows 2h and 2h + 1), word index ``2W*t + 2c + h`` holds ``S[2h][c]`` zero-extended
+in bits 31:0 and ``S[2h+1][c]`` in bits 63:32. ``sum_out_last`` marks the
+pass's last word. The 128-word result buffer holds one pass, which bounds W to
+8 in this format.
+
+Configuration and apply
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The host writes the view table for the next pass, then writes ``CTRL.APPLY``.
+The fabric side freezes the table and raises its request. The core side
+synchronises the request, waits until a bank is free (fewer than two passes
+configured and not yet drained), and the distributor writes the 72 parameters
+into the tiles' bank for the next pass, one a cycle. The core then raises its
+acknowledge. The fabric side drops its request on the synchronised
+acknowledge, and unfreezes the table when the acknowledge falls. The request
+and freeze state is reset by the core reset, synchronised into the fabric
+domain, and not by the fabric reset, so an outstanding apply completes across
+a fabric reset.
+
+Clocks, resets and modes
+------------------------
+
+============== ========================== ===================== ==============
+name           kind                       period                edge
+============== ========================== ===================== ==============
+clk_core       core clock                 888 ps func, 10 ns    west, spine
+                                          shift
+clk_fabric     AHB-Lite clock,            2.0 ns func, 10 ns    east
+               asynchronous to clk_core   shift
+rst_core_n     core reset, asserted       \                     west
+               asynchronously, released
+               through ``fp_reset_sync``
+rst_fabric_n   AHB-Lite HRESETn, released \                     east
+               synchronously to
+               clk_fabric
+============== ========================== ===================== ==============
+
+Every functional flop has a synchronous reset or none. In the core domain the
+reset comes from ``fp_reset_sync``, and each tile registers it at its input.
+In the fabric domain ``rst_fabric_n`` is used directly, because AHB-Lite
+releases it synchronously, so the first transfer after its release is taken.
+A clock gate's enable is forced on while its domain is in reset.
+``vox_in_ready`` and ``sum_out_valid`` are forced low directly by the
+asynchronously asserted ``rst_core_n``.
+
+Core reset alone clears every core register except the view banks: queues,
+pipelines, sums, slab and result buffer states, pass counts and the apply
+handshake (also its fabric half). Data in flight and in the buffers is lost.
+Fabric reset alone clears the AHB slave, ``CTRL`` and the sticky status bits.
+The view table and an outstanding apply are kept.
+
+The modes are ``func`` and ``shift``. In shift, ``scan_en`` and ``scan_mode``
+are 1 and both clocks run at 100 MHz. ``scan_mode`` bypasses the reset
+synchroniser. Every flop is scanned and chains never mix clock domains. Each
+tile has one chain. At the top, chain t (0 to 7) is tile t's chain followed by
+a share of the top's core flops, and chain 8 holds the fabric flops. Clock
+gates are the ICGx1 cell behind ``fp_clock_gate``, with SE on ``scan_en``.
+They gate accumulator columns, mapper stages and configuration registers.

@@ -1,0 +1,68 @@
+# Fujieda-FP top level: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 28000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# each SRAM counts 3 mW for IR
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram7_128x64 = 3.0
+
+# core and fabric clocks in functional mode
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.888
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk_fabric"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.027]
+
+# scan shift at 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# outside driver and load on every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# voxel input, west edge
+[[timing.port]]
+name = "vox_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.578]
+output_ns = [0.0, 0.578]
+
+# sums out, east edge
+[[timing.port]]
+name = "sum_out_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# AHB-Lite on the fabric clock, east edge
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# sustained workload
+[[goal]]
+figure = "bench_updates_per_cycle"
+min = 24.0
