@@ -346,3 +346,78 @@ tile has one chain. At the top, chain t (0 to 7) is tile t's chain followed by
 a share of the top's core flops, and chain 8 holds the fabric flops. Clock
 gates are the ICGx1 cell behind ``fp_clock_gate``, with SE on ``scan_en``.
 They gate accumulator columns, mapper stages and configuration registers.
+
+Timing budgets
+--------------
+
+The voxel input arrives 578 ps after the clock edge, so 310 ps are left inside
+the block, or 283 ps after the setup uncertainty. After the input buffer, the
+5% derate and the flop's setup, the first flop must sit within about 20 um of
+its pin. ``vox_in_ready`` leaves 578 ps before the edge, so it must come
+straight from a flop beside its pin, which is why the ingress has a skid
+buffer. Sums out leave 488 ps of the period inside the block and AHB-Lite
+1.0 ns of 2.0 ns, so both are registered at the east edge.
+
+Each tile pin gets 60% of the period as outside delay, in and out. The top's
+feeder flop and the tile's port flop then share the remaining 40% each, and
+flat timing across both levels checks their sum.
+
+The SRAMs have only typical timing views, so they carry a 10% derate and their
+figures are estimates. Their pins are on one edge on M4 and need about 50 ps
+of hold buffering at every corner.
+
+Floorplan
+---------
+
+Tiles stand in two rows of four. The north row faces the spine with its south
+edge. The south row is mirrored (MX), so one abstract serves both and its pins
+face the spine too::
+
+      west                                                   east
+      +--------+--------+--------+--------+
+      | tile 0 | tile 1 | tile 2 | tile 3 |
+      +--------+--------+--------+--------+
+      | ingress | slab set A | broadcast | slab set B | collector | results, egress, AHB |
+      +--------+--------+--------+--------+
+      | tile 4 | tile 5 | tile 6 | tile 7 |   (MX)
+      +--------+--------+--------+--------+
+
+A tile of about 28,000 cells is about 3,800 um2 of cells after scan insertion.
+The clock tree, buffering and repair add 8 to 24% by the time it is routed, so
+we size for about 4,400 um2, and 58% utilization gives about 7,600 um2, or
+64 x 119 um. Four tiles with channels of at most 12 um make the die about
+300 um wide. Two tiles and a spine of about 55 um make it about 305 um tall.
+The first placed tile fixes these figures.
+
+The 256x64 SRAMs (16.72 x 42 um) stand upright in the spine in facing pairs,
+with their pin edges toward a shared logic channel. The slab sets lie on both
+sides of the broadcast root in the middle of the spine, so the broadcast
+reaches the farthest tile in half the die's width. The result buffers
+(16.72 x 21.6 um) are stacked at the east end beside the egress. The voxel
+input pins and their flops sit at the spine's west end.
+
+Inside a tile the data flow is U-shaped. Run, configuration and drain pins are
+on the spine edge. The queue, the lanes and the accumulator file lie in the
+half next to it, and the mapper with its seed table in the far half. The
+accumulator file is the most congested region, so it gets a padded or
+partially blocked area with the lanes beside it.
+
+Tiles route on M1 to M6 and put their supply pins on M6. The top routes
+signals on M1 to M7 and carries power on M7 to M9. The static IR limit of 3%
+per rail is shared out as 1.0% in the tile and 2.0% at the top, measured from
+bump points on M9. Each SRAM counts as 3 mW.
+
+Throughput
+----------
+
+Peak is 8 tiles x 4 lanes = 32 updates per cycle, and the target is 24, or
+75%. A voxel row that hits a window gives T transaxial segments (about 2) and
+A axial segments (4 to 8), so T x A updates. A row that misses one tile's
+window still costs that tile a cycle. The plan budgets 88% for lane packing,
+95% for rows that miss a window, 95% for broadcast stalls with the real credit
+loop and 97% for drain and pass overhead, which gives about 24.7 updates per
+cycle. That leaves little margin, so the issue stage packs across segments and
+rows (up to two transaxial segments a cycle), and the sustained workload's
+passes are at least two slabs long. The testbench prints
+``FIGURE updates_per_cycle``, counted over the whole workload from the first
+accepted beat to the last sums word.
