@@ -73,7 +73,7 @@ drain_valid         out   1       drain_column and drain_data hold a column
 drain_column        out   3       column index 0 to W - 1
 drain_data          out   112     sums of rows 0 to 3, row j in 28j+27:28j
 stat_busy           out   1       a row, token or sum is in the tile, or a drain is pending
-stat_saturated      out   1       a sum has saturated since the last drain of this tile
+stat_saturated      out   1       an update was clamped since the last drain of this tile
 scan_en             in    1       scan shift enable
 scan_in             in    1       chain input
 scan_out            out   1       chain output
@@ -105,7 +105,7 @@ bit name             meaning
 1   CORE_RESET       the core domain is in reset
 2   CORE_BUSY        a pass is in flight in the core domain
 3   OVERRUN          sticky: a slab exceeded 1024 words
-4   SATURATED        sticky: a sum saturated in some tile
+4   SATURATED        sticky: an update was clamped at 2^28 - 1 in some tile
 === ================ =============================================================
 
 Sticky bits are cleared by writing 1 to them at 0x004, and by the fabric reset.
@@ -119,8 +119,9 @@ which get the two-cycle ERROR response and change nothing:
 - ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` other than 0;
 - an address that no register decodes;
 - a write to a VIEW register while an apply is outstanding;
-- a write of 1 to ``CTRL.APPLY`` while an apply is outstanding or while the
-  core domain is in reset.
+- any write to ``CTRL`` while an apply is outstanding or while the core
+  domain is in reset (the response must start before the write data arrives,
+  so a write of 0 is refused too).
 
 IDLE and BUSY transfers get OKAY with zero wait states. Read data is valid in
 the data phase and comes from a flop.

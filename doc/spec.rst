@@ -177,7 +177,8 @@ bits        descriptor field
 
 Row i of a span lies at (x + i, y, z), with x + i taken modulo 1024. After
 the last row of the span whose descriptor has slab end, the slab is complete.
-If that row is word 0 of its beat, word 1 is ignored. A slab holds at most 1024
+If the slab's last word (that row, or the descriptor itself when the span is
+empty) is word 0 of its beat, word 1 is ignored. A slab holds at most 1024
 words. Words beyond that are dropped and set the sticky ``OVERRUN`` status bit,
 and the slab still ends at its slab end.
 
