@@ -1,0 +1,151 @@
+// Apply handshake between the fabric and core clocks, and status back
+//
+// The fabric raises request on an accepted APPLY and drops it on the
+// synchronised acknowledge. The core acknowledges after the distributor's
+// apply_done and drops it once the request has gone, and the table stays
+// frozen until the acknowledge is seen low again. The fabric half is reset by
+// the core reset alone, synchronised into clk_fabric, so a fabric reset can
+// neither cut an apply short nor let an old acknowledge answer a new request.
+module fp_config_bridge (
+  input  logic clk_fabric,
+  input  logic clk_core,
+  input  logic rst_fabric_n,
+  input  logic rst_core_n,
+  input  logic rst_core_async_n,
+  input  logic scan_mode,
+
+  // fabric side
+  input  logic apply_request,
+  output logic apply_pending,
+  output logic core_in_reset,
+  output logic core_busy,
+  output logic overrun_seen,
+  output logic saturated_seen,
+
+  // core side
+  output logic apply_start,
+  input  logic apply_done,
+  input  logic core_busy_level,
+  input  logic overrun_level,
+  input  logic saturated_level
+);
+
+  logic rst_core_fabric_n;
+  logic request;
+  logic request_seen;
+  logic acknowledge;
+  logic acknowledge_seen;
+  logic overrun_fabric;
+  logic overrun_fabric_last;
+  logic saturated_fabric;
+  logic saturated_fabric_last;
+
+  // Not used, because an apply in flight must outlive a fabric reset
+  logic unused_fabric_reset;
+  assign unused_fabric_reset = rst_fabric_n;
+
+  // core reset in the fabric domain
+  fp_reset_sync u_core_reset_sync (
+    .clk         (clk_fabric),
+    .rst_async_n (rst_core_async_n),
+    .scan_mode   (scan_mode),
+    .rst_sync_n  (rst_core_fabric_n)
+  );
+
+  always_ff @(posedge clk_fabric) begin
+    if (!rst_core_fabric_n) begin
+      core_in_reset <= 1'b1;
+    end else begin
+      core_in_reset <= 1'b0;
+    end
+  end
+
+  // fabric half of the handshake
+  fp_sync_bit u_acknowledge_sync (
+    .clk   (clk_fabric),
+    .rst_n (rst_core_fabric_n),
+    .d     (acknowledge),
+    .q     (acknowledge_seen)
+  );
+
+  always_ff @(posedge clk_fabric) begin
+    if (!rst_core_fabric_n) begin
+      request <= 1'b0;
+    end else if (apply_request) begin
+      request <= 1'b1;
+    end else if (acknowledge_seen) begin
+      request <= 1'b0;
+    end
+  end
+
+  assign apply_pending = request || acknowledge_seen;
+
+  // core half of the handshake
+  fp_sync_bit u_request_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      acknowledge <= 1'b0;
+    end else if (!request_seen) begin
+      acknowledge <= 1'b0;
+    end else if (apply_done) begin
+      acknowledge <= 1'b1;
+    end
+  end
+
+  assign apply_start = request_seen && !acknowledge;
+
+  // Status levels are synchronised under the core reset too, so a fabric
+  // reset alone does not turn a level that is still high into a new event.
+  fp_sync_bit u_busy_sync (
+    .clk   (clk_fabric),
+    .rst_n (rst_core_fabric_n),
+    .d     (core_busy_level),
+    .q     (core_busy)
+  );
+
+  fp_sync_bit u_overrun_sync (
+    .clk   (clk_fabric),
+    .rst_n (rst_core_fabric_n),
+    .d     (overrun_level),
+    .q     (overrun_fabric)
+  );
+
+  fp_sync_bit u_saturated_sync (
+    .clk   (clk_fabric),
+    .rst_n (rst_core_fabric_n),
+    .d     (saturated_level),
+    .q     (saturated_fabric)
+  );
+
+  // rising edges
+  always_ff @(posedge clk_fabric) begin
+    if (!rst_core_fabric_n) begin
+      overrun_fabric_last <= 1'b0;
+      saturated_fabric_last <= 1'b0;
+    end else begin
+      overrun_fabric_last <= overrun_fabric;
+      saturated_fabric_last <= saturated_fabric;
+    end
+  end
+
+  assign overrun_seen = overrun_fabric && !overrun_fabric_last;
+  assign saturated_seen = saturated_fabric && !saturated_fabric_last;
+
+  // checks
+  request_only_when_idle : assert property (
+    @(posedge clk_fabric) disable iff (!rst_core_fabric_n)
+    apply_request |-> !apply_pending
+  );
+
+  done_only_when_started : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    apply_done |-> apply_start
+  );
+
+endmodule
