@@ -89,7 +89,7 @@ Reserved bits read 0 and ignore writes.
 address                      name    access function
 ============================ ======= ====== ====================================================
 0x000                        CTRL    W      bit 0 APPLY: 1 starts an apply of the view table
-0x004                        STATUS  R      see below
+0x004                        STATUS  R/W1C  see below
 0x100 + 0x40 t + 4 p         VIEW    R/W    tile t (0 to 7), parameter p (0 to 8) in bits 23:0
 ============================ ======= ====== ====================================================
 
@@ -109,6 +109,8 @@ bit name             meaning
 === ================ =============================================================
 
 Sticky bits are cleared by writing 1 to them at 0x004, and by the fabric reset.
+When a clear and a new event meet in one cycle, the event wins and the bit
+stays 1. The other bits ignore writes.
 
 AHB-Lite responses
 ~~~~~~~~~~~~~~~~~~
@@ -122,6 +124,11 @@ which get the two-cycle ERROR response and change nothing:
 - any write to ``CTRL`` while an apply is outstanding or while the core
   domain is in reset (the response must start before the write data arrives,
   so a write of 0 is refused too).
+
+A CTRL write whose data phase carries ``APPLY`` = 1 counts as an outstanding
+apply from that data phase on, so a VIEW or CTRL write in the address phase
+that overlaps it gets ERROR, and a STATUS read there returns
+``APPLY_PENDING`` = 1.
 
 IDLE and BUSY transfers get OKAY with zero wait states. Read data is valid in
 the data phase and comes from a flop.
@@ -151,6 +158,7 @@ configuration                            has been distributed
 voxel beat while both slab sets are full ``vox_in_ready`` is low until a set is free
 pass sums while both result buffers are  the collector grants no tile until a buffer is free
 full
+core reset shorter than 6 ns             not allowed; the apply handshake may then hang
 access in the first cycle after a reset  accepted: the first AHB transfer after
 ends                                     ``rst_fabric_n`` rises, and the first voxel beat after
                                          the core leaves reset

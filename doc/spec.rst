@@ -149,8 +149,11 @@ and the accumulator file adds the contribution into entry (j, c)::
     S[j][c] = min(2^28 - 1, S[j][c] + contribution)
 
 Because every contribution is non-negative, the saturating sum does not depend
-on the order of updates. Packing of updates into lanes and cycles is therefore
-free, and the RTL may carry updates of two rows in one cycle. A segment with
+on the order of updates within a pass. Packing of updates into lanes and
+cycles is therefore free within a pass, and the RTL may carry updates of two
+rows in one cycle. It never packs across a pass-end token: every update of
+pass P enters the file before the token, and no update of pass P + 1 enters it
+before pass P has drained. A segment with
 an overlap of 0 still gives its updates, which add 0.
 
 Example: a row with ``ulo = 2048`` and ``uhi = 7168`` touches columns 0 and 1
@@ -169,7 +172,7 @@ bits        descriptor field
 9:0         x of the span's first row
 19:10       y
 29:20       z
-40:30       row count, 0 to 1023
+40:30       row count, 0 to 2047
 61:41       reserved, written 0
 62          slab end: this span is the slab's last
 63          pass end: the slab is its pass's last (only with slab end)
@@ -179,8 +182,10 @@ Row i of a span lies at (x + i, y, z), with x + i taken modulo 1024. After
 the last row of the span whose descriptor has slab end, the slab is complete.
 If the slab's last word (that row, or the descriptor itself when the span is
 empty) is word 0 of its beat, word 1 is ignored. A slab holds at most 1024
-words. Words beyond that are dropped and set the sticky ``OVERRUN`` status bit,
-and the slab still ends at its slab end.
+words. Words beyond that are dropped and set the sticky ``OVERRUN`` status bit.
+The writer still parses them, so the slab ends at its slab end and keeps its
+pass end, and it records the number of words stored. The broadcast stops at
+that number and clips the span that it cuts, so a dropped word is never sent.
 
 The slab writer stores word n of a slab in slab buffer n mod 4 of the filling
 set, at address n div 4. The broadcast reads the draining set back in the same
@@ -225,8 +230,11 @@ counted from 0 after a core reset. Each row carries its bank bit down the
 mapper, and every stage reads its parameters from that bank, so a row never
 mixes two views. The tile's bank bit toggles when a pass-end token enters the
 mapper. The top writes the configuration of pass P into bank P mod 2 only
-after pass P - 2 has drained, and holds the first row of pass P until that
-configuration is written. The view registers have no reset.
+after pass P - 2 has drained, and holds the first item of pass P (its first
+row, or its token when the pass is empty) until that configuration is
+written. Every pass, empty or not, takes exactly one apply. The view registers
+have no reset, and their clock gates are not forced on in reset, because the
+banks must keep their values through a core reset.
 
 Pass end and drain
 ~~~~~~~~~~~~~~~~~~
@@ -234,7 +242,9 @@ Pass end and drain
 The pass end is a token of its own in the row stream. It passes through both
 merges, the lanes and the file stage even when the rows before it made no
 update. When it leaves the file stage, the tile raises ``drain_req`` and holds
-further updates ahead of the file. Once ``drain_grant`` is high, the tile
+further updates and tokens ahead of the file. A pass may be empty (one slab
+whose only span has no rows), so two tokens can follow each other closely, and
+the second waits until the first pass has drained. Once ``drain_grant`` is high, the tile
 answers each cycle in which it samples ``drain_ready`` high by reading and
 clearing the next column, and presents it on ``drain_column`` and
 ``drain_data`` with ``drain_valid`` in the following cycle. After column W - 1
@@ -251,7 +261,9 @@ each. A tile pulses ``run_credit`` for one cycle for each pop from its queue.
 From a credit taken to the same credit usable again is six cycles: broadcast
 flop, feeder flop, tile input flop, queue write, pop with the credit flop, and
 the top's credit flop. Four credits cover two-thirds of a row a cycle for each
-tile, above the rate at which a tile that hits retires rows.
+tile. A tile whose rows give eight or more updates retires fewer rows than
+that, but light rows (T = 1 with A of 4 or 5) and misses retire faster and are
+then held by the credits. The throughput model counts those stalls.
 
 Top
 ---
@@ -306,7 +318,11 @@ acknowledge. The fabric side drops its request on the synchronised
 acknowledge, and unfreezes the table when the acknowledge falls. The request
 and freeze state is reset by the core reset, synchronised into the fabric
 domain, and not by the fabric reset, so an outstanding apply completes across
-a fabric reset.
+a fabric reset. After a core reset the core half takes no request until it has
+seen the request low, so a request from before the reset is never taken. For
+that, ``rst_core_n`` must stay low for at least three fabric cycles (6 ns).
+Status events that cross to the fabric (busy, overrun, saturated) are levels
+held for at least four core cycles.
 
 Clocks, resets and modes
 ------------------------
@@ -332,7 +348,8 @@ In the fabric domain ``rst_fabric_n`` is used directly, because AHB-Lite
 releases it synchronously, so the first transfer after its release is taken.
 A clock gate's enable is forced on while its domain is in reset.
 ``vox_in_ready`` and ``sum_out_valid`` are forced low directly by the
-asynchronously asserted ``rst_core_n``.
+asynchronously asserted ``rst_core_n``, and ``ahb_hreadyout`` is forced high
+directly by ``rst_fabric_n``, as AHB-Lite expects of a slave in reset.
 
 Core reset alone clears every core register except the view banks: queues,
 pipelines, sums, slab and result buffer states, pass counts and the apply
@@ -387,7 +404,7 @@ A tile of about 28,000 cells is about 3,800 um2 of cells after scan insertion.
 The clock tree, buffering and repair add 8 to 24% by the time it is routed, so
 we size for about 4,400 um2, and 58% utilization gives about 7,600 um2, or
 64 x 119 um. Four tiles with channels of at most 12 um make the die about
-300 um wide. Two tiles and a spine of about 55 um make it about 305 um tall.
+300 um wide. Two tiles and a spine of about 55 um make it about 293 um tall.
 The first placed tile fixes these figures.
 
 The 256x64 SRAMs (16.72 x 42 um) stand upright in the spine in facing pairs,
@@ -413,7 +430,8 @@ Throughput
 
 Peak is 8 tiles x 4 lanes = 32 updates per cycle, and the target is 24, or
 75%. A voxel row that hits a window gives T transaxial segments (about 2) and
-A axial segments (4 to 8), so T x A updates. A row that misses one tile's
+A axial segments (at most 7, and fewer near the window's edge), so T x A
+updates. A row that misses one tile's
 window still costs that tile a cycle. The plan budgets 88% for lane packing,
 95% for rows that miss a window, 95% for broadcast stalls with the real credit
 loop and 97% for drain and pass overhead, which gives about 24.7 updates per
