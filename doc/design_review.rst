@@ -83,6 +83,54 @@ C5   A fabric reset during the 72 writes   serious  The request and freeze state
      reads it.
 ==== ===================================== ======== ============================================= ==========================================
 
+Review of the changed plan
+--------------------------
+
 The fixes for the second review changed the architecture (span descriptors,
-two view banks and cross-row packing). They have not yet had a review of their
-own by reviewers outside the design, and that review is open.
+two view banks and cross-row packing), so the changed plan was reviewed again
+by a reviewer who had no part in it and read only the requirements and the
+plan. Its findings and their fixes:
+
+==== ===================================== ======== ============================================= ==========================================
+id   failing case                          severity fix                                           covered by
+==== ===================================== ======== ============================================= ==========================================
+D1   A span descriptor of 1024 rows runs   moderate The writer parses dropped words, keeps the    not yet covered: no case overruns a slab
+     the slab past 1024 words. The stored           slab end and pass end, and records the words
+     descriptor still says 1024, so the             stored. The broadcast stops there and clips
+     broadcast reads a wrapped word and             the cut span.
+     sends it as a row, or never finds
+     the slab end and hangs.
+D2   The issue stage packs two updates of  serious  Packing never crosses a pass-end token.       ``test=workload``, ``test=view_change``
+     pass P + 1 into the cycle that ends                                                          (every pass's sums compared)
+     pass P, ahead of the token, so they
+     are drained with pass P.
+D3   An empty pass's token follows the     moderate Tokens wait ahead of the file like updates,   not yet covered: no case has an empty pass
+     previous token closely and is                  every pass takes one apply, and the broadcast
+     absorbed by a pending drain, or                holds a pass's first item, row or token,
+     drains before its apply; the block             until it is configured.
+     hangs.
+D4   A VIEW write whose address phase      moderate A CTRL write with APPLY = 1 counts as         ``test=ahb_protocol``
+     overlaps the data phase of an APPLY            outstanding from its data phase on.
+     write gets OKAY and changes the
+     table while the core reads it.
+D5   A short core reset during an          moderate The core half takes no request until it has   ``test=core_reset``
+     outstanding apply: the core leaves             seen the request low after reset. The core
+     reset before the fabric half clears,           reset must last at least 6 ns.
+     and runs the old request.
+D6   Light rows (T = 1, A of 4 or 5) and   minor    The specification states it, and the model    throughput model
+     misses retire faster than four                 counts the stalls.
+     credits allow.
+D7   A STATUS write and a new sticky       minor    STATUS is R/W1C, and the event wins.          ``test=ahb_protocol``
+     event meet on one bit.
+D8   A one-cycle overrun event is missed   minor    Status events are levels held for at least    ``test=saturate`` (SATURATED read back)
+     by the two-flop crossing.                      four core cycles.
+D9   ``ahb_hreadyout`` stays low for up    minor    Forced high directly by ``rst_fabric_n``.     ``test=fabric_reset``
+     to a cycle after HRESETn falls.
+D10  The die height was given as 305 um;   minor    Corrected to 293 um.                          the placed top's outline
+     2 x 119 + 55 is 293 um.
+==== ===================================== ======== ============================================= ==========================================
+
+Not reviewed by hand: the routing capacity of the spine over slab set B (about
+960 horizontal wires against roughly 1,000 to 1,500 usable tracks), the drain
+wires from tile 0 to the east end, and static IR. These are left to global
+routing and the sign-off runs.
