@@ -3,7 +3,7 @@ Fujieda-FP interface
 
 This is what is seen at the ports and registers of ``fp_top`` and of its
 hardened tile ``fp_tile``. Formats and arithmetic are in the specification.
-W is 8.
+The window width W is 6.
 
 Top ports
 ---------

@@ -13,7 +13,9 @@ and status go through an AHB-Lite slave on the fabric clock.
 The block is built in ASAP7 as two levels. ``fp_tile`` is hardened once and
 placed eight times. ``fp_top`` holds the tiles, ten SRAMs and the logic that
 feeds them. The core clock runs at 1.125 GHz, which we constrain as an 888 ps
-period. The window width W is 8.
+period. The window width W is 6, chosen after the first synthesis as the width
+in the accepted range of 6 to 9 that comes nearest the planned 28,000 cells a
+tile (38,400 cells at W = 8 in the first synthesis, dominated by the mapper).
 
 Terms
 -----
@@ -300,11 +302,11 @@ write semantics and read data one cycle after the address.
 Result format
 ~~~~~~~~~~~~~
 
-A pass gives 32W sums, 256 at W = 8, in 16W words. For tile t, column c and
+A pass gives 4W sums a tile and 32W in all, 192 at W = 6, in 16W words. For tile t, column c and
 row pair h (rows 2h and 2h + 1), word index ``2W*t + 2c + h`` holds ``S[2h][c]`` zero-extended
 in bits 31:0 and ``S[2h+1][c]`` in bits 63:32. ``sum_out_last`` marks the
-pass's last word. The 128-word result buffer holds one pass, which bounds W to
-8 in this format.
+pass's last word (word 95 at W = 6). The 128-word result buffer holds one pass,
+which bounds W to 8 in this format.
 
 Configuration and apply
 ~~~~~~~~~~~~~~~~~~~~~~~

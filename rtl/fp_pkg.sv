@@ -2,7 +2,7 @@
 package fp_pkg;
 
   // window
-  localparam int WINDOW_COLUMNS = 8;
+  localparam int WINDOW_COLUMNS = 6;
   localparam int WINDOW_ROWS = 4;
   localparam int ENTRIES = WINDOW_COLUMNS * WINDOW_ROWS;
   localparam int COLUMN_BITS = $clog2(WINDOW_COLUMNS);
