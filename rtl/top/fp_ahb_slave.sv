@@ -36,6 +36,7 @@ module fp_ahb_slave (
   logic transfer;
   logic format_error;
   logic error;
+  logic ready;
 
   // NONSEQ and SEQ are served alike, and so are IDLE and BUSY
   logic unused_sequential;
@@ -52,15 +53,20 @@ module fp_ahb_slave (
   // response
   always_ff @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
-      ahb_hreadyout <= 1'b1;
+      ready <= 1'b1;
       ahb_hresp <= 1'b0;
-    end else if (!ahb_hreadyout) begin
-      ahb_hreadyout <= 1'b1;
+    end else if (!ready) begin
+      ready <= 1'b1;
     end else begin
-      ahb_hreadyout <= !(transfer && error);
+      ready <= !(transfer && error);
       ahb_hresp <= transfer && error;
     end
   end
+
+  // AHB-Lite wants a slave in reset to show ready at once, so the reset
+  // forces it high without waiting for a clock edge. The flop itself keeps
+  // its synchronous reset.
+  assign ahb_hreadyout = ready || !rst_fabric_n;
 
   // Read data is loaded for refused reads too, because the master ignores
   // it under ERROR and the enable stays off the decode path.

@@ -3,9 +3,9 @@
 // The fabric raises request on an accepted APPLY and drops it on the
 // synchronised acknowledge. The core acknowledges after the distributor's
 // apply_done and drops it once the request has gone, and the table stays
-// frozen until the acknowledge is seen low again. The fabric half is reset by
-// the core reset alone, synchronised into clk_fabric, so a fabric reset can
-// neither cut an apply short nor let an old acknowledge answer a new request.
+// frozen until the acknowledge is seen low again. Both halves are reset by the
+// core reset alone, so a fabric reset never cuts an apply short, and after a
+// core reset the core half serves no request until it has seen it low.
 module fp_config_bridge (
   input  logic clk_fabric,
   input  logic clk_core,
@@ -33,6 +33,7 @@ module fp_config_bridge (
   logic rst_core_fabric_n;
   logic request;
   logic request_seen;
+  logic request_low_seen;
   logic acknowledge;
   logic acknowledge_seen;
   logic overrun_fabric;
@@ -81,12 +82,26 @@ module fp_config_bridge (
   assign apply_pending = request || acknowledge_seen;
 
   // core half of the handshake
-  fp_sync_bit u_request_sync (
+  //
+  // The synchroniser resets to 1, so the request counts as low only once it
+  // has been sampled low after the reset. A reset too short to reach the
+  // fabric half then leaves the old request unserved rather than repeated.
+  fp_sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk   (clk_core),
     .rst_n (rst_core_n),
     .d     (request),
     .q     (request_seen)
   );
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      request_low_seen <= 1'b0;
+    end else if (!request_seen) begin
+      request_low_seen <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -98,10 +113,12 @@ module fp_config_bridge (
     end
   end
 
-  assign apply_start = request_seen && !acknowledge;
+  assign apply_start = request_seen && request_low_seen && !acknowledge;
 
   // Status levels are synchronised under the core reset too, so a fabric
   // reset alone does not turn a level that is still high into a new event.
+  // The sequencer holds each event level for at least four core cycles
+  // (3.55 ns), longer than a fabric cycle, so no event slips between samples.
   fp_sync_bit u_busy_sync (
     .clk   (clk_fabric),
     .rst_n (rst_core_fabric_n),
@@ -146,6 +163,16 @@ module fp_config_bridge (
   done_only_when_started : assert property (
     @(posedge clk_core) disable iff (!rst_core_n)
     apply_done |-> apply_start
+  );
+
+  overrun_held : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    $fell(overrun_level) |-> $past(overrun_level, 2) && $past(overrun_level, 3) && $past(overrun_level, 4)
+  );
+
+  saturated_held : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    $fell(saturated_level) |-> $past(saturated_level, 2) && $past(saturated_level, 3) && $past(saturated_level, 4)
   );
 
 endmodule

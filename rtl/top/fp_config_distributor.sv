@@ -84,6 +84,8 @@ module fp_config_distributor
   // apply_start is high, which comes from the request synchroniser, and the
   // fabric keeps the table frozen from before its request rises until our
   // acknowledge has been seen low, so the words are stable when taken here.
+  // A core reset unfreezes the table, but it also stops the walk at the next
+  // core edge, while a VIEW write takes three fabric edges to land.
   always_ff @(posedge clk) begin
     if (write_now) begin
       cfg_data <= view_table[tile][param];
@@ -99,6 +101,12 @@ module fp_config_distributor
   writes_only_when_started : assert property (
     @(posedge clk) disable iff (!rst_n)
     |cfg_valid |-> $past(apply_start && bank_free)
+  );
+
+  // a walk cut by a core reset is not resumed
+  start_at_first_word : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $rose(apply_start) |-> tile == '0 && param == '0 && !finished
   );
 
 endmodule

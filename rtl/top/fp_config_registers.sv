@@ -68,6 +68,8 @@ module fp_config_registers
   logic saturated_sticky;
   logic overrun_clear;
   logic saturated_clear;
+  logic overrun_next;
+  logic saturated_next;
 
   logic [PARAM_BITS-1:0] view_read;
   logic [31:0]           status_read;
@@ -109,17 +111,19 @@ module fp_config_registers
     end
   end
 
-  // sticky status, set wins over clear
+  // sticky status, write one to clear, an event wins over its clear
   assign overrun_clear = write_status && write_data[OVERRUN_BIT];
   assign saturated_clear = write_status && write_data[SATURATED_BIT];
+  assign overrun_next = overrun_seen || (overrun_sticky && !overrun_clear);
+  assign saturated_next = saturated_seen || (saturated_sticky && !saturated_clear);
 
   always_ff @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
       overrun_sticky <= 1'b0;
       saturated_sticky <= 1'b0;
     end else begin
-      overrun_sticky <= overrun_seen || (overrun_sticky && !overrun_clear);
-      saturated_sticky <= saturated_seen || (saturated_sticky && !saturated_clear);
+      overrun_sticky <= overrun_next;
+      saturated_sticky <= saturated_next;
     end
   end
 
@@ -151,7 +155,8 @@ module fp_config_registers
     assign view_table[tile] = parameters;
   end
 
-  // read data, with the write of the data phase passed through
+  // read data, with the write of the data phase passed through, and the
+  // sticky bits as they stand after this cycle's clear and events
   always_comb begin
     if (write_view && write_address == request_address) begin
       view_read = write_data[PARAM_BITS-1:0];
@@ -165,8 +170,8 @@ module fp_config_registers
     status_read[APPLY_PENDING_BIT] = apply_outstanding;
     status_read[CORE_RESET_BIT] = core_in_reset;
     status_read[CORE_BUSY_BIT] = core_busy;
-    status_read[OVERRUN_BIT] = overrun_sticky && !overrun_clear;
-    status_read[SATURATED_BIT] = saturated_sticky && !saturated_clear;
+    status_read[OVERRUN_BIT] = overrun_next;
+    status_read[SATURATED_BIT] = saturated_next;
   end
 
   always_comb begin
@@ -188,6 +193,16 @@ module fp_config_registers
   no_write_while_pending : assert property (
     @(posedge clk_fabric)
     write_view |-> !apply_pending && !apply_request
+  );
+
+  overrun_event_kept : assert property (
+    @(posedge clk_fabric) disable iff (!rst_fabric_n)
+    overrun_seen |=> overrun_sticky
+  );
+
+  saturated_event_kept : assert property (
+    @(posedge clk_fabric) disable iff (!rst_fabric_n)
+    saturated_seen |=> saturated_sticky
   );
 
 endmodule
