@@ -74,7 +74,9 @@ module fp_sum_egress
         streaming <= 1'b0;
         stream_buffer <= !stream_buffer;
       end
-      if (issue) begin
+      if (issue && issue_last) begin
+        read_word <= '0;
+      end else if (issue) begin
         read_word <= read_word + 1'b1;
       end
       read_valid <= issue;
