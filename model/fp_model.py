@@ -6,11 +6,17 @@ import math
 import random
 import sys
 
-WINDOW_COLUMNS = 8
+WINDOW_COLUMNS = 6
 WINDOW_ROWS = 4
+TILES = 8
 PITCH = 4096
 SUM_MAX = (1 << 28) - 1
 SLAB_WORDS = 1024
+COUNT_MAX = 2047
+
+# sizes that follow from the window
+PASS_WORDS = 2 * WINDOW_COLUMNS * TILES
+DRAIN_CYCLES = 2 * WINDOW_COLUMNS
 
 
 # fixed-width helpers
@@ -209,7 +215,7 @@ def result_words(tile_columns):
 def encode_descriptor(x, y, z, count, slab_end=False, pass_end=False):
     if pass_end and not slab_end:
         raise ValueError("pass end needs slab end")
-    if not (0 <= count <= 1023):
+    if not (0 <= count <= COUNT_MAX):
         raise ValueError("row count %d out of range" % count)
     return ((x & 1023) | (y & 1023) << 10 | (z & 1023) << 20 | count << 30
             | int(slab_end) << 62 | int(pass_end) << 63)
@@ -239,13 +245,16 @@ def encode_slab(spans, pass_end):
     return words
 
 
-def encode_stream(slabs):
-    """Beats of a stream from a list of (spans, pass_end) slabs; each slab starts a beat."""
+def encode_stream(slabs, filler=0):
+    """Beats of a stream from a list of (spans, pass_end) slabs; each slab starts a beat.
+
+    filler goes into the ignored word 1 after a slab of odd length.
+    """
     beats = []
     for spans, pass_end in slabs:
         words = encode_slab(spans, pass_end)
         if len(words) % 2:
-            words.append(0)
+            words.append(filler)
         for i in range(0, len(words), 2):
             beats.append(words[i] | words[i + 1] << 64)
     return beats
@@ -477,6 +486,49 @@ def check_stream_round_trip():
     require(items == expected, "stream round trip differs")
 
 
+def check_result_layout():
+    tile_columns = [[[(t << 12) | (c << 4) | j for j in range(WINDOW_ROWS)]
+                     for c in range(WINDOW_COLUMNS)] for t in range(TILES)]
+    words = result_words(tile_columns)
+    require(len(words) == PASS_WORDS, "%d result words, not %d" % (len(words), PASS_WORDS))
+    for t in range(TILES):
+        for c in range(WINDOW_COLUMNS):
+            for h in range(2):
+                word = words[2 * WINDOW_COLUMNS * t + 2 * c + h]
+                require(word == tile_columns[t][c][2 * h] | tile_columns[t][c][2 * h + 1] << 32,
+                        "tile %d column %d rows %d and %d are not at word %d"
+                        % (t, c, 2 * h, 2 * h + 1, 2 * WINDOW_COLUMNS * t + 2 * c + h))
+    return "%d words a pass, last word %d" % (PASS_WORDS, PASS_WORDS - 1)
+
+
+def check_stream_edges():
+    rows = [[i, i + 1, i + 2, i + 3] for i in range(1200)]
+
+    # overrun: the long span is cut at word 1024 and the span after it is dropped whole
+    slabs = [([(0, 1, 2, rows[:500]), (7, 1, 2, rows[500:1100]), (9, 9, 9, rows[1100:1105])],
+              True)]
+    items, overrun = decode_stream(encode_stream(slabs))
+    kept = [item for item in items if item[0] == "row"]
+    require(overrun, "a slab of %d words does not overrun" % (500 + 600 + 5 + 3))
+    require(len(kept) == SLAB_WORDS - 2, "%d rows kept of an overrun slab, not %d"
+            % (len(kept), SLAB_WORDS - 2))
+    require(kept[-1] == ("row", 7 + 521, 1, 2, rows[1021]), "overrun cut at the wrong row")
+    require(items[-1] == ("end",), "overrun slab loses its pass end")
+
+    # empty pass, empty spans, x wrap and an ignored word 1
+    filler = encode_descriptor(5, 5, 5, 0, True, True)
+    slabs = [([(3, 4, 5, [])], True),
+              ([(1, 0, 0, rows[:2]), (2, 0, 0, []), (3, 0, 0, []), (1020, 3, 0, rows[:6])],
+               True)]
+    items, overrun = decode_stream(encode_stream(slabs, filler))
+    expected = [("end",), ("row", 1, 0, 0, rows[0]), ("row", 2, 0, 0, rows[1])]
+    expected += [("row", (1020 + i) & 1023, 3, 0, rows[i]) for i in range(6)]
+    expected += [("end",)]
+    require(not overrun, "short slabs report an overrun")
+    require(items == expected, "empty pass, empty spans or x wrap decode wrongly")
+    return "overrun keeps %d rows and the pass end" % len(kept)
+
+
 CHECKS = [
     ("seed table", check_seed_table),
     ("normalisation", check_normalise),
@@ -485,6 +537,8 @@ CHECKS = [
     ("axial segment count", check_axial_count),
     ("contribution width", check_contribution),
     ("stream round trip", check_stream_round_trip),
+    ("stream edges", check_stream_edges),
+    ("result layout", check_result_layout),
 ]
 
 

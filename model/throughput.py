@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import fp_model  # noqa: E402
 
-TILES = 8
+TILES = fp_model.TILES
 LANES = 4
 QUEUE_CREDITS = 4
 
@@ -23,9 +23,9 @@ TIMING = dict(
     mapper_capacity=8,
     segment_queue=4,
     lane_depth=3,           # multiply lanes and the same-cycle merge ahead of the file
-    drain_cycles=16,        # eight columns at one every second cycle
+    drain_cycles=fp_model.DRAIN_CYCLES,
     egress_start=2,
-    pass_words=128,
+    pass_words=fp_model.PASS_WORDS,
     ahb_transfer=4.5,       # two fabric cycles of 2.0 ns per host access
     apply_sync=6,           # request through the synchroniser into the core
     apply_release=16,       # acknowledge, request drop and acknowledge fall
@@ -338,7 +338,8 @@ class Block:
             self.stats["broadcast descriptor"] += 1
             self.advance(now)
             return
-        if kind == "r" and not self.pass_started:
+        # an empty pass's token waits for its table like a first row
+        if not self.pass_started:
             ready = self.config_ready.get(self.send_pass)
             if ready is None or ready > now:
                 self.stats["broadcast waits for configuration"] += 1
