@@ -74,7 +74,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=full_drain",
+      "+test=pass_end_miss",
+      "+test=view_change",
+      "+test=clipped_stacks",
+      "+test=saturate",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=ahb_protocol",
+      "+test=stream_edges",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2 +case=workload"
     ]
   },
   "spec": "doc/spec.rst",
