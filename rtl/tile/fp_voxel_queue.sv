@@ -98,12 +98,8 @@ module fp_voxel_queue
   assign out_y = entry_y[0];
   assign out_z = entry_z[0];
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (rst_n && in_valid && !pop && occupied[QUEUE_DEPTH-1]) begin
-      $error("voxel queue overflow: push without a credit");
-    end
-  end
-`endif
+  // The broadcast's credits keep a push off a full queue.
+  a_push_with_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(in_valid && !pop && occupied[QUEUE_DEPTH-1]));
 
 endmodule
