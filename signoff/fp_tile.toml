@@ -2,9 +2,9 @@ include = "signoff/fp_tile.limits.toml"
 design = "designs/fp_tile.json"
 
 [files]
-synth = "build/fp_tile/synth/fp_tile.v"
-def = "build/fp_tile/finish/fp_tile.def"
-gds = "build/fp_tile/finish/fp_tile.gds"
+synth = "build/fp_tile/1_synth.v"
+def = "build/fp_tile/6_final.def"
+gds = "build/fp_tile/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,3 +21,11 @@ input_pct = [0, 60]
 output_pct = [0, 60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# scan flops replace the plain ones after the floorplan, one chain is stitched
+# after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and one chain is stitched after placement; the RTL declares scan_in and ties scan_out low"

@@ -1,0 +1,51 @@
+# Tile level: fp_tile, hardened once and placed eight times by the top
+
+tile_DESIGN = fp_tile
+tile_RTL = rtl/fp_pkg.sv rtl/lib/fp_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
+tile_SDC = flow/constraints/fp_tile.func.sdc
+tile_KEEP_MODULES = fp_accumulator_port
+
+tile_SETTINGS = CORE_SITES CORE_ROWS CORE_MARGIN STRAP_PITCH PIN_LAYER PIN_GROUPS REGION_SLACK \
+  FAR_HALF PADDED PLACE_DENSITY SCAN_AVOID_END \
+  CTS_BUFFERS CTS_ROOT CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER HOLD_MARGIN SETUP_MARGIN MIN_LAYER MAX_LAYER ACCUMULATOR
+
+# floorplan
+tile_CORE_SITES = 1332
+tile_CORE_ROWS = 495
+tile_CORE_MARGIN = 1.08
+tile_STRAP_PITCH = 2.7 5.4
+tile_PIN_LAYER = M5
+tile_PIN_GROUPS = run_*:0.03:0.40 cfg_*:0.40:0.47 clk_core:0.49:0.51 rst_core_n+scan_*+stat_*:0.52:0.57 drain_*:0.58:0.97
+tile_FAR_HALF = u_mapper* u_view*
+tile_REGION_SLACK = 0.10
+tile_PADDED = u_file*
+
+# placement
+tile_PLACE_DENSITY = 0.62
+tile_SCAN_AVOID_END = *first_stage*
+
+# clock tree
+tile_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+tile_CTS_ROOT = BUFx12_ASAP7_75t_L
+tile_CTS_MAX_SKEW = 30
+tile_CTS_MAX_SLEW = 50
+tile_CTS_CLUSTER = 24 20
+tile_HOLD_MARGIN = 10
+tile_SETUP_MARGIN = 5
+
+# equivalence of the placed netlist with the RTL
+tile_EQUIV_CLOCKS = clk_core
+tile_EQUIV_RESET = rst_core_n: 0
+tile_EQUIV_BUDGET = 600
+
+# pictures, one colour for each unit
+tile_IMAGE_GROUPS = u_mapper/* u_view/* u_queue/* g_lane* u_file/* u_axial/* u_transaxial/*
+
+# routing
+tile_MIN_LAYER = M2
+tile_MAX_LAYER = M6
+
+# the unit whose ports' slack the finish reports
+tile_ACCUMULATOR = u_file
+
+$(eval $(call level_flow,tile))
