@@ -261,15 +261,20 @@ module fp_accumulator_file (
 
   assign busy = (|merge_valid) || merge_last || drain_pending || dirty;
 
-  // Updates are held ahead of the file for the whole drain.
-  a_no_update_in_drain : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) drain_req |-> !(|port_write));
+  // Checks start once a reset has been seen, because gate-level runs start
+  // the flops from random or all-ones states.
+  bit reset_seen = 1'b0;
+  cover property (@(posedge clk) rst_n === 1'b0) reset_seen = 1'b1;
 
-  a_pending_copy : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) drain_req == drain_pending);
+  // Updates are held ahead of the file for the whole drain.
+  a_no_update_in_drain : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) drain_req |-> !(|port_write));
+
+  a_pending_copy : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) drain_req == drain_pending);
 
   // The merge leaves at most one write for each entry.
   for (genvar l = 0; l < LANES; l++) begin : gen_distinct
     for (genvar m = l + 1; m < LANES; m++) begin : gen_pair
-      a_distinct : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      a_distinct : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         !(port_write[l] && port_write[m] && merge_column[l] == merge_column[m] && merge_row[l] == merge_row[m]));
     end
   end

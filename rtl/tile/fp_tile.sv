@@ -345,11 +345,16 @@ module fp_tile (
 
   assign scan_out = 1'b0;
 
+  // Checks start once a reset has been seen, because gate-level runs start
+  // the flops from random or all-ones states.
+  bit reset_seen = 1'b0;
+  cover property (@(posedge clk_core) reset_n === 1'b0) reset_seen = 1'b1;
+
   // The broadcast's credits keep the queue from overflowing.
-  a_queue_room : assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  a_queue_room : assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !reset_seen)
     run_valid_q |-> (queue_fill < 3'(QUEUE_DEPTH)));
 
-  a_mapper_fill : assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  a_mapper_fill : assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !reset_seen)
     !(queue_pop && !mapped_accept && mapper_fill == '1));
 
 endmodule

@@ -98,8 +98,13 @@ module fp_voxel_queue
   assign out_y = entry_y[0];
   assign out_z = entry_z[0];
 
+  // Checks start once a reset has been seen, because gate-level runs start
+  // the flops from random or all-ones states.
+  bit reset_seen = 1'b0;
+  cover property (@(posedge clk) rst_n === 1'b0) reset_seen = 1'b1;
+
   // The broadcast's credits keep a push off a full queue.
-  a_push_with_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_push_with_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(in_valid && !pop && occupied[QUEUE_DEPTH-1]));
 
 endmodule

@@ -186,12 +186,12 @@ module fp_config_registers
 
   // checks
   table_frozen : assert property (
-    @(posedge clk_fabric)
+    @(posedge clk_fabric) disable iff (!rst_fabric_n)
     apply_pending |=> $stable(view_table)
   );
 
   no_write_while_pending : assert property (
-    @(posedge clk_fabric)
+    @(posedge clk_fabric) disable iff (!rst_fabric_n)
     write_view |-> !apply_pending && !apply_request
   );
 
