@@ -66,6 +66,39 @@ def products(view, x, y, z):
     return len(transaxial) * len(axial)
 
 
+def unmasked_updates(view, x, y, z, voxels):
+    """Updates of a row if the mapper ignored its miss flag.
+
+    For d <= 0 the mapper still normalises the low 34 bits of d and scales the
+    numerators by their reciprocal. A row whose result here lands in the window
+    tells a dropped miss flag from a working one.
+    """
+    d0, dx, dy, n0, nx, ny, wn, m0, mz = view
+    depth = fp_model.wrap(d0 + dx * x + dy * y, 35)
+    low = depth & ((1 << 34) - 1)
+    zeros = 34 - low.bit_length() if low else 0
+    mantissa = ((low << zeros) & ((1 << 34) - 1)) >> 18
+    seed = fp_model.SEEDS[(mantissa >> 7) & 255]
+    residual = ((((1 << 31) - mantissa * seed) % (1 << 32)) >> 14) & ((1 << 18) - 1)
+    reciprocal = ((seed * residual + (1 << 15)) >> 16) & 0xFFFF
+    shift = 36 - zeros
+
+    def scaled(numerator, bits):
+        return fp_model.sat24(fp_model.wrap(numerator * reciprocal, bits + 15) >> shift)
+
+    n = fp_model.wrap(n0 + nx * x + ny * y, 35)
+    ua = scaled(n, 35)
+    ub = scaled(fp_model.wrap(n + wn, 35), 35)
+    first = scaled(fp_model.wrap(m0 + mz * z, 34), 34)
+    step = scaled(mz, 24)
+    v = [fp_model.sat24(first + k * step) for k in range(5)]
+    updates = []
+    for c, ovl_u in fp_model.transaxial_segments(min(ua, ub), max(ua, ub)):
+        for k, j, ovl_v in fp_model.axial_segments(v):
+            updates.append((j, c, fp_model.contribution(voxels[k], ovl_u, ovl_v)))
+    return updates
+
+
 def shadow_spans(views, box, z_for_line):
     """Spans of the union of the windows' shadows inside box, one z for each y line."""
     x0, x1, y0, y1 = box
@@ -349,7 +382,35 @@ def pass_end_miss():
     for t in range(TILES):
         assert not products(views[t], 200, 2, 10), "tile %d must miss the last row" % t
 
-    # pass 3: an ordinary pass after them
+    # pass 3: d <= 0 in every tile, on rows whose footprint would land in the
+    # window if the miss were dropped
+    reach = 1 << 23
+    views = [[-reach, -reach, -reach, 97 * t, 0, 8192 * (t % 5), reach - 1, 0, reach - 1]
+             for t in range(TILES)]
+    spans = [crafted_span(1014, 1023, 0, 10, generator)]
+    case.add_slabs(views, [spans])
+    for t in range(TILES):
+        hits = 0
+        for i, voxels in enumerate(spans[0][3]):
+            assert fp_model.map_row(views[t], 1014 + i, 1023, 0)["miss"], "tile %d must see d <= 0" % t
+            hits += any(value for _, _, value in unmasked_updates(views[t], 1014 + i, 1023, 0, voxels))
+        assert hits >= 5, "tile %d: only %d rows would add without the miss" % (t, hits)
+
+    # pass 4: rows of 42 updates in every tile, with ub < ua in tile 2, so that
+    # the segments back up and the tokens of this pass and the next bunch up
+    views = [parallel_view(0, 0, 0, COLUMNS * pitch, pitch // 2, pitch) for t in range(TILES)]
+    views[2] = parallel_view(COLUMNS * pitch, 0, 0, -COLUMNS * pitch, pitch // 2, pitch)
+    case.add_slabs(views, [[crafted_span(0, 8, 0, 64, generator)]])
+    mapped = fp_model.map_row(views[2], 0, 8, 0)
+    assert mapped["ub"] < mapped["ua"], "tile 2 must have ub < ua"
+    for t in range(TILES):
+        assert products(views[t], 0, 8, 0) == 42, "tile %d: the rows must give 42 updates" % t
+
+    # pass 5: empty, its table applied while pass 4 still runs
+    views = [base(t) for t in range(TILES)]
+    case.add_slabs(views, [[(500, 1, 1, [])]])
+
+    # pass 6: an ordinary pass after them
     views = [base(t) for t in range(TILES)]
     case.add_slabs(views, [[crafted_span(0, 4, 10, 32, generator)]])
     case.program_in_order()
@@ -436,6 +497,12 @@ def clipped_stacks():
     return case
 
 
+# Core cycles from the second apply to the clear. In the RTL simulation,
+# waits from 1300 to 3600 cycles all land after pass 0's first saturation
+# and before its drain.
+SATURATE_CLEAR_CYCLES = 2200
+
+
 def saturate():
     case = Case("saturate", "saturating sums and same-cycle hits on one entry")
     generator = random.Random(707)
@@ -459,17 +526,38 @@ def saturate():
         parallel_view((COLUMNS - 1) * pitch, 0, 0, pitch, 3 * pitch, pitch // 2),
     ]
     spans = [(x, 7, 0, [[generator.randrange(60000, 65536) for _ in range(4)]
-                        for _ in range(60)]) for x in range(0, 300, 60)]
+                        for _ in range(60)]) for x in range(0, 600, 60)]
     case.add_pass(views, spans)
 
     # a second pass starts again from 0
     views2 = [parallel_view(-pitch // 2 + 211 * t, pitch // 8, 0, 5000, -pitch // 3, pitch)
               for t in range(TILES)]
     case.add_pass(views2, [crafted_span(0, 3, 2, 40, generator, 1 << 16)])
-    case.program_in_order()
+
+    # a third saturates again
+    spans = [(x, 9, 0, [[generator.randrange(60000, 65536) for _ in range(4)]
+                        for _ in range(60)]) for x in range(0, 300, 60)]
+    case.add_pass(views, spans)
+
+    # Pass 0 saturates from row 267 on, and the tiles hold their saturated
+    # level until its drain. A clear in that time must stick, since the
+    # bit is set only by a rising level.
+    for number, table in enumerate(case.views[:2]):
+        if number:
+            case.wait_apply()
+        case.table(table)
+        case.apply()
+    case.wait_apply()
+    case.wait_beats(case.beats_through(1))
+    case.wait_cycles(SATURATE_CLEAR_CYCLES)
+    case.read(fp_model.STATUS_ADDRESS, 0x14)
+    case.write(fp_model.STATUS_ADDRESS, 0x10)
+    case.read(fp_model.STATUS_ADDRESS, 0x04)
+    case.table(case.views[2])
+    case.apply()
+    case.wait_apply()
 
     # the sticky bit is checked once the passes have long finished
-    del case.host[-1]
     case.wait_beats(case.beats_through(len(case.slabs)))
     case.wait_cycles(4000)
     case.read(fp_model.STATUS_ADDRESS, 0x10)
@@ -557,6 +645,7 @@ def check_case(case):
     if case.name == "saturate":
         assert any(case.results[0]["saturated"]), "saturate does not saturate"
         assert not any(case.results[1]["saturated"]), "second pass saturates"
+        assert any(case.results[2]["saturated"]), "third pass does not saturate"
     elif any(any(result["saturated"]) for result in case.results):
         raise AssertionError("%s saturates" % case.name)
     if case.name == "workload":

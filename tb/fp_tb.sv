@@ -11,6 +11,12 @@ module fp_tb;
   localparam int HOST_LIMIT = 16384;
   localparam int META_SIZE = 14;
 
+  // ahb_protocol's slabs of rows that miss, and the cycles allowed after the
+  // broadcast for the tokens, the drains and the first sums word
+  localparam int OVERRUN_ROWS = 1022;
+  localparam int PASS_TAIL_CYCLES = 300;
+  localparam int BUSY_READS = 40;
+
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [31:0] APPLY_PENDING = 32'h01;
@@ -776,6 +782,87 @@ module fp_tb;
     end
   endtask
 
+  // Rows that miss every tile are held only by the credit loop, four rows
+  // every six cycles. A slower broadcast shows as a late first sums word.
+  task automatic time_missing_rows(input int last_beat, input int words_before);
+    longint start;
+    longint cycles;
+    int limit;
+    while (sender.accepted < last_beat) @(posedge clk_core);
+    start = core_cycle;
+    while (sums.received <= words_before) @(posedge clk_core);
+    cycles = core_cycle - start;
+    limit = 3 * OVERRUN_ROWS / 2 + PASS_TAIL_CYCLES;
+    $display("%0d rows that miss: first sums word %0d cycles after the last beat (limit %0d)",
+             OVERRUN_ROWS, cycles, limit);
+    if (cycles > longint'(limit)) begin
+      report($sformatf("first sums word %0d cycles after the last beat of %0d missing rows, limit %0d",
+                       cycles, OVERRUN_ROWS, limit));
+    end
+  endtask
+
+  // A pass held between its slabs is still in flight, so CORE_BUSY must
+  // not drop once it has risen. The row hits one tile with one update, and
+  // every other tile misses it, so that tile alone holds the level up while
+  // the row goes down its pipeline. The beat is released some core cycles
+  // after a fabric edge, and five such phases put a fabric edge into any
+  // gap of one core cycle.
+  task automatic busy_pause_pass(input int tile, input int phase, inout int beat);
+    logic [15:0] voxel;
+    logic [31:0] status;
+    bit seen;
+    bit error;
+    int first_word;
+
+    master.write(CTRL, 32'h1, error);
+    if (error) begin
+      report("APPLY of a held pass got ERROR");
+    end
+    wait_apply_done();
+    voxel = 16'(64 * (8 * phase + tile + 1));
+    first_word = sums.expected_count;
+    for (int w = 0; w < PASS_WORDS; w++) begin
+      sums.expected[first_word + w] = 64'h0;
+    end
+    sums.expected[first_word + 2 * WINDOW * tile] = 64'((int'(voxel) * 1022 + 32) >> 6);
+    sums.expected_count = first_word + PASS_WORDS;
+    sender.beats[beat] = {{4{voxel}}, 2'b01, 21'h0, 11'd1, 10'd0, 10'(tile), 10'd0};
+    sender.beats[beat + 1] = {64'h0, 2'b11, 21'h0, 11'd0, 10'd0, 10'd0, 10'd0};
+
+    master.plan_clear();
+    for (int i = 0; i < BUSY_READS; i++) begin
+      master.plan_read(STATUS, 32'h0, 32'h0);
+    end
+    fork
+      begin
+        @(posedge clk_fabric);
+        repeat (phase) @(posedge clk_core);
+        sender.beat_count = beat + 1;
+      end
+      master.run_plan();
+    join
+
+    seen = 0;
+    for (int i = 0; i < BUSY_READS; i++) begin
+      status = master.plan[i].rdata;
+      if ((status & CORE_BUSY) != 0) begin
+        seen = 1;
+      end
+      else if (seen) begin
+        report($sformatf("CORE_BUSY dropped at read %0d of %0d while a row of tile %0d was in flight (phase %0d)",
+                         i, BUSY_READS, tile, phase));
+        break;
+      end
+    end
+    if (!seen) begin
+      report($sformatf("CORE_BUSY never 1 while a row of tile %0d was in flight", tile));
+    end
+
+    sender.beat_count = beat + 2;
+    beat += 2;
+    while (sums.received < sums.expected_count) @(posedge clk_core);
+  endtask
+
   // AHB-Lite test
   function automatic logic [23:0] pattern(input int tile, input int parameter_index);
     logic [31:0] mix;
@@ -1022,6 +1109,9 @@ module fp_tb;
 
     // overrun sets the sticky bit, writing 1 clears it
     sums.expected_count = 2 * PASS_WORDS;
+    fork
+      time_missing_rows(1 + 551, PASS_WORDS);
+    join_none
     sender.beat_count = 1 + 551;
     polls = 0;
     do begin
@@ -1042,6 +1132,9 @@ module fp_tb;
 
     // fabric reset clears it too, and the first transfer after it is taken
     sums.expected_count = 3 * PASS_WORDS;
+    fork
+      time_missing_rows(1 + 2 * 551, 2 * PASS_WORDS);
+    join_none
     sender.beat_count = 1 + 2 * 551;
     while (sums.received < 3 * PASS_WORDS) @(posedge clk_core);
     master.read(STATUS, status, error);
@@ -1059,6 +1152,31 @@ module fp_tb;
     repeat (300) @(posedge clk_core);
     if (sender.accepted != sender.beat_count || sums.received != 3 * PASS_WORDS) begin
       report($sformatf("%0d beats and %0d words at the end", sender.accepted, sums.received));
+    end
+
+    // passes held between slabs, one row of one update each
+    master.plan_clear();
+    for (int tile = 0; tile < 8; tile++) begin
+      master.plan_write(view_address(tile, 0), 32'h0000_1000);
+      master.plan_write(view_address(tile, 1), 32'h0);
+      master.plan_write(view_address(tile, 2), 32'h0);
+      master.plan_write(view_address(tile, 3), {8'h00, 24'(-32768 * tile)});
+      master.plan_write(view_address(tile, 4), 32'h0);
+      master.plan_write(view_address(tile, 5), 32'h0000_8000);
+      master.plan_write(view_address(tile, 6), 32'h0000_1000);
+      master.plan_write(view_address(tile, 7), {8'h00, 24'(-12288)});
+      master.plan_write(view_address(tile, 8), 32'h0000_1000);
+    end
+    master.run_plan();
+    beat = sender.beat_count;
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        busy_pause_pass(tile, phase, beat);
+      end
+    end
+    repeat (300) @(posedge clk_core);
+    if (sender.accepted != sender.beat_count || sums.received != sums.expected_count) begin
+      report($sformatf("%0d beats and %0d words after the held passes", sender.accepted, sums.received));
     end
   endtask
 
