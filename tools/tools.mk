@@ -6,7 +6,8 @@ THREADS ?= 8
 # synthesis
 SYNTH_TOOL = gatesyn
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
-SYNTH_REF = $(SYNTH_TOOL) ref --threads $(THREADS)
+# The reference leaves the RTL's assertions out, as synthesis does.
+SYNTH_REF = $(SYNTH_TOOL) ref --threads $(THREADS) --ignore-assertions
 
 # place and route, one stage a session
 PNR_TOOL = laypnr
