@@ -5,12 +5,14 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
+.SECONDEXPANSION:
 .PHONY: FORCE
 FORCE:
 
 BUILD ?= build
 comma := ,
 include tools/tools.mk
+include tools/checks.mk
 
 # open tools for pictures, checks and the GDS merge
 OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
@@ -57,10 +59,11 @@ endef
 
 # $(call pnr_stage,LEVEL,STAGE,INPUT,SCRIPT): one place-and-route session
 # that reads INPUT (a netlist or the previous stage's database) and writes
-# STAGE.odb and STAGE.def.
+# STAGE.odb and STAGE.def. The level's outside inputs (LEVEL_INPUTS) are
+# expanded a second time, so that a level can add to them after level_flow.
 define pnr_stage
-$$($(1)_DIR)/$(2).stamp: $$($(1)_DIR)/$(3) FORCE
-	$$(call stamp,$$@,$$($(1)_DIR)/$(3) $(4) $$(FLOW_COMMON) $$($(1)_SDC) $$(wildcard $$(PNR_HOOKS)/*.tcl),$$($(1)_ENV))
+$$($(1)_DIR)/$(2).stamp: $$($(1)_DIR)/$(3) $$$$($(1)_INPUTS) FORCE
+	$$(call stamp,$$@,$$($(1)_DIR)/$(3) $(4) $$(FLOW_COMMON) $$($(1)_SDC) $$(wildcard $$(PNR_HOOKS)/*.tcl) $$($(1)_INPUTS),$$($(1)_STAMPED_ENV))
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	$$(call run_logged,$$($(1)_DIR)/logs/$(2).log,\
 	  env $$($(1)_ENV) INPUT=$$($(1)_DIR)/$(3) STAGE=$(2) $$(PNR_RUN) $(4))
@@ -76,17 +79,33 @@ $(1)_KEEP_MODULES ?=
 $(1)_SYNTH_EFFORT ?= medium
 $(1)_LIBS_SS = $$(call corner_libs,$$($(1)_VTS),SS)
 $(1)_LIBS_FF = $$(call corner_libs,$$($(1)_VTS),FF)
+$(1)_LIBS_TT = $$(call corner_libs,$$($(1)_VTS),TT)
 $(1)_LEFS = $$(TECH_LEF) $$(call cell_lefs,$$($(1)_VTS))
-$(1)_ENV = DESIGN=$$($(1)_DESIGN) LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) \
-  PLATFORM_DIR=$$(PLATFORM_DIR) THREADS=$$(THREADS) SDC_FILE=$$($(1)_SDC) \
-  FP_SDC_PURPOSE=flow PNR_HOOKS=$$(PNR_HOOKS) \
+$(1)_GDS ?=
+$(1)_EMPTY_CELLS ?=
+$(1)_INPUTS ?=
+$(1)_CHECK_SCRIPT ?= flow/check/check.tcl
+$(1)_MUTATE_SCRIPT ?= flow/check/mutate.tcl
+$(1)_THREADS ?= $(THREADS)
+$(1)_IMAGE_PIXELS ?= 800
+
+# The stamps hold the settings but not the threads or the hooks' folder,
+# whose files are hashed by content.
+$(1)_STAMPED_ENV = DESIGN=$$($(1)_DESIGN) LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) \
+  PLATFORM_DIR=$$(PLATFORM_DIR) SDC_FILE=$$($(1)_SDC) FP_SDC_PURPOSE=flow \
   LEF_FILES='$$($(1)_LEFS)' LIBS_SS='$$($(1)_LIBS_SS)' LIBS_FF='$$($(1)_LIBS_FF)' \
   DONT_USE='$$(DONT_USE)' \
   $$(foreach v,$$($(1)_SETTINGS),$$(v)='$$($(1)_$$(v))')
+$(1)_ENV = THREADS=$$(THREADS) PNR_HOOKS=$$(PNR_HOOKS) $$($(1)_STAMPED_ENV)
+
+# Threads of the level's runs: its folder and its own targets. A level sets
+# LEVEL_THREADS, or pins THREADS on its folder's pattern itself.
+$$($(1)_DIR)/%: THREADS = $$($(1)_THREADS)
+$(1)-ci-place $(1)-equiv $(1)-check $(1)-ci $(1)-ci-selftest $(1)-check-selftest $(1)-run: THREADS = $$($(1)_THREADS)
 
 # synthesis
-$$($(1)_DIR)/1_synth.stamp: FORCE
-	$$(call stamp,$$@,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl,$$($(1)_VTS) $$(DONT_USE) $$($(1)_KEEP_MODULES) $$($(1)_SYNTH_EFFORT))
+$$($(1)_DIR)/1_synth.stamp: $$$$($(1)_INPUTS) FORCE
+	$$(call stamp,$$@,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $$($(1)_INPUTS),$$($(1)_VTS) $$(DONT_USE) $$($(1)_KEEP_MODULES) $$($(1)_SYNTH_EFFORT))
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
 	@rm -rf $$($(1)_DIR)/synth && mkdir -p $$($(1)_DIR)/synth
 	$$(call run_logged,$$($(1)_DIR)/logs/1_synth.log,\
@@ -105,13 +124,15 @@ $$(eval $$(call pnr_stage,$(1),4_cts,3_place.odb,flow/$(1)/cts.tcl))
 $$(eval $$(call pnr_stage,$(1),5_route,4_cts.odb,flow/$(1)/route.tcl))
 $$(eval $$(call pnr_stage,$(1),6_final,5_route.odb,flow/$(1)/finish.tcl))
 
-# GDS: the kit's cells merged into the final DEF by KLayout
-$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/common/merge_gds.py
+# GDS: the kit's cells, then the level's own (LEVEL_GDS), merged into the
+# final DEF by KLayout; cells named in LEVEL_EMPTY_CELLS may stay empty
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/common/merge_gds.py $$$$($(1)_GDS)
 	$$(call run_logged,$$($(1)_DIR)/logs/6_gds.log,\
 	  $$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd design=$$($(1)_DESIGN) \
 	  -rd def_file=$$(abspath $$($(1)_DIR)/6_final.def) -rd out=$$(abspath $$@) \
-	  -rd lefs='$$(abspath $$($(1)_LEFS))' -rd gds='$$(call cell_gds,$$($(1)_VTS))' \
-	  -rd layers=$$(PLATFORM_DIR)/KLayout/asap7.lyt)
+	  -rd lefs='$$(abspath $$($(1)_LEFS))' -rd gds='$$(call cell_gds,$$($(1)_VTS)) $$(abspath $$($(1)_GDS))' \
+	  -rd empty='$$($(1)_EMPTY_CELLS)' -rd layers=$$(PLATFORM_DIR)/KLayout/asap7.lyt)
+	@grep "^gds:" $$($(1)_DIR)/logs/6_gds.log
 
 # views: the abstract, and one timing model a corner, each in its own session
 $$($(1)_DIR)/views/$$($(1)_DESIGN).lef: $$($(1)_DIR)/6_final.odb flow/common/abstract.tcl
@@ -119,7 +140,7 @@ $$($(1)_DIR)/views/$$($(1)_DESIGN).lef: $$($(1)_DIR)/6_final.odb flow/common/abs
 	  env $$($(1)_ENV) STAGE=7_lef INPUT=$$($(1)_DIR)/6_final.odb OUTPUT=$$@ $$(PNR_RUN) flow/common/abstract.tcl)
 $$($(1)_DIR)/views/$$($(1)_DESIGN)_%.lib: $$($(1)_DIR)/6_final.odb flow/common/timing_model.tcl
 	$$(call run_logged,$$($(1)_DIR)/logs/7_lib_$$*.log,\
-	  env $$($(1)_ENV) FP_SDC_PURPOSE=views STAGE=7_lib_$$* CORNER=$$* INPUT=$$($(1)_DIR)/6_final.odb OUTPUT=$$@ $$(PNR_RUN) flow/common/timing_model.tcl)
+	  env $$($(1)_ENV) LIBS_TT='$$($(1)_LIBS_TT)' FP_SDC_PURPOSE=views STAGE=7_lib_$$* CORNER=$$* INPUT=$$($(1)_DIR)/6_final.odb OUTPUT=$$@ $$(PNR_RUN) flow/common/timing_model.tcl)
 
 # CI: the placed level against its constraints, its supplies and macros,
 # the RTL, and the floorplan and scan targets
@@ -132,10 +153,10 @@ $(1)-ci-place: $$($(1)_DIR)/3_place.odb flow/common/ci_checks.tcl
 	@echo "$(1)-ci-place: passed"
 $(1)-equiv: $$($(1)_DIR)/equiv/pass
 	@grep -h "Verdict" $$($(1)_DIR)/logs/equiv_rtl.log $$($(1)_DIR)/logs/equiv_layout.log
-$(1)-check: $$($(1)_DIR)/3_place.odb flow/check/check.tcl
+$(1)-check: $$($(1)_DIR)/3_place.odb $$$$($(1)_CHECK_SCRIPT)
 	$$(call run_logged,$$($(1)_DIR)/logs/check.log,\
 	  env $$($(1)_ENV) INPUT=$$($(1)_DIR)/3_place.def CHAIN=$$($(1)_DIR)/reports/scan_chain.txt \
-	  $$(OPENROAD_RUN) flow/check/check.tcl)
+	  $$(OPENROAD_RUN) $$($(1)_CHECK_SCRIPT))
 	@tail -3 $$($(1)_DIR)/logs/check.log
 $(1)-ci: $(1)-ci-place $(1)-equiv $(1)-check $(1)-ci-selftest $(1)-check-selftest
 	@echo "$(1): 5 passed, 0 failed"
@@ -168,7 +189,7 @@ $(1)-ci-selftest: $$($(1)_DIR)/3_place.odb flow/common/ci_checks.tcl flow/common
 # The check must fail on bad copies of the placed block, each for its own
 # reason: FAULT:SETTING=VALUE:expected FAIL line.
 $(1)_CHECK_FAULTS ?= pin_side::pins chain_break::scan outside_core::keep-outs none:MAX_LAYER=M7:settings
-$(1)-check-selftest: $$($(1)_DIR)/3_place.odb flow/check/check.tcl flow/check/mutate.tcl
+$(1)-check-selftest: $$($(1)_DIR)/3_place.odb $$$$($(1)_CHECK_SCRIPT) $$$$($(1)_MUTATE_SCRIPT)
 	@mkdir -p $$($(1)_DIR)/check_selftest
 	@for fault in $$($(1)_CHECK_FAULTS); do \
 	  IFS=: read name setting item <<< "$$$$fault"; \
@@ -176,12 +197,12 @@ $(1)-check-selftest: $$($(1)_DIR)/3_place.odb flow/check/check.tcl flow/check/mu
 	  if [ $$$$name != none ]; then \
 	    def=$$($(1)_DIR)/check_selftest/$$$$name.def; \
 	    env $$($(1)_ENV) MUTATION=$$$$name INPUT=$$($(1)_DIR)/3_place.def OUTPUT=$$$$def \
-	      $$(OPENROAD_RUN) flow/check/mutate.tcl > $$($(1)_DIR)/check_selftest/$$$$name.mutate.log 2>&1 \
+	      $$(OPENROAD_RUN) $$($(1)_MUTATE_SCRIPT) > $$($(1)_DIR)/check_selftest/$$$$name.mutate.log 2>&1 \
 	      || { echo "FAIL could not make $$$$name"; exit 1; }; \
 	  fi; \
 	  log=$$($(1)_DIR)/check_selftest/$$$$name$$$${setting:+_$$$${setting%%=*}}.log; \
 	  if env $$($(1)_ENV) $$$$setting INPUT=$$$$def CHAIN=$$($(1)_DIR)/reports/scan_chain.txt \
-	       $$(OPENROAD_RUN) flow/check/check.tcl > $$$$log 2>&1; then \
+	       $$(OPENROAD_RUN) $$($(1)_CHECK_SCRIPT) > $$$$log 2>&1; then \
 	    echo "FAIL the check passed $$$$name $$$$setting"; exit 1; fi; \
 	  grep -q "^FAIL $$$$item" $$$$log || { echo "FAIL $$$$name $$$$setting did not fail $$$$item"; exit 1; }; \
 	  echo "PASS the check fails $$$$name $$$$setting: $$$$(grep -m1 "^FAIL $$$$item" $$$$log)"; \
@@ -199,14 +220,23 @@ $$($(1)_DIR)/images/%.png: $$($(1)_DIR)/%.odb flow/common/image.tcl
 	  env $$($(1)_ENV) QT_QPA_PLATFORM=offscreen INPUT=$$($(1)_DIR)/$$*.def OUTPUT=$$@ \
 	  IMAGE_GROUPS='$$($(1)_IMAGE_GROUPS)' IMAGE_RESOLUTION=0.1 $$(OPENROAD_RUN) flow/common/image.tcl)
 
-.PHONY: $(1)-run $(1)-ci-selftest $(1)-check-selftest $(1)-ci $(1)-ci-place $(1)-equiv $(1)-check $(1)-runs-images $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-views $(1)-images
+# the routed level for the README, under a stable name and at most
+# LEVEL_IMAGE_PIXELS wide or high
+runs/$$($(1)_DESIGN).png: $$($(1)_DIR)/6_final.odb flow/common/image.tcl
+	$$(call run_logged,$$($(1)_DIR)/logs/image_runs.log,\
+	  env $$($(1)_ENV) QT_QPA_PLATFORM=offscreen INPUT=$$($(1)_DIR)/6_final.def OUTPUT=$$@ \
+	  IMAGE_GROUPS='$$($(1)_IMAGE_GROUPS)' IMAGE_PIXELS=$$($(1)_IMAGE_PIXELS) $$(OPENROAD_RUN) flow/common/image.tcl)
+	@ls -l $$@
+images: runs/$$($(1)_DESIGN).png
+
+.PHONY: images $(1)-run $(1)-ci-selftest $(1)-check-selftest $(1)-ci $(1)-ci-place $(1)-equiv $(1)-check $(1)-runs-images $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-views $(1)-images
 $(1)-synth: $$($(1)_DIR)/1_synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-place: $$($(1)_DIR)/3_place.odb
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $(1)-route: $$($(1)_DIR)/5_route.odb
 $(1)-finish: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.gds
-$(1)-views: $$(addprefix $$($(1)_DIR)/views/$$($(1)_DESIGN),.lef _ss.lib _ff.lib)
+$(1)-views: $$(addprefix $$($(1)_DIR)/views/$$($(1)_DESIGN),.lef _ss.lib _tt.lib _ff.lib)
 $(1)-images: $$(addprefix $$($(1)_DIR)/images/,3_place.png 6_final.png)
 
 # pictures of this build into runs/, named after the run

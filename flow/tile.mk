@@ -6,7 +6,7 @@ tile_SDC = flow/constraints/fp_tile.func.sdc
 tile_KEEP_MODULES = fp_accumulator_port
 
 tile_SETTINGS = CORE_SITES CORE_ROWS CORE_MARGIN STRAP_PITCH PIN_LAYER PIN_GROUPS REGION_SLACK \
-  FAR_HALF PADDED PLACE_DENSITY SCAN_AVOID_END \
+  FAR_HALF PADDED WIRE_ESTIMATES PLACE_DENSITY SCAN_AVOID_END \
   CTS_BUFFERS CTS_ROOT CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER HOLD_MARGIN SETUP_MARGIN MIN_LAYER MAX_LAYER ACCUMULATOR
 
 # floorplan
@@ -19,6 +19,11 @@ tile_PIN_GROUPS = run_*:0.03:0.40 cfg_*:0.40:0.47 clk_core:0.49:0.51 rst_core_n+
 tile_FAR_HALF = u_mapper* u_view*
 tile_REGION_SLACK = 0.10
 tile_PADDED = u_file*
+
+# Wire estimates on the platform's values: with the extraction rules the
+# tile's tree was estimated 12% short of extraction, and its setup slack
+# after extraction fell from 21.6 to 3.9 ps (run infra-estimates).
+tile_WIRE_ESTIMATES = platform
 
 # placement
 tile_PLACE_DENSITY = 0.62
@@ -40,6 +45,8 @@ tile_EQUIV_BUDGET = 600
 
 # pictures, one colour for each unit
 tile_IMAGE_GROUPS = u_mapper/* u_view/* u_queue/* g_lane* u_file/* u_axial/* u_transaxial/*
+# The routed tile is dense, so its picture for the README is kept small.
+tile_IMAGE_PIXELS = 400
 
 # routing
 tile_MIN_LAYER = M2

@@ -18,7 +18,15 @@ proc draw {routed} {
     select -type Inst -name $pattern -highlight $colour
     incr colour
   }
+  # IMAGE_RESOLUTION in um a pixel, or IMAGE_PIXELS along the longer side
+  if {[info exists ::env(IMAGE_RESOLUTION)]} {
+    set resolution $::env(IMAGE_RESOLUTION)
+  } else {
+    set die [[ord::get_db_block] getDieArea]
+    set longer [expr {max([$die dx], [$die dy]) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set resolution [expr {$longer / $::env(IMAGE_PIXELS)}]
+  }
   file mkdir [file dirname $::env(OUTPUT)]
-  save_image -resolution $::env(IMAGE_RESOLUTION) $::env(OUTPUT)
+  save_image -resolution $resolution $::env(OUTPUT)
 }
 gui::show "draw $routed" false

@@ -1,8 +1,17 @@
-# GDS of a routed block: the DEF read over the kit's LEF views, each cell's
-# abstract then replaced by the kit's drawn layout. KLayout runs it with
-# -rd design, def_file, out, lefs, gds and layers (the kit's .lyt).
+# GDS of a routed block: the DEF over the LEF views, each cell then drawn
+# from the GDS files (the kit's, then the level's own)
+
+import fnmatch
+import time
 
 import pya
+
+started = time.time()
+
+
+def step(text):
+    print(f"gds: {text} at {time.time() - started:.1f} s", flush=True)
+
 
 technology = pya.Technology()
 technology.load(layers)
@@ -13,8 +22,11 @@ options.lefdef_config.macro_resolution_mode = 1
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
+
+# A failure raises an error, because KLayout ends with 0 after SystemExit.
 if top is None:
-    raise SystemExit(f"no cell {design} in {def_file}")
+    raise RuntimeError(f"no cell {design} in {def_file}")
+step(f"read {def_file}")
 
 # Empty every cell but the top and the vias, then read the drawn cells into
 # them by name.
@@ -23,16 +35,23 @@ for cell in layout.each_cell():
         cell.clear()
 for path in gds.split():
     layout.read(path)
+step(f"read {len(gds.split())} cell layouts")
 
 used = set()
 for instance in top.each_inst():
     used.add(instance.cell.name)
-empty = sorted(name for name in used if layout.cell(name).is_empty())
-if empty:
-    raise SystemExit(f"cells without a drawn layout: {' '.join(empty[:20])}")
+allowed = empty.split()
+missing = sorted(name for name in used if layout.cell(name).is_empty()
+                 and not any(fnmatch.fnmatch(name, pattern) for pattern in allowed))
+if missing:
+    raise RuntimeError(f"cells without a drawn layout: {' '.join(missing[:20])}")
+left_empty = sorted(name for name in used if layout.cell(name).is_empty())
+if left_empty:
+    print(f"gds: left empty as allowed: {' '.join(left_empty)}")
 
-result = pya.Layout()
-result.dbu = layout.dbu
-result.create_cell(design).copy_tree(top)
-result.write(out)
-print(f"gds: {out}, {len(used)} kinds of cell")
+# the top and the cells below it
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.select_cell(top.cell_index())
+layout.write(out, save)
+step(f"wrote {out}, {len(used)} kinds of cell")

@@ -18,10 +18,12 @@ proc load_kit {{corners {ss ff}}} {
 
 # Wire estimates: the platform's layer values, with clock wires as on M5
 # (the platform's clock figure of 51 ohm/um is for M1-M3, where the tree is
-# not routed).
+# not routed). Unless the level keeps these (WIRE_ESTIMATES=platform), the
+# wires hook then ties the estimates to the extraction rules.
 proc set_wire_values {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
+  if {![info exists ::env(WIRE_ESTIMATES)] || $::env(WIRE_ESTIMATES) ne "platform"} { flow_hook wires }
 }
 
 # A stage behind the clock tree reads the constraints as after the tree.
