@@ -135,10 +135,18 @@ module fp_sum_egress
     end
   end
 
+  // The last flag is a control output, so it is reset like valid.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_out_last <= 1'b0;
+    end else if (pop) begin
+      sum_out_last <= queue_last[queue_read_pointer];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
       sum_out_data <= queue_word[queue_read_pointer];
-      sum_out_last <= queue_last[queue_read_pointer];
     end
   end
 
