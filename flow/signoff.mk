@@ -1,0 +1,154 @@
+# Our own sign-off checks, beside the sign-off command's
+
+ifndef CHECKS_PNR_RUN
+include tools/checks.mk
+endif
+
+CHECKS_DIR = $(BUILD)/checks
+CHECKS_PYTHON ?= python3
+CHECKS_VTS = LVT RVT SLVT
+CHECKS_LEFS = $(TECH_LEF) $(call cell_lefs,$(CHECKS_VTS))
+CHECKS_SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+CHECKS_SRAM_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
+CHECKS_SRAM_MODELS = sim/fakeram_256x64.sv sim/fakeram7_128x64.sv
+CHECKS_CELLS = $(CHECKS_DIR)/cells/asap7_cells.v
+CHECKS_TIMEOUT = timeout 900
+
+# sign-off outputs: netlists and parasitics for flat timing
+SIGNOFF_OUT ?= $(BUILD)/signoff
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/fp_top/layout/final.v
+FLAT_TILE_NETLIST ?= $(SIGNOFF_OUT)/fp_tile/layout/final.v
+SPEF_NAME_SS ?= SS
+SPEF_NAME_FF ?= FF
+signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(SPEF_NAME_$(2)).spef
+
+# layouts and netlists of the flow
+CHECKS_TILE_DEF ?= $(BUILD)/fp_tile/6_final.def
+CHECKS_TOP_DEF ?= $(BUILD)/fp_top/6_final.def
+CHECKS_TILE_LEF ?= $(BUILD)/fp_tile/views/fp_tile.lef
+SCAN_TOP_NETLIST ?= $(BUILD)/fp_top/6_final.v
+SCAN_TILE_NETLIST ?= $(BUILD)/fp_tile/6_final.v
+RESET_TOP_NETLIST ?= $(BUILD)/fp_top/1_synth.v
+RESET_TILE_NETLIST ?= $(BUILD)/fp_tile/1_synth.v
+
+# accumulator file of the tile, by instance name in the flat netlist, on
+# the layout that sign-off extracted
+ACCUMULATOR_DEF ?= $(SIGNOFF_OUT)/fp_tile/layout/final.def
+ACCUMULATOR_FILE ?= u_file
+ACCUMULATOR_ENTRIES ?= u_file/gen_column*.gen_row*.sum*
+ACCUMULATOR_PORT ?= u_file/u_port_%d
+
+# kit cell models for every threshold voltage
+$(CHECKS_CELLS): tests/scan/kit_cells.py
+	$(CHECKS_PYTHON) tests/scan/kit_cells.py $(PLATFORM_DIR)/verilog/stdcell $@ --lef $(call cell_lefs,RVT)
+
+# $(call flat_timing,MODE,CORNER,TILE_SPEF,LOG)
+define flat_timing
+env CORNER=$(2) MODE=$(1) CHECKS=$(CHECKS_DIR) \
+  LIB_FILES='$(call corner_libs,$(CHECKS_VTS),$(2)) $(CHECKS_SRAM_LIBS)' \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+  TOP_SPEF=$(call signoff_spef,fp_top,$(2)) TILE_SPEF=$(3) \
+  SDC_FILE=flow/constraints/fp_top.$(1).sdc \
+  $(CHECKS_TIMEOUT) $(CHECKS_PNR_RUN) flow/report/flat_timing.tcl > $(4) 2>&1
+endef
+
+# $(call scan_shift,TOP_NETLIST,TILE_NETLIST,DIR): trace the chains, shift
+# through them, and hold the result against the trace
+define scan_shift
+mkdir -p $(3); status=0; \
+$(CHECKS_PYTHON) tests/scan/chains.py $(1) $(2) --json $(3)/chains.json --plusargs $(3)/plusargs.f \
+  > $(3)/trace.log 2>&1 || status=1; \
+cat $(3)/trace.log; \
+printf '%s\n' $(CHECKS_CELLS) $(CHECKS_SRAM_MODELS) $(2) $(1) tests/scan/scan_tb.sv > $(3)/files.f; \
+cat $(3)/plusargs.f >> $(3)/files.f; \
+$(CHECKS_TIMEOUT) $(CHECKS_SIM_RUN) -f $(3)/files.f --top scan_tb > $(3)/sim.log 2>&1 || status=1; \
+$(CHECKS_PYTHON) tests/scan/chains.py $(1) $(2) --compare $(3)/sim.log > $(3)/compare.log 2>&1 || status=1; \
+grep '^chain .*: [0-9]* flops shifted\|FAIL\|no result\|simulation log' $(3)/compare.log || true; \
+grep -m 5 'error\|Error' $(3)/sim.log || true; \
+exit $$status
+endef
+
+# $(call reset_run,TOP_NETLIST,TILE_NETLIST,DIR)
+define reset_run
+mkdir -p $(3); \
+$(CHECKS_PYTHON) tests/reset/prefix_modules.py fp_tile $(2) $(3)/fp_tile.v > /dev/null && \
+printf '%s\n' $(CHECKS_CELLS) $(CHECKS_SRAM_MODELS) $(3)/fp_tile.v $(1) tests/reset/reset_tb.sv > $(3)/files.f && \
+{ status=0; $(CHECKS_TIMEOUT) $(CHECKS_SIM_RUN) -f $(3)/files.f --top reset_tb > $(3)/sim.log 2>&1 || status=1; \
+  grep '^RESET\|rror' $(3)/sim.log || true; grep -m 4 '^X at' $(3)/sim.log || true; exit $$status; }
+endef
+
+# $(call layout_targets,LEVEL,DEF,LEFS,LOG)
+define layout_targets
+env LEVEL=$(1) DEF_FILE=$(2) LEF_FILES='$(3)' \
+  $(CHECKS_TIMEOUT) $(CHECKS_PNR_RUN) flow/report/layout_targets.tcl > $(4) 2>&1
+endef
+
+# $(call accumulator,DEF,SPEF,LOG)
+define accumulator
+env CHECKS=$(CHECKS_DIR) FILE_INSTANCE=$(ACCUMULATOR_FILE) ENTRY_PATTERN='$(ACCUMULATOR_ENTRIES)' \
+  PORT_PATTERN='$(ACCUMULATOR_PORT)' DEF_FILE=$(1) SPEF_FILE=$(2) \
+  SDC_FILE=flow/constraints/fp_tile.func.sdc LEF_FILES='$(CHECKS_LEFS)' \
+  LIB_FILES='$(call corner_libs,$(CHECKS_VTS),SS)' \
+  $(CHECKS_TIMEOUT) $(CHECKS_PNR_RUN) flow/report/accumulator.tcl > $(3) 2>&1
+endef
+
+# the script's own lines, without the tool's
+CHECKS_OWN_LINES = grep -v '^\[INFO\|^\[WARNING\|^read \|^generated-by\|^ *[A-Z0-9_]*_ASAP7_75t_[A-Z]*$$'
+
+.PHONY: checks check-flat-timing check-scan check-reset check-layout check-accumulator checks-bad
+
+checks: check-layout check-reset check-scan check-accumulator check-flat-timing
+
+# Setup is timed at SS, hold at SS and FF, in both modes.
+FLAT_RUNS = func.SS shift.SS func.FF shift.FF
+check-flat-timing:
+	@mkdir -p $(CHECKS_DIR); status=0; \
+	$(foreach run,$(FLAT_RUNS),\
+	  $(call flat_timing,$(basename $(run)),$(subst .,,$(suffix $(run))),$(call signoff_spef,fp_tile,$(subst .,,$(suffix $(run)))),$(CHECKS_DIR)/flat_timing.$(run).log) || status=1; \
+	  grep -h '^flat' $(CHECKS_DIR)/flat_timing.$(run).log || { echo "flat_timing $(run): no result, see $(CHECKS_DIR)/flat_timing.$(run).log"; status=1; };) \
+	exit $$status
+
+check-scan: $(CHECKS_CELLS)
+	@$(call scan_shift,$(SCAN_TOP_NETLIST),$(SCAN_TILE_NETLIST),$(CHECKS_DIR)/scan)
+
+check-reset: $(CHECKS_CELLS)
+	@$(call reset_run,$(RESET_TOP_NETLIST),$(RESET_TILE_NETLIST),$(CHECKS_DIR)/reset)
+
+check-layout:
+	@mkdir -p $(CHECKS_DIR); status=0; \
+	$(call layout_targets,tile,$(CHECKS_TILE_DEF),$(CHECKS_LEFS),$(CHECKS_DIR)/layout.tile.log) || status=1; \
+	$(CHECKS_OWN_LINES) $(CHECKS_DIR)/layout.tile.log; \
+	$(call layout_targets,top,$(CHECKS_TOP_DEF),$(CHECKS_LEFS) $(CHECKS_TILE_LEF) $(CHECKS_SRAM_LEFS),$(CHECKS_DIR)/layout.top.log) || status=1; \
+	$(CHECKS_OWN_LINES) $(CHECKS_DIR)/layout.top.log; \
+	exit $$status
+
+check-accumulator:
+	@mkdir -p $(CHECKS_DIR); status=0; \
+	$(call accumulator,$(ACCUMULATOR_DEF),$(call signoff_spef,fp_tile,SS),$(CHECKS_DIR)/accumulator.log) || status=1; \
+	$(CHECKS_OWN_LINES) $(CHECKS_DIR)/accumulator.log; exit $$status
+
+# Bad inputs, written by tests/cases/checks/bad_inputs.py or made from the
+# good netlists: each check must fail on its own, with the message given.
+# $(call expect_failure,NAME,COMMAND,LOG,MESSAGE)
+define expect_failure
+if ( $(2) ) > /dev/null 2>&1; then \
+  echo "$(1): PASSED on its bad input, see $(3)"; status=1; \
+elif grep -q -- '$(4)' $(3); then \
+  echo "$(1): failed as it should: $$(grep -m 1 -- '$(4)' $(3))"; \
+else \
+  echo "$(1): failed without '$(4)', see $(3)"; status=1; \
+fi;
+endef
+
+BAD_DIR = $(CHECKS_DIR)/bad
+checks-bad: $(CHECKS_CELLS)
+	@rm -rf $(BAD_DIR); status=0; \
+	$(CHECKS_PYTHON) tests/cases/checks/bad_inputs.py $(BAD_DIR); \
+	$(call expect_failure,flat_timing,$(call flat_timing,func,SS,$(BAD_DIR)/foreign.spef,$(BAD_DIR)/flat_timing.log),$(BAD_DIR)/flat_timing.log,annotated no net) \
+	$(CHECKS_PYTHON) tests/scan/rewire.py $(SCAN_TOP_NETLIST) $(BAD_DIR)/broken_chain.v --pin scan_in --instance u_tile_3 || status=1; \
+	$(call expect_failure,scan,( $(call scan_shift,$(BAD_DIR)/broken_chain.v,$(SCAN_TILE_NETLIST),$(BAD_DIR)/scan) ) > $(BAD_DIR)/scan.log 2>&1,$(BAD_DIR)/scan.log,chain 3: FAIL) \
+	$(CHECKS_PYTHON) tests/scan/rewire.py $(RESET_TOP_NETLIST) $(BAD_DIR)/reset_tied.v --pin rst_core_n --value "1'b1" --instance u_tile_3 || status=1; \
+	$(call expect_failure,reset,( $(call reset_run,$(BAD_DIR)/reset_tied.v,$(RESET_TILE_NETLIST),$(BAD_DIR)/reset) ) > $(BAD_DIR)/reset.log 2>&1,$(BAD_DIR)/reset.log,RESET unknown: u_tile_3) \
+	$(call expect_failure,layout,$(call layout_targets,tile,$(BAD_DIR)/slvt_heavy.def,$(CHECKS_LEFS),$(BAD_DIR)/layout.log),$(BAD_DIR)/layout.log,slvt_share  *MISS) \
+	$(call expect_failure,accumulator,$(call accumulator,$(BAD_DIR)/slvt_heavy.def,$(BAD_DIR)/foreign.spef,$(BAD_DIR)/accumulator.log),$(BAD_DIR)/accumulator.log,^accumulator: ) \
+	exit $$status
