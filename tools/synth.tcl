@@ -9,8 +9,13 @@ foreach lef $env(LEF_FILES) { read_lef $lef }
 set_dont_use $env(DONT_USE)
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 
-# sources
-read_rtl -top $env(DESIGN) -ignore_assertions {*}$env(RTL_FILES)
+# sources; a level may keep hardened blocks as black boxes when their views
+# are not built yet
+set boxes {}
+if {[info exists env(BLACKBOXES)]} {
+  foreach module $env(BLACKBOXES) { lappend boxes -blackbox $module }
+}
+read_rtl -top $env(DESIGN) -ignore_assertions {*}$boxes {*}$env(RTL_FILES)
 
 # Units stay as modules, so that layout finds their cells by name; logic is
 # still optimised across their borders, but for the modules kept by name,
