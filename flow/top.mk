@@ -1,0 +1,61 @@
+# Top level: fp_top, with the eight tiles and ten SRAMs as macros
+
+top_DESIGN = fp_top
+top_THREADS = 4
+top_RTL = rtl/fp_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+top_SDC = flow/constraints/fp_top.func.sdc
+
+# hardened tile and kit SRAMs
+TOP_TILE_VIEWS ?= $(BUILD)/fp_tile/views
+TOP_MACRO_LEFS = $(TOP_TILE_VIEWS)/fp_tile.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+TOP_SRAM_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
+top_INPUTS = $(TOP_MACRO_LEFS) $(TOP_TILE_VIEWS)/fp_tile_ss.lib $(TOP_TILE_VIEWS)/fp_tile_ff.lib $(TOP_SRAM_LIBS)
+
+# The kit has no layout for its SRAMs; the tile's comes from its own flow.
+top_GDS = $(BUILD)/fp_tile/6_final.gds
+top_EMPTY_CELLS = fakeram*
+
+top_SETTINGS = TILE_CHANNEL SPINE_HEIGHT SRAM_CHANNEL ROOT_WIDTH MACRO_HALO \
+  PLACE_DENSITY CTS_BUFFERS CTS_ROOT HOLD_MARGIN SETUP_MARGIN \
+  ROUTING_ADJUSTMENT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER
+
+# floorplan
+top_TILE_CHANNEL = 12
+top_SPINE_HEIGHT = 77
+top_SRAM_CHANNEL = 17
+top_ROOT_WIDTH = 17
+top_MACRO_HALO = 1
+
+# placement
+top_PLACE_DENSITY = 0.55
+
+# clock tree
+top_CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+top_CTS_ROOT = BUFx12_ASAP7_75t_R
+top_HOLD_MARGIN = 10
+top_SETUP_MARGIN = 5
+
+# routing: signals on M2 to M7, power above
+top_ROUTING_ADJUSTMENT = 0.1
+top_MIN_LAYER = M2
+top_MIN_CLOCK_LAYER = M4
+top_MAX_LAYER = M7
+
+# pictures: the units in colour
+top_IMAGE_PIXELS = 800
+top_IMAGE_GROUPS = u_voxel_ingress/* u_slab_writer/* u_slab_buffers/* u_broadcast/* \
+  u_result_collector/* u_result_buffers/* u_sum_egress/* u_ahb_slave/* u_config_registers/* \
+  u_config_distributor/*
+
+# floorplan and scan check, and its self-test: each bad copy must fail its own item
+top_CHECK_SCRIPT = flow/top/check.tcl
+top_MUTATE_SCRIPT = flow/top/mutate.tcl
+top_CHECK_FAULTS = pin_side::pins chain_break::scan under_tile::keep-outs far_ingress::ingress \
+  none:MAX_LAYER=M8:settings
+
+$(eval $(call level_flow,top))
+
+top_LEFS += $(TOP_MACRO_LEFS)
+top_LIBS_SS += $(TOP_TILE_VIEWS)/fp_tile_ss.lib $(TOP_SRAM_LIBS)
+top_LIBS_FF += $(TOP_TILE_VIEWS)/fp_tile_ff.lib $(TOP_SRAM_LIBS)

@@ -1,0 +1,102 @@
+# Fujieda-FP top clock tree: tiles balanced by their insertion delay, SRAMs on the register tree
+
+source [file join [file dirname [info script]] .. common stage.tcl]
+
+load_stage
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
+set_dont_use $::env(DONT_USE)
+
+# SRAM clock pins off the tree
+# The tree builder would put the SRAMs on one macro tree with the tiles and
+# clock them well ahead of the registers that they talk to. They are left out
+# here and hung on the register tree once it stands.
+set srams {}
+foreach inst [[block] getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm clk]
+    lappend srams [list $pin [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+# tree
+set cts_options {}
+flow_hook cts
+clock_tree_synthesis -root_buf $::env(CTS_ROOT) -buf_list $::env(CTS_BUFFERS) {*}$cts_options
+
+# Walks a clock net through the tree's buffers and returns the buffers that
+# drive registers.
+proc register_leaves {net} {
+  set leaves {}
+  set drives_registers 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} { lappend leaves {*}[register_leaves $out] }
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+      set drives_registers 1
+    }
+  }
+  if {$drives_registers} {
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { lappend leaves [$pin getInst] }
+    }
+  }
+  return $leaves
+}
+
+# SRAMs on the register tree
+# Each SRAM gets a clock buffer of its own beside its clock pin, a twin of the
+# register leaf whose driver stands nearest and fed from the same net, so the
+# SRAM is clocked with those registers. Its 25 fF clock pin on a shared leaf
+# slowed that leaf's edges to 124 ps.
+set index 0
+foreach entry $srams {
+  lassign $entry pin root
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e30
+  foreach leaf [register_leaves $root] {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set name sram_clock_$index
+  set buffer [odb::dbInst_create [block] [$best getMaster] $name]
+  set net [odb::dbNet_create [block] $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set macro [[$pin getInst] getBBox]
+  set step [dbu [expr {$::env(MACRO_HALO) + 0.5}]]
+  set bx [expr {$x > ([$macro xMin] + [$macro xMax]) / 2 ? $x + $step : $x - $step - [[$best getMaster] getWidth]}]
+  $buffer setLocation $bx [expr {min($y, [$macro yMax] - [[$best getMaster] getHeight])}]
+  $buffer setPlacementStatus PLACED
+  puts [format "sram clock: %s from %s's net, %.1f um away" [[$pin getInst] getName] [$best getName] [um $best_distance]]
+  incr index
+}
+global_connect
+
+# constraints again: propagated clocks, port budgets from the tree
+read_flow_sdc_after_tree
+estimate_parasitics -placement
+report_clock_skew > $::stage_dir/reports/4_cts.skew.rpt
+report_clock_latency > $::stage_dir/reports/4_cts.latency.rpt
+
+# repair behind the tree
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement
+
+report_stage
+save_stage

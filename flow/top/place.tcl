@@ -1,0 +1,30 @@
+# Fujieda-FP top placement: the top's own logic in the spine, timed
+
+source [file join [file dirname [info script]] .. common stage.tcl]
+
+load_stage
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
+set_dont_use $::env(DONT_USE)
+
+# a buffer on every port but the clocks
+buffer_ports -inputs -outputs
+
+# global placement, then the nine scan chains by location
+flow_hook place
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+report_stage
+file rename -force $::stage_dir/reports/$::stage.figures $::stage_dir/reports/$::stage.global.figures
+source $::flow_dir/scan/stitch.tcl
+global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# design rules, then setup
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+check_placement
+
+report_stage
+save_stage
