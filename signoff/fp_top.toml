@@ -2,10 +2,13 @@ include = "signoff/fp_top.limits.toml"
 design = "designs/fp_top.json"
 patience = 4
 
+[vars]
+tile_views = "build/fp_tile/views"
+
 [files]
-synth = "build/fp_top/synth/fp_top.v"
-def = "build/fp_top/finish/fp_top.def"
-gds = "build/fp_top/finish/fp_top.gds"
+synth = "build/fp_top/1_synth.v"
+def = "build/fp_top/6_final.def"
+gds = "build/fp_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +28,62 @@ model = ["sim/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fp_tile"
-lef = "build/fp_tile/views/fp_tile.lef"
-gds = "build/fp_tile/finish/fp_tile.gds"
-lib = { slow = "build/fp_tile/views/fp_tile_ss.lib", fast = "build/fp_tile/views/fp_tile_ff.lib" }
+lef = "$tile_views/fp_tile.lef"
+gds = "build/fp_tile/6_final.gds"
+lib = { slow = "$tile_views/fp_tile_ss.lib", typical = "$tile_views/fp_tile_tt.lib", fast = "$tile_views/fp_tile_ff.lib" }
+
+# scan flops replace the plain ones after the floorplan; the nine chains are
+# stitched after placement, through the tiles
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and nine chains are stitched after placement; the RTL declares the scan ports and ties scan_out low"
+
+# Port budgets of the project's own, beside the specification's functional
+# ones: the AHB-Lite reset on the fabric clock, scan, and every group in the
+# shift mode at the functional figures.
+[[timing.port]]
+name = "rst_fabric_n"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "rst_fabric_n"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1776]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "vox_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.578]
+output_ns = [0.0, 0.578]
+
+[[timing.port]]
+name = "sum_out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# bump points on M9: 7 x 7 bumps at a 50 um pitch, three points on the M9
+# straps under each 16 um pad (written by the top's floorplan)
+[power]
+sources.VDD = [["M9", 17.000, 19.087], ["M9", 17.000, 24.420], ["M9", 17.000, 29.753], ["M9", 17.000, 119.087], ["M9", 17.000, 124.420], ["M9", 17.000, 129.753], ["M9", 17.000, 219.087], ["M9", 17.000, 224.420], ["M9", 17.000, 229.753], ["M9", 17.000, 319.087], ["M9", 17.000, 324.420], ["M9", 17.000, 329.753], ["M9", 67.000, 69.087], ["M9", 67.000, 74.420], ["M9", 67.000, 79.753], ["M9", 67.000, 169.087], ["M9", 67.000, 174.420], ["M9", 67.000, 179.753], ["M9", 67.000, 269.087], ["M9", 67.000, 274.420], ["M9", 67.000, 279.753], ["M9", 117.000, 19.087], ["M9", 117.000, 24.420], ["M9", 117.000, 29.753], ["M9", 117.000, 119.087], ["M9", 117.000, 124.420], ["M9", 117.000, 129.753], ["M9", 117.000, 219.087], ["M9", 117.000, 224.420], ["M9", 117.000, 229.753], ["M9", 117.000, 319.087], ["M9", 117.000, 324.420], ["M9", 117.000, 329.753], ["M9", 167.000, 69.087], ["M9", 167.000, 74.420], ["M9", 167.000, 79.753], ["M9", 167.000, 169.087], ["M9", 167.000, 174.420], ["M9", 167.000, 179.753], ["M9", 167.000, 269.087], ["M9", 167.000, 274.420], ["M9", 167.000, 279.753], ["M9", 217.000, 19.087], ["M9", 217.000, 24.420], ["M9", 217.000, 29.753], ["M9", 217.000, 119.087], ["M9", 217.000, 124.420], ["M9", 217.000, 129.753], ["M9", 217.000, 219.087], ["M9", 217.000, 224.420], ["M9", 217.000, 229.753], ["M9", 217.000, 319.087], ["M9", 217.000, 324.420], ["M9", 217.000, 329.753], ["M9", 267.000, 69.087], ["M9", 267.000, 74.420], ["M9", 267.000, 79.753], ["M9", 267.000, 169.087], ["M9", 267.000, 174.420], ["M9", 267.000, 179.753], ["M9", 267.000, 269.087], ["M9", 267.000, 274.420], ["M9", 267.000, 279.753], ["M9", 317.000, 19.087], ["M9", 317.000, 24.420], ["M9", 317.000, 29.753], ["M9", 317.000, 119.087], ["M9", 317.000, 124.420], ["M9", 317.000, 129.753], ["M9", 317.000, 219.087], ["M9", 317.000, 224.420], ["M9", 317.000, 229.753], ["M9", 317.000, 319.087], ["M9", 317.000, 324.420], ["M9", 317.000, 329.753]]
+sources.VSS = [["M9", 22.000, 69.087], ["M9", 22.000, 74.420], ["M9", 22.000, 79.753], ["M9", 12.000, 69.087], ["M9", 12.000, 74.420], ["M9", 12.000, 79.753], ["M9", 22.000, 169.087], ["M9", 22.000, 174.420], ["M9", 22.000, 179.753], ["M9", 12.000, 169.087], ["M9", 12.000, 174.420], ["M9", 12.000, 179.753], ["M9", 22.000, 269.087], ["M9", 22.000, 274.420], ["M9", 22.000, 279.753], ["M9", 12.000, 269.087], ["M9", 12.000, 274.420], ["M9", 12.000, 279.753], ["M9", 72.000, 19.087], ["M9", 72.000, 24.420], ["M9", 72.000, 29.753], ["M9", 62.000, 19.087], ["M9", 62.000, 24.420], ["M9", 62.000, 29.753], ["M9", 72.000, 119.087], ["M9", 72.000, 124.420], ["M9", 72.000, 129.753], ["M9", 62.000, 119.087], ["M9", 62.000, 124.420], ["M9", 62.000, 129.753], ["M9", 72.000, 219.087], ["M9", 72.000, 224.420], ["M9", 72.000, 229.753], ["M9", 62.000, 219.087], ["M9", 62.000, 224.420], ["M9", 62.000, 229.753], ["M9", 72.000, 319.087], ["M9", 72.000, 324.420], ["M9", 72.000, 329.753], ["M9", 62.000, 319.087], ["M9", 62.000, 324.420], ["M9", 62.000, 329.753], ["M9", 122.000, 69.087], ["M9", 122.000, 74.420], ["M9", 122.000, 79.753], ["M9", 112.000, 69.087], ["M9", 112.000, 74.420], ["M9", 112.000, 79.753], ["M9", 122.000, 169.087], ["M9", 122.000, 174.420], ["M9", 122.000, 179.753], ["M9", 112.000, 169.087], ["M9", 112.000, 174.420], ["M9", 112.000, 179.753], ["M9", 122.000, 269.087], ["M9", 122.000, 274.420], ["M9", 122.000, 279.753], ["M9", 112.000, 269.087], ["M9", 112.000, 274.420], ["M9", 112.000, 279.753], ["M9", 172.000, 19.087], ["M9", 172.000, 24.420], ["M9", 172.000, 29.753], ["M9", 162.000, 19.087], ["M9", 162.000, 24.420], ["M9", 162.000, 29.753], ["M9", 172.000, 119.087], ["M9", 172.000, 124.420], ["M9", 172.000, 129.753], ["M9", 162.000, 119.087], ["M9", 162.000, 124.420], ["M9", 162.000, 129.753], ["M9", 172.000, 219.087], ["M9", 172.000, 224.420], ["M9", 172.000, 229.753], ["M9", 162.000, 219.087], ["M9", 162.000, 224.420], ["M9", 162.000, 229.753], ["M9", 172.000, 319.087], ["M9", 172.000, 324.420], ["M9", 172.000, 329.753], ["M9", 162.000, 319.087], ["M9", 162.000, 324.420], ["M9", 162.000, 329.753], ["M9", 222.000, 69.087], ["M9", 222.000, 74.420], ["M9", 222.000, 79.753], ["M9", 212.000, 69.087], ["M9", 212.000, 74.420], ["M9", 212.000, 79.753], ["M9", 222.000, 169.087], ["M9", 222.000, 174.420], ["M9", 222.000, 179.753], ["M9", 212.000, 169.087], ["M9", 212.000, 174.420], ["M9", 212.000, 179.753], ["M9", 222.000, 269.087], ["M9", 222.000, 274.420], ["M9", 222.000, 279.753], ["M9", 212.000, 269.087], ["M9", 212.000, 274.420], ["M9", 212.000, 279.753], ["M9", 272.000, 19.087], ["M9", 272.000, 24.420], ["M9", 272.000, 29.753], ["M9", 262.000, 19.087], ["M9", 262.000, 24.420], ["M9", 262.000, 29.753], ["M9", 272.000, 119.087], ["M9", 272.000, 124.420], ["M9", 272.000, 129.753], ["M9", 262.000, 119.087], ["M9", 262.000, 124.420], ["M9", 262.000, 129.753], ["M9", 272.000, 219.087], ["M9", 272.000, 224.420], ["M9", 272.000, 229.753], ["M9", 262.000, 219.087], ["M9", 262.000, 224.420], ["M9", 262.000, 229.753], ["M9", 272.000, 319.087], ["M9", 272.000, 324.420], ["M9", 272.000, 329.753], ["M9", 262.000, 319.087], ["M9", 262.000, 324.420], ["M9", 262.000, 329.753], ["M9", 322.000, 69.087], ["M9", 322.000, 74.420], ["M9", 322.000, 79.753], ["M9", 312.000, 69.087], ["M9", 312.000, 74.420], ["M9", 312.000, 79.753], ["M9", 322.000, 169.087], ["M9", 322.000, 174.420], ["M9", 322.000, 179.753], ["M9", 312.000, 169.087], ["M9", 312.000, 174.420], ["M9", 312.000, 179.753], ["M9", 322.000, 269.087], ["M9", 322.000, 274.420], ["M9", 322.000, 279.753], ["M9", 312.000, 269.087], ["M9", 312.000, 274.420], ["M9", 312.000, 279.753]]

@@ -1,0 +1,43 @@
+# Continuous integration and the whole sign-off, for both levels
+
+SIGNOFF = signoff
+CI_DIR = $(BUILD)/ci
+CI_JOBS ?= 8
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
+.PHONY: ci ci-function ci-early signoff signoff-tile signoff-top
+
+ci: ci-function tile-ci ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/fp_top.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/fp_top.function
+	$(SIGNOFF) run signoff/fp_tile.toml --only lock,design --out $(CI_DIR)/fp_tile.function
+
+# CI builds no tile views, so its synthesis of the top keeps the tile as a
+# black box with the RTL's ports.
+CI_TOP_DIR = $(CI_DIR)/fp_top
+$(CI_TOP_DIR)/1_synth.v: $(top_RTL) rtl/tile/fp_tile.sv $(top_SDC) tools/synth.tcl
+	@rm -rf $(CI_TOP_DIR)/synth && mkdir -p $(CI_TOP_DIR)/synth
+	$(call run_logged,$(CI_TOP_DIR)/1_synth.log,\
+	  env DESIGN=fp_top SYNTH_DIR=$(CI_TOP_DIR)/synth THREADS=$(THREADS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES='$(top_RTL) rtl/tile/fp_tile.sv' BLACKBOXES=fp_tile \
+	  SDC_FILE=$(top_SDC) FP_SDC_PURPOSE=flow \
+	  LIB_FILES='$(call corner_libs,$(VTS),SS) $(TOP_SRAM_LIBS)' \
+	  LEF_FILES='$(TECH_LEF) $(call cell_lefs,$(VTS)) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef' \
+	  DONT_USE='$(DONT_USE)' KEEP_MODULES='' SYNTH_EFFORT=medium $(SYNTH_RUN))
+	@cp $(CI_TOP_DIR)/synth/synth.v $@
+
+# The tile is judged on its placed layout, the top on its synthesized netlist.
+ci-early: tile-ci-place $(CI_TOP_DIR)/1_synth.v
+	$(SIGNOFF) run signoff/fp_tile.toml --early $(BUILD)/fp_tile/3_place.def --out $(CI_DIR)/fp_tile.early
+	$(SIGNOFF) run signoff/fp_top.toml --early $(CI_TOP_DIR)/1_synth.v -D tile_views=$(CI_DIR)/no-views --out $(CI_DIR)/fp_top.early
+
+# Every level from the sources to GDS, the sign-off runs one at a time, then
+# the project's own checks.
+signoff: signoff-tile signoff-top checks
+
+signoff-tile: tile-finish tile-views
+	$(SIGNOFF) run signoff/fp_tile.toml
+
+signoff-top: signoff-tile top-finish
+	$(SIGNOFF) run signoff/fp_top.toml
