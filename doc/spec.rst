@@ -402,12 +402,19 @@ face the spine too::
       | tile 4 | tile 5 | tile 6 | tile 7 |   (MX)
       +--------+--------+--------+--------+
 
-A tile of about 28,000 cells is about 3,800 um2 of cells after scan insertion.
-The clock tree, buffering and repair add 8 to 24% by the time it is routed, so
-we size for about 4,400 um2, and 58% utilization gives about 7,600 um2, or
-64 x 119 um. Four tiles with channels of at most 12 um make the die about
-300 um wide. Two tiles and a spine of about 55 um make it about 293 um tall.
-The first placed tile fixes these figures.
+The plan sized a tile of about 28,000 cells at about 3,800 um2 of cells after
+scan insertion, 4,400 um2 once the clock tree, buffering and repair have added
+8 to 24%, and 58% utilization of about 7,600 um2, or 64 x 119 um. The first
+placed tile fixed the real figures. At W = 6 the tile synthesizes to 34,849
+cells, 5,136 um2 with scan flops, and with 8% growth at 58% its core is
+71.93 x 133.65 um in a die of 74.09 x 135.81 um (run tile-w6-first).
+
+Four tiles with channels of 11.35 um make the die 330.43 um wide. The plan's
+spine of about 55 um could not carry the top's horizontal wiring: about 2,000
+nets cross it (the view table's read path, the SRAMs' read data and eight
+117-bit drain buses), and over the SRAMs only M6 is free. Global routing
+overflowed on 17% of the die at 55 um and was clean at 77 um (run top-spine).
+Two tiles and a 77 um spine make the die 348.84 um tall, an aspect of 0.947.
 
 The 256x64 SRAMs (16.72 x 42 um) stand upright in the spine in facing pairs,
 with their pin edges toward a shared logic channel. The slab sets lie on both
