@@ -40,6 +40,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and nine chains are stitched after placement; the RTL declares the scan ports and ties scan_out low"
 
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+reason = "the core reset is asserted asynchronously; it reaches the clk_core flops only through the reset synchronizer and the bridge's clk_fabric half through its own, while vox_in_ready and sum_out_valid are gated by it directly at the ports"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_bridge.acknowledge", "u_config_bridge.request", "u_sequencer.core_busy_level", "u_sequencer.overrun_level", "u_sequencer.saturated_level"]
+reason = "the apply handshake's request and acknowledge, and the status levels held for at least four core cycles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_registers.g_tile[*].parameters"]
+to = ["u_config_distributor.cfg_data"]
+reason = "the view table is frozen from the apply request until the acknowledge falls, and the distributor reads it only while the synchronized request is high"
+
 # Port budgets of the project's own, beside the specification's functional
 # ones: the AHB-Lite reset on the fabric clock, scan, and every group in the
 # shift mode at the functional figures.

@@ -69,9 +69,9 @@ foreach entry $srams {
       set best_distance $distance
     }
   }
-  set name sram_clock_$index
-  set buffer [odb::dbInst_create [block] [$best getMaster] $name]
-  set net [odb::dbNet_create [block] $name]
+  # A cell and a net of one name break the netlist's readers.
+  set buffer [odb::dbInst_create [block] [$best getMaster] sram_clock_buffer_$index]
+  set net [odb::dbNet_create [block] sram_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net

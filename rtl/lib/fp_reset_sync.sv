@@ -1,4 +1,5 @@
-// Reset synchronizer: asserts with the input, releases two edges later
+// Reset synchronizer: the reset reaches the domain's flops two edges after it
+// is asserted or released
 module fp_reset_sync (
   input  logic clk,
   input  logic rst_async_n,
@@ -9,13 +10,13 @@ module fp_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  // The kit's scan flops have no asynchronous reset, so the raw reset is
-  // ANDed in behind the flops to assert the output at once.
   always_ff @(posedge clk) begin
     first_stage <= rst_async_n;
     second_stage <= first_stage;
   end
 
-  assign rst_sync_n = scan_mode ? rst_async_n : (second_stage & rst_async_n);
+  // Ports that must stop at once gate themselves with the raw reset, so the
+  // domain's flops see only the synchronized one.
+  assign rst_sync_n = scan_mode ? rst_async_n : second_stage;
 
 endmodule

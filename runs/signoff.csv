@@ -1,0 +1,15 @@
+name,figure,value
+fp_tile,bench_cycles,22760
+fp_tile,bench_updates_per_cycle,29.72
+fp_tile,cell_area_um2,5431.95
+fp_tile,core_area_um2,9613.18
+fp_tile,die_area_um2,10061.9
+fp_tile,excepted_endpoints,0
+fp_tile,exceptions,2
+fp_tile,hold_slack_ns,0.009805
+fp_tile,period_ns,0.888
+fp_tile,power_mw,11.5445
+fp_tile,setup_slack_ns,0.037768
+fp_tile,synth_cells,34849
+fp_tile,timed_endpoints,19690
+fp_tile,wire_length_um,192401
