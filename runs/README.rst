@@ -1,0 +1,62 @@
+Runs
+====
+
+One line for each run that decided something, newest last. Setup and hold are
+the worst slacks at the slow corner (hold at both corners), with 5% derates
+and 27 ps of setup uncertainty; "flow" figures come from the flow's own
+extraction and timing, "sign-off" figures from the sign-off command. Area is
+the level's own cell area without fill. Each run has a record of its own in
+this folder, named in the first column.
+
+===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
+run                   level stage reached setup WNS TNS      hold WNS overflow  DRC    area um2  decided
+===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
+tile-width            tile  synthesis     \         \        \        \         \      4,783     W = 6
+tile-w8-region        tile  clock tree    -27.4 ps  \        \        \         \      \         release the
+                                                                                                  far-half
+                                                                                                  region
+tile-w8-first         tile  GDS           +21.6 ps  0        +10.5 ps 0         0      5,852     core sizing
+tile-w6-first         tile  GDS           +17.8 ps  0        +9.9 ps  0         0      5,426     outline
+                                                                                                  74.09 x
+                                                                                                  135.81 um
+tile-w6-grid          tile  GDS           \         \        \        \         \      \         M5 straps
+                                                                                                  at 2.7 um
+tile-w6-final         tile  GDS, views    +17.8 ps  0        +9.9 ps  0         0      5,426     tile flow
+                                                                                                  as
+                                                                                                  committed
+signoff-tile-1        tile  sign-off      +22.4 ps  0        +10.0 ps \         0      5,426     port
+                                                                                                  buffers,
+                                                                                                  assertions
+                                                                                                  after reset
+infra-estimates       tile  GDS           +3.9 ps   0        +9.4 ps  0         0      \         tile keeps
+                                                                                                  platform
+                                                                                                  estimates
+top-spine             top   global route  \         \        \        17% of    \      \         spine of
+                                                                      the die                     77 um
+top-first-route       top   GDS           +26.6 ps  0        +10.3 ps 1 edge    0      3,237     top flow
+top-ci-grid           top   placement     \         \        \        \         \      \         macros on
+                                                                                                  grid
+signoff-tile-2        tile  sign-off      +37.8 ps  0        +9.8 ps  \         0      5,432     SIGNOFF
+                                                                                                  PASS
+top-final             top   GDS           +39.9 ps  0        +11.5 ps \         0      3,242     top as
+                                                                                                  committed
+===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
+
+signoff-tile-1 is the first whole sign-off run of the tile (``make
+signoff-tile``, layout of run tile-w6-final). It passed 24 checks and failed
+three: ``gatesim`` (two fabric-side assertions judged the random start before
+reset), ``electrical`` (``drain_grant`` and ``drain_ready`` met logic with no
+buffer) and ``record`` (no figures recorded yet). Excerpts are in
+``signoff-tile-1.txt``.
+
+signoff-tile-2 is the tile's second whole run, after the port buffers and the
+assertions' reset guard, on the layout rebuilt at 06:55 (setup +32.0 ps and
+hold +7.5 ps in the flow). It passed every check (``SIGNOFF PASS``), among
+them IR at 0.13%, power 11.5 mW under the workload, DRC and LVS. Excerpts are
+in ``signoff-tile-2.txt``.
+
+top-final is the top rebuilt with the tile of signoff-tile-2, the reset
+synchronizer without the raw reset behind it and the SRAM clock buffers
+renamed (a cell and a net of one name stopped the sign-off tool's netlist
+reader): setup +39.9 ps and hold +11.5 ps after the flow's extraction, no
+routing violation.
