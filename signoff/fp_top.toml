@@ -75,6 +75,7 @@ input_ns = [0.0, 2.5]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.1776]
+output_ns = [0.0, 0.1776]
 
 [[timing.port]]
 name = "scan_*"
@@ -105,3 +106,9 @@ output_ns = [0.0, 1.0]
 [power]
 sources.VDD = [["M9", 17.000, 19.087], ["M9", 17.000, 24.420], ["M9", 17.000, 29.753], ["M9", 17.000, 119.087], ["M9", 17.000, 124.420], ["M9", 17.000, 129.753], ["M9", 17.000, 219.087], ["M9", 17.000, 224.420], ["M9", 17.000, 229.753], ["M9", 17.000, 319.087], ["M9", 17.000, 324.420], ["M9", 17.000, 329.753], ["M9", 67.000, 69.087], ["M9", 67.000, 74.420], ["M9", 67.000, 79.753], ["M9", 67.000, 169.087], ["M9", 67.000, 174.420], ["M9", 67.000, 179.753], ["M9", 67.000, 269.087], ["M9", 67.000, 274.420], ["M9", 67.000, 279.753], ["M9", 117.000, 19.087], ["M9", 117.000, 24.420], ["M9", 117.000, 29.753], ["M9", 117.000, 119.087], ["M9", 117.000, 124.420], ["M9", 117.000, 129.753], ["M9", 117.000, 219.087], ["M9", 117.000, 224.420], ["M9", 117.000, 229.753], ["M9", 117.000, 319.087], ["M9", 117.000, 324.420], ["M9", 117.000, 329.753], ["M9", 167.000, 69.087], ["M9", 167.000, 74.420], ["M9", 167.000, 79.753], ["M9", 167.000, 169.087], ["M9", 167.000, 174.420], ["M9", 167.000, 179.753], ["M9", 167.000, 269.087], ["M9", 167.000, 274.420], ["M9", 167.000, 279.753], ["M9", 217.000, 19.087], ["M9", 217.000, 24.420], ["M9", 217.000, 29.753], ["M9", 217.000, 119.087], ["M9", 217.000, 124.420], ["M9", 217.000, 129.753], ["M9", 217.000, 219.087], ["M9", 217.000, 224.420], ["M9", 217.000, 229.753], ["M9", 217.000, 319.087], ["M9", 217.000, 324.420], ["M9", 217.000, 329.753], ["M9", 267.000, 69.087], ["M9", 267.000, 74.420], ["M9", 267.000, 79.753], ["M9", 267.000, 169.087], ["M9", 267.000, 174.420], ["M9", 267.000, 179.753], ["M9", 267.000, 269.087], ["M9", 267.000, 274.420], ["M9", 267.000, 279.753], ["M9", 317.000, 19.087], ["M9", 317.000, 24.420], ["M9", 317.000, 29.753], ["M9", 317.000, 119.087], ["M9", 317.000, 124.420], ["M9", 317.000, 129.753], ["M9", 317.000, 219.087], ["M9", 317.000, 224.420], ["M9", 317.000, 229.753], ["M9", 317.000, 319.087], ["M9", 317.000, 324.420], ["M9", 317.000, 329.753]]
 sources.VSS = [["M9", 22.000, 69.087], ["M9", 22.000, 74.420], ["M9", 22.000, 79.753], ["M9", 12.000, 69.087], ["M9", 12.000, 74.420], ["M9", 12.000, 79.753], ["M9", 22.000, 169.087], ["M9", 22.000, 174.420], ["M9", 22.000, 179.753], ["M9", 12.000, 169.087], ["M9", 12.000, 174.420], ["M9", 12.000, 179.753], ["M9", 22.000, 269.087], ["M9", 22.000, 274.420], ["M9", 22.000, 279.753], ["M9", 12.000, 269.087], ["M9", 12.000, 274.420], ["M9", 12.000, 279.753], ["M9", 72.000, 19.087], ["M9", 72.000, 24.420], ["M9", 72.000, 29.753], ["M9", 62.000, 19.087], ["M9", 62.000, 24.420], ["M9", 62.000, 29.753], ["M9", 72.000, 119.087], ["M9", 72.000, 124.420], ["M9", 72.000, 129.753], ["M9", 62.000, 119.087], ["M9", 62.000, 124.420], ["M9", 62.000, 129.753], ["M9", 72.000, 219.087], ["M9", 72.000, 224.420], ["M9", 72.000, 229.753], ["M9", 62.000, 219.087], ["M9", 62.000, 224.420], ["M9", 62.000, 229.753], ["M9", 72.000, 319.087], ["M9", 72.000, 324.420], ["M9", 72.000, 329.753], ["M9", 62.000, 319.087], ["M9", 62.000, 324.420], ["M9", 62.000, 329.753], ["M9", 122.000, 69.087], ["M9", 122.000, 74.420], ["M9", 122.000, 79.753], ["M9", 112.000, 69.087], ["M9", 112.000, 74.420], ["M9", 112.000, 79.753], ["M9", 122.000, 169.087], ["M9", 122.000, 174.420], ["M9", 122.000, 179.753], ["M9", 112.000, 169.087], ["M9", 112.000, 174.420], ["M9", 112.000, 179.753], ["M9", 122.000, 269.087], ["M9", 122.000, 274.420], ["M9", 122.000, 279.753], ["M9", 112.000, 269.087], ["M9", 112.000, 274.420], ["M9", 112.000, 279.753], ["M9", 172.000, 19.087], ["M9", 172.000, 24.420], ["M9", 172.000, 29.753], ["M9", 162.000, 19.087], ["M9", 162.000, 24.420], ["M9", 162.000, 29.753], ["M9", 172.000, 119.087], ["M9", 172.000, 124.420], ["M9", 172.000, 129.753], ["M9", 162.000, 119.087], ["M9", 162.000, 124.420], ["M9", 162.000, 129.753], ["M9", 172.000, 219.087], ["M9", 172.000, 224.420], ["M9", 172.000, 229.753], ["M9", 162.000, 219.087], ["M9", 162.000, 224.420], ["M9", 162.000, 229.753], ["M9", 172.000, 319.087], ["M9", 172.000, 324.420], ["M9", 172.000, 329.753], ["M9", 162.000, 319.087], ["M9", 162.000, 324.420], ["M9", 162.000, 329.753], ["M9", 222.000, 69.087], ["M9", 222.000, 74.420], ["M9", 222.000, 79.753], ["M9", 212.000, 69.087], ["M9", 212.000, 74.420], ["M9", 212.000, 79.753], ["M9", 222.000, 169.087], ["M9", 222.000, 174.420], ["M9", 222.000, 179.753], ["M9", 212.000, 169.087], ["M9", 212.000, 174.420], ["M9", 212.000, 179.753], ["M9", 222.000, 269.087], ["M9", 222.000, 274.420], ["M9", 222.000, 279.753], ["M9", 212.000, 269.087], ["M9", 212.000, 274.420], ["M9", 212.000, 279.753], ["M9", 272.000, 19.087], ["M9", 272.000, 24.420], ["M9", 272.000, 29.753], ["M9", 262.000, 19.087], ["M9", 262.000, 24.420], ["M9", 262.000, 29.753], ["M9", 272.000, 119.087], ["M9", 272.000, 124.420], ["M9", 272.000, 129.753], ["M9", 262.000, 119.087], ["M9", 262.000, 124.420], ["M9", 262.000, 129.753], ["M9", 272.000, 219.087], ["M9", 272.000, 224.420], ["M9", 272.000, 229.753], ["M9", 262.000, 219.087], ["M9", 262.000, 224.420], ["M9", 262.000, 229.753], ["M9", 272.000, 319.087], ["M9", 272.000, 324.420], ["M9", 272.000, 329.753], ["M9", 262.000, 319.087], ["M9", 262.000, 324.420], ["M9", 262.000, 329.753], ["M9", 322.000, 69.087], ["M9", 322.000, 74.420], ["M9", 322.000, 79.753], ["M9", 312.000, 69.087], ["M9", 312.000, 74.420], ["M9", 312.000, 79.753], ["M9", 322.000, 169.087], ["M9", 322.000, 174.420], ["M9", 322.000, 179.753], ["M9", 312.000, 169.087], ["M9", 312.000, 174.420], ["M9", 312.000, 179.753], ["M9", 322.000, 269.087], ["M9", 322.000, 274.420], ["M9", 322.000, 279.753], ["M9", 312.000, 269.087], ["M9", 312.000, 274.420], ["M9", 312.000, 279.753]]
+
+# AHB-Lite inputs that the slave never needs
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "a word slave with zero wait states treats NONSEQ and SEQ alike, so htrans[0] is unused, and every register is 24 bits or fewer, so hwdata[31:24] is reserved"
