@@ -7,6 +7,9 @@ load_stage
 flow_hook place
 apply_padding
 
+# a buffer on every port but the clock, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # The regions have done their work. Buffers of repair and of the tree join no
