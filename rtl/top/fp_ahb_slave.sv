@@ -91,14 +91,19 @@ module fp_ahb_slave (
 
   assign write_data = ahb_hwdata;
 
+  // Checks start once a reset has been seen, because gate-level runs start
+  // the flops from random or all-ones states.
+  bit reset_seen = 1'b0;
+  cover property (@(posedge clk_fabric) rst_fabric_n === 1'b0) reset_seen = 1'b1;
+
   // checks
   idle_without_wait : assert property (
-    @(posedge clk_fabric) disable iff (!rst_fabric_n)
+    @(posedge clk_fabric) disable iff (!rst_fabric_n || !reset_seen)
     ahb_hsel && ahb_hready && !ahb_htrans[1] |=> ahb_hreadyout
   );
 
   error_second_cycle : assert property (
-    @(posedge clk_fabric) disable iff (!rst_fabric_n)
+    @(posedge clk_fabric) disable iff (!rst_fabric_n || !reset_seen)
     !ahb_hreadyout |=> ahb_hreadyout && ahb_hresp
   );
 

@@ -272,6 +272,11 @@ module fp_broadcast
     end
   end
 
+  // Checks start once a reset has been seen, because gate-level runs start
+  // the flops from random or all-ones states.
+  bit reset_seen = 1'b0;
+  cover property (@(posedge clk) rst_n === 1'b0) reset_seen = 1'b1;
+
   // Each count has a flag of its own that says it is not zero. The send
   // decision then starts from flops rather than from a compare.
   for (genvar tile = 0; tile < TILES; tile++) begin : g_credit
@@ -290,10 +295,10 @@ module fp_broadcast
       end
     end
 
-    credit_floor: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_floor: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(send && credit_count[tile] == '0 && !credit_return[tile]));
 
-    credit_ceiling: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_ceiling: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       credit_count[tile] <= CREDIT_BITS'(QUEUE_DEPTH)
       && !(credit_return[tile] && !send && credit_count[tile] == CREDIT_BITS'(QUEUE_DEPTH)));
   end
@@ -304,10 +309,10 @@ module fp_broadcast
              || credit_count != {TILES{CREDIT_BITS'(QUEUE_DEPTH)}};
 
   // no row or token leaves for a pass whose view is not written
-  configured_send: assert property (@(posedge clk) disable iff (!rst_n)
+  configured_send: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     send |-> pass_configured);
 
-  word_queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  word_queue_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     queue_count <= 3'(QUEUE_ENTRIES) && slots <= 3'(QUEUE_ENTRIES));
 
 endmodule

@@ -154,24 +154,31 @@ module fp_config_bridge (
   assign overrun_seen = overrun_fabric && !overrun_fabric_last;
   assign saturated_seen = saturated_fabric && !saturated_fabric_last;
 
+  // Checks start once a reset has been seen, because gate-level runs start
+  // the flops from random or all-ones states.
+  bit rst_core_fabric_n_seen = 1'b0;
+  cover property (@(posedge clk_fabric) rst_core_fabric_n === 1'b0) rst_core_fabric_n_seen = 1'b1;
+  bit rst_core_n_seen = 1'b0;
+  cover property (@(posedge clk_core) rst_core_n === 1'b0) rst_core_n_seen = 1'b1;
+
   // checks
   request_only_when_idle : assert property (
-    @(posedge clk_fabric) disable iff (!rst_core_fabric_n)
+    @(posedge clk_fabric) disable iff (!rst_core_fabric_n || !rst_core_fabric_n_seen)
     apply_request |-> !apply_pending
   );
 
   done_only_when_started : assert property (
-    @(posedge clk_core) disable iff (!rst_core_n)
+    @(posedge clk_core) disable iff (!rst_core_n || !rst_core_n_seen)
     apply_done |-> apply_start
   );
 
   overrun_held : assert property (
-    @(posedge clk_core) disable iff (!rst_core_n)
+    @(posedge clk_core) disable iff (!rst_core_n || !rst_core_n_seen)
     $fell(overrun_level) |-> $past(overrun_level, 2) && $past(overrun_level, 3) && $past(overrun_level, 4)
   );
 
   saturated_held : assert property (
-    @(posedge clk_core) disable iff (!rst_core_n)
+    @(posedge clk_core) disable iff (!rst_core_n || !rst_core_n_seen)
     $fell(saturated_level) |-> $past(saturated_level, 2) && $past(saturated_level, 3) && $past(saturated_level, 4)
   );
 

@@ -92,20 +92,25 @@ module fp_config_distributor
     end
   end
 
+  // Checks start once a reset has been seen, because gate-level runs start
+  // the flops from random or all-ones states.
+  bit reset_seen = 1'b0;
+  cover property (@(posedge clk) rst_n === 1'b0) reset_seen = 1'b1;
+
   // checks
   start_held_until_done : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     $fell(apply_start) |-> $past(apply_done)
   );
 
   writes_only_when_started : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     |cfg_valid |-> $past(apply_start && bank_free)
   );
 
   // a walk cut by a core reset is not resumed
   start_at_first_word : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     $rose(apply_start) |-> tile == '0 && param == '0 && !finished
   );
 

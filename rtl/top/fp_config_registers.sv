@@ -184,24 +184,29 @@ module fp_config_registers
     end
   end
 
+  // Checks start once a reset has been seen, because gate-level runs start
+  // the flops from random or all-ones states.
+  bit reset_seen = 1'b0;
+  cover property (@(posedge clk_fabric) rst_fabric_n === 1'b0) reset_seen = 1'b1;
+
   // checks
   table_frozen : assert property (
-    @(posedge clk_fabric) disable iff (!rst_fabric_n)
+    @(posedge clk_fabric) disable iff (!rst_fabric_n || !reset_seen)
     apply_pending |=> $stable(view_table)
   );
 
   no_write_while_pending : assert property (
-    @(posedge clk_fabric) disable iff (!rst_fabric_n)
+    @(posedge clk_fabric) disable iff (!rst_fabric_n || !reset_seen)
     write_view |-> !apply_pending && !apply_request
   );
 
   overrun_event_kept : assert property (
-    @(posedge clk_fabric) disable iff (!rst_fabric_n)
+    @(posedge clk_fabric) disable iff (!rst_fabric_n || !reset_seen)
     overrun_seen |=> overrun_sticky
   );
 
   saturated_event_kept : assert property (
-    @(posedge clk_fabric) disable iff (!rst_fabric_n)
+    @(posedge clk_fabric) disable iff (!rst_fabric_n || !reset_seen)
     saturated_seen |=> saturated_sticky
   );
 

@@ -194,11 +194,16 @@ module fp_result_collector
 
   assign busy = collecting;
 
+  // Checks start once a reset has been seen, because gate-level runs start
+  // the flops from random or all-ones states.
+  bit reset_seen = 1'b0;
+  cover property (@(posedge clk) rst_n === 1'b0) reset_seen = 1'b1;
+
   // one word to write a cycle
-  single_write: assert property (@(posedge clk) disable iff (!rst_n)
+  single_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(column_valid && second_half));
 
-  single_answer: assert property (@(posedge clk) disable iff (!rst_n)
+  single_answer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $onehot0(drain_valid));
 
 endmodule

@@ -173,24 +173,29 @@ module fp_sequencer
     end
   end
 
+  // Checks start once a reset has been seen, because gate-level runs start
+  // the flops from random or all-ones states.
+  bit reset_seen = 1'b0;
+  cover property (@(posedge clk) rst_n === 1'b0) reset_seen = 1'b1;
+
   // set and buffer order
-  claim_free_set: assert property (@(posedge clk) disable iff (!rst_n)
+  claim_free_set: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     set_claim |-> !set_in_use[set_claim_index]);
 
-  close_claimed_set: assert property (@(posedge clk) disable iff (!rst_n)
+  close_claimed_set: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     slab_close |-> set_in_use[slab_close_set] && !set_full[slab_close_set]);
 
-  release_full_set: assert property (@(posedge clk) disable iff (!rst_n)
+  release_full_set: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     set_release |-> set_full[set_release_index]);
 
-  claim_free_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+  claim_free_buffer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     result_claim |-> !result_claimed[result_claim_index]);
 
-  release_full_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+  release_full_buffer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     result_release |-> result_full[result_release_index]);
 
   // configured, sent and drained stay in order
-  pass_order: assert property (@(posedge clk) disable iff (!rst_n)
+  pass_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     undrained <= 2'd2 && 2'(configured_count - sent_count) <= undrained);
 
 endmodule

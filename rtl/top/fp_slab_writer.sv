@@ -166,8 +166,13 @@ module fp_slab_writer
   assign write_data[2] = word_0_flop;
   assign write_data[3] = word_1_flop;
 
+  // Checks start once a reset has been seen, because gate-level runs start
+  // the flops from random or all-ones states.
+  bit reset_seen = 1'b0;
+  cover property (@(posedge clk) rst_n === 1'b0) reset_seen = 1'b1;
+
   // each beat begins at an even word
-  even_start: assert property (@(posedge clk) disable iff (!rst_n)
+  even_start: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     take |-> !word_count[0]);
 
 endmodule

@@ -156,7 +156,12 @@ module fp_sum_egress
 
   assign busy = streaming || read_valid || data_valid || head_valid || out_valid;
 
-  word_queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start once a reset has been seen, because gate-level runs start
+  // the flops from random or all-ones states.
+  bit reset_seen = 1'b0;
+  cover property (@(posedge clk) rst_n === 1'b0) reset_seen = 1'b1;
+
+  word_queue_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     queue_count <= 3'(QUEUE_ENTRIES) && slots <= 3'(QUEUE_ENTRIES));
 
 endmodule

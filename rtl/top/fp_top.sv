@@ -651,8 +651,13 @@ module fp_top
   // Scan chains are stitched after placement.
   assign scan_out = '0;
 
+  // Checks start once a reset has been seen, because gate-level runs start
+  // the flops from random or all-ones states.
+  bit reset_seen = 1'b0;
+  cover property (@(posedge clk_core) core_reset_n === 1'b0) reset_seen = 1'b1;
+
   // the writer and the broadcast never share a set
-  separate_sets: assert property (@(posedge clk_core) disable iff (!core_reset_n)
+  separate_sets: assert property (@(posedge clk_core) disable iff (!core_reset_n || !reset_seen)
     !(slab_read_valid && slab_write_enable != '0 && slab_write_set == slab_read_set));
 
 endmodule

@@ -97,8 +97,13 @@ module fp_voxel_ingress (
   assign beat_valid = out_valid;
   assign busy = out_valid || pin_valid;
 
+  // Checks start once a reset has been seen, because gate-level runs start
+  // the flops from random or all-ones states.
+  bit reset_seen = 1'b0;
+  cover property (@(posedge clk) rst_n === 1'b0) reset_seen = 1'b1;
+
   // the skid buffer never overflows
-  skid_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  skid_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(skid_count == 2'd2 && skid_push && !skid_pop));
 
 endmodule
