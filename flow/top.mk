@@ -59,3 +59,8 @@ $(eval $(call level_flow,top))
 top_LEFS += $(TOP_MACRO_LEFS)
 top_LIBS_SS += $(TOP_TILE_VIEWS)/fp_tile_ss.lib $(TOP_SRAM_LIBS)
 top_LIBS_FF += $(TOP_TILE_VIEWS)/fp_tile_ff.lib $(TOP_SRAM_LIBS)
+
+# bump points of the floorplan into the sign-off configuration
+.PHONY: top-power-sources
+top-power-sources: $(BUILD)/fp_top/2_floorplan.odb
+	python3 flow/top/power_sources.py $(BUILD)/fp_top/power_sources.txt signoff/fp_top.toml

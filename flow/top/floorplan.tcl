@@ -133,8 +133,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
 # M8 and M9 straps every 5 um: at 10 um the top metals alone gave the east
 # SRAMs 2.7% of drop, and a pad covered one VDD strap but two VSS straps.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.0 -offset 2.0
+# Straps of 1.5 um keep the 1.0 um spacing that wires of the die's height need.
+add_pdn_stripe -grid core -layer M8 -width 1.5 -pitch 5.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.5 -pitch 5.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -150,9 +151,20 @@ define_pdn_grid -name tiles -macro -cells fp_tile -voltage_domains CORE -halo $:
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs: their M4 supply pins meet the M5 straps that cross them
-define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeram7_128x64} -voltage_domains CORE \
+define_pdn_grid -name srams -macro -cells fakeram_256x64 -voltage_domains CORE \
   -halo $::env(MACRO_HALO)
 add_pdn_connect -grid srams -layers {M4 M5}
+
+# The result SRAMs draw as much as the slab SRAMs through half as many supply
+# pins, and the core's straps alone left them 0.7 points of drop above the
+# cells around them. They get M5 and M6 straps of their own.
+define_pdn_grid -name result_srams -macro -cells fakeram7_128x64 -voltage_domains CORE \
+  -halo $::env(MACRO_HALO)
+add_pdn_stripe -grid result_srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.1
+add_pdn_stripe -grid result_srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid result_srams -layers {M4 M5}
+add_pdn_connect -grid result_srams -layers {M5 M6}
+add_pdn_connect -grid result_srams -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
