@@ -270,28 +270,28 @@ then held by the credits. The throughput model counts those stalls.
 Top
 ---
 
-======================== ======================================================
-unit                     function
-======================== ======================================================
-``fp_voxel_ingress``     west-edge input flops, two-entry skid buffer,
-                         ``vox_in_ready`` from a flop
-``fp_slab_writer``       parses descriptors, writes two words a beat into two
-                         buffers of the filling set, closes the slab at its end
-``fp_slab_buffers``      eight ``fp_sram_256x64`` in two ping-pong sets of four
-``fp_broadcast``         reads the draining set one word a cycle, turns
-                         descriptors into coordinates, sends rows and pass-end
-                         tokens to all tiles through feeder flops, under credits
-``fp_result_collector``  grants tile drains in order 0 to 7 and writes one word
-                         a cycle
-``fp_result_buffers``    two ``fp_sram_128x64``, ping-pong, one pass each
-``fp_sum_egress``        streams a full result buffer on ``sum_out_*``
-``fp_ahb_slave``         AHB-Lite protocol on ``clk_fabric``
-``fp_config_registers``  view table, control and status on ``clk_fabric``
-``fp_config_bridge``     four-phase apply handshake into the core domain, and
-                         status back
-``fp_config_distributor`` writes each tile's view bank over the shared bus
-``fp_sequencer``         set and buffer states, pass counts and bank rules
-======================== ======================================================
+========================== ======================================================
+unit                       function
+========================== ======================================================
+``fp_voxel_ingress``       west-edge input flops, two-entry skid buffer,
+                           ``vox_in_ready`` from a flop
+``fp_slab_writer``         parses descriptors, writes two words a beat into two
+                           buffers of the filling set, closes the slab at its end
+``fp_slab_buffers``        eight ``fp_sram_256x64`` in two ping-pong sets of four
+``fp_broadcast``           reads the draining set one word a cycle, turns
+                           descriptors into coordinates, sends rows and pass-end
+                           tokens to all tiles through feeder flops, under credits
+``fp_result_collector``    grants tile drains in order 0 to 7 and writes one word
+                           a cycle
+``fp_result_buffers``      two ``fp_sram_128x64``, ping-pong, one pass each
+``fp_sum_egress``          streams a full result buffer on ``sum_out_*``
+``fp_ahb_slave``           AHB-Lite protocol on ``clk_fabric``
+``fp_config_registers``    view table, control and status on ``clk_fabric``
+``fp_config_bridge``       four-phase apply handshake into the core domain, and
+                           status back
+``fp_config_distributor``  writes each tile's view bank over the shared bus
+``fp_sequencer``           set and buffer states, pass counts and bank rules
+========================== ======================================================
 
 Wrappers keep kit cells and macros out of the units: ``fp_clock_gate``
 (ICGx1 with a test enable), ``fp_sync_bit`` (two flops), ``fp_reset_sync``,
@@ -449,3 +449,13 @@ rows (up to two transaxial segments a cycle), and the sustained workload's
 passes are at least two slabs long. The testbench prints
 ``FIGURE updates_per_cycle``, counted over the whole workload from the first
 accepted beat to the last sums word.
+
+Stacks clipped by the window are the hard case. With voxels one detector row
+tall, a tile sees A = 1 and 7 (or 3 and 5) on alternate rows, and a 7 fills
+two cycles with one lane to spare. The throughput model of the clipped case
+(``model/throughput.py clipped_stacks``) packs the lanes to 77% on the tiles
+with A = 1 and 7, which is about 24.5 updates per cycle between the pass's
+fill and its drain. That case is a single short pass, so with fill and drain
+counted it gives 21.4 in the model and 20.5 in the bench
+(``FIGURE clipped_updates_per_cycle``). A long workload made only of clipped
+stacks would sit close to the target and has not been run.

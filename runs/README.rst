@@ -40,6 +40,24 @@ signoff-tile-2        tile  sign-off      +37.8 ps  0        +9.8 ps  \         
                                                                                                   PASS
 top-final             top   GDS           +39.9 ps  0        +11.5 ps \         0      3,242     top as
                                                                                                   committed
+signoff-top-1         top   sign-off      \         \        \        \         \      3,242     reset
+                                                                                                  crossing
+                                                                                                  and drop
+                                                                                                  open
+top-ir-reset          top   GDS           +64.0 ps  0        +10.2 ps \         0      3,214     reset
+                                                                                                  bypass
+                                                                                                  cell,
+                                                                                                  SRAM and
+                                                                                                  top straps
+signoff-top-2         top   sign-off      +45.2 ps  0        +10.5 ps \         0      3,233     VSS drop
+                                                                                                  2.0036%
+signoff-tile-3        tile  sign-off      +37.8 ps  0        +9.8 ps  \         0      5,432     top checks
+                                                                                                  wait for
+                                                                                                  reset
+signoff-tile-4        tile  sign-off      +37.8 ps  0        +9.8 ps  \         0      5,432     SIGNOFF
+                                                                                                  PASS
+signoff-top-3         top   sign-off      +64.3 ps  0        +10.4 ps \         0      3,214     SIGNOFF
+                                                                                                  PASS
 ===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
 
 signoff-tile-1 is the first whole sign-off run of the tile (``make
@@ -60,3 +78,31 @@ synchronizer without the raw reset behind it and the SRAM clock buffers
 renamed (a cell and a net of one name stopped the sign-off tool's netlist
 reader): setup +39.9 ps and hold +11.5 ps after the flow's extraction, no
 routing violation.
+
+signoff-top-1 is the top's first whole run, on the layout of top-final. It
+failed ``crossings`` (the raw core reset reached the flops through a
+redundant term of the synthesized scan bypass) and ``ir`` (3.11% on VDD and
+2.73% on VSS at the result SRAMs, against 2.0%), and two configuration gaps
+that a rerun of ``sdc`` and ``structure`` cleared. Its DRC had not ended when
+the session stopped. Excerpts are in ``signoff-top-1.txt``.
+
+top-ir-reset covers the fixes of those two misses, judged with ``--only``
+runs of the sign-off command in folders of their own (``top-ir-reset.rst``).
+
+signoff-top-2 is the second whole run of the top, with the reset bypass cell
+and M8 and M9 straps every 5 um. It missed VSS drop by 0.0036 points, and its
+``levels`` check failed because the tile's report predated a change to the
+top's assertions (``signoff-top-2.txt``). signoff-tile-3 is the tile's run on
+that commit, which failed only ``gatesim`` on those assertions.
+
+signoff-tile-4 and signoff-top-3 are the whole runs of commit 2659a64, one
+after the other, and both gave ``SIGNOFF PASS``. The top's run was recorded
+into ``signoff.csv``. Its DRC ran the deck on the 238 of 1,190 windows that
+the command draws, and took 61 minutes. Excerpts are in
+``signoff-tile-4.txt`` and ``signoff-top-3.txt``.
+
+check-flat-timing on the netlists and parasitics of signoff-tile-4 and
+signoff-top-3 (``make check-flat-timing``) gave setup +27.1 ps at SS and hold
++9.9 ps at FF in the functional mode, and +30.6 ps of hold at SS. The shift
+mode met with the same hold figures.
+

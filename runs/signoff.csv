@@ -13,3 +13,19 @@ fp_tile,setup_slack_ns,0.037768
 fp_tile,synth_cells,34849
 fp_tile,timed_endpoints,19690
 fp_tile,wire_length_um,192401
+fp_top,bench_clipped_updates_per_cycle,20.47
+fp_top,bench_cycles,22760
+fp_top,bench_updates_per_cycle,29.72
+fp_top,cell_area_um2,3214.22
+fp_top,core_area_um2,24801.8
+fp_top,die_area_um2,115266
+fp_top,excepted_endpoints,734
+fp_top,exceptions,7
+fp_top,hold_slack_ns,0.010408
+fp_top,max_delays_ns,10.888
+fp_top,period_ns,0.888
+fp_top,power_mw,160.985
+fp_top,setup_slack_ns,0.064267
+fp_top,synth_cells,15578
+fp_top,timed_endpoints,21842
+fp_top,wire_length_um,409378

@@ -1,5 +1,5 @@
 Top run: macros on the 10 nm grid, and no free input in the flow
-===============================================================
+================================================================
 
 The checks that CI runs on the placed top (``make top-ci-place``) failed on
 the layout of run top-first-route:

@@ -13,40 +13,47 @@ under the top `fp_top`, which also holds ten SRAMs.
 
 ## Status
 
-The tile is signed off: its whole sign-off run gave SIGNOFF PASS
-(runs/signoff-tile-2.txt, commit 29121d2's layout). The top reaches GDS and
-meets timing in the flow; its whole sign-off run and what it left open are in
-runs/signoff-top-1.txt and `signoff/pending`. The design as a whole is
-**not signed off**.
+Both levels are signed off. The whole sign-off runs of commit 2659a64 gave
+SIGNOFF PASS for the tile (runs/signoff-tile-4.txt) and then for the top
+(runs/signoff-top-3.txt), in both modes at every corner, and the top's figures
+are recorded in runs/signoff.csv. The project's own checks (`make checks`)
+passed on the same layouts. What stays open is listed below and in
+`signoff/pending`.
 
 RTL freeze is declared at commit 29121d2. Later RTL changes need a reason from
-a report, a review or a failing test. The outline that the tile's 58%
+a report, a review or a failing test, and two have been made since: the
+reset synchronizer's scan bypass became a kit cell (the crossing check), and
+the top's assertions wait for a reset (the tile's gate-level run). Both are
+described in runs/top-ir-reset.rst. The outline that the tile's 58%
 utilization gives, from the routed top, is a die of 330.43 x 348.84 um
 (115,265 um2), with tiles of 74.09 x 135.81 um.
 
 ## Targets and measured figures
 
-Figures are from commit 29121d2 and the run named beside each.
+Figures are from commit 2659a64 and the run named beside each.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, tile | 888 ps at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +37.8 ps, hold +9.8 ps (SS, TT, FF, both modes) | signoff-tile-2 |
-| core clock, top | the same; fabric clock 2.0 ns | setup +39.9 ps, hold +11.5 ps (flow's extraction) | top-final |
-| flat timing across both levels | no negative slack | func SS setup +22.4 ps, hold +10.0 ps at FF | check-flat-timing (tile layout of signoff-tile-1) |
-| sustained workload | at least 24 updates per cycle, bit-exact | 29.72, every sums word compared | bench `test=workload` |
-| tile size | about 28,000 cells | 34,849 cells synthesized at W = 6 | tile-width |
-| tile utilization | 58% | 57.0% | signoff-tile-2 |
+| core clock, tile | 888 ps at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +37.8 ps, hold +9.8 ps (SS, TT, FF, both modes) | signoff-tile-4 |
+| core clock, top | the same; fabric clock 2.0 ns | setup +64.3 ps, hold +10.4 ps (SS, TT, FF, both modes) | signoff-top-3 |
+| flat timing across both levels | no negative slack | func SS setup +27.1 ps, hold +9.9 ps at FF, shift met | check-flat-timing on signoff-tile-4 and signoff-top-3 |
+| sustained workload | at least 24 updates per cycle, bit-exact | 29.72, every sums word compared | signoff-top-3, bench `test=workload` |
+| tile size | about 28,000 cells | 34,849 cells synthesized at W = 6 | tile-width, signoff-tile-4 |
+| tile utilization | 58% | 57.0% | signoff-tile-4 |
 | SLVT share | at most 32% of cells | 0% | check-layout |
-| static IR drop | 3% per rail, 1.0% in the tile | tile 0.13% | signoff-tile-2 |
+| static IR drop | 3% per rail: 1.0% in the tile, 2.0% at the top | tile 0.13%; top 1.26% VDD, 1.78% VSS | signoff-tile-4, signoff-top-3 |
+| power | reported | tile 11.5 mW, top 161 mW on the workload at TT | signoff-tile-4, signoff-top-3 |
 | outline | near-square, channels at most 12 um | aspect 0.947, channels 11.35 um | check-layout |
 | accumulator report | share of tile area, read-to-write slack per port | 19.3%; +108.6, +112.7, +81.9, +99.7 ps | doc/accumulator.rst |
-| coverage | 90% of lines and branches | 99.5% lines, 97.4% branches | signoff-tile-2 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | mutant check on the bench of commit f0b99ba |
+| coverage | 90% of lines and branches | 100% of 943 lines, 100% of 362 branches | signoff-top-3 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (one proved equivalent), 19 of 20 | signoff-top-3 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels | signoff-tile-4, signoff-top-3 |
 
 ## Open items
 
-- The top's own sign-off items that failed stand in `signoff/pending` with
-  their figures (runs/signoff-top-1.txt).
+- The sign-off command's DRC ran the deck on 238 of the top's 1,190 windows,
+  which it draws itself, and leaves out 16 rules that stock blocks break too.
+  The other windows were not checked.
 - The locked cell counts (56,000 for the tile, 28,000 for the top) are twice
   the requirements' plan; they are listed in `signoff/pending`.
 - The tile is 25% over its planned 28,000 cells, because the boundary mapper
@@ -56,6 +63,12 @@ Figures are from commit 29121d2 and the run named beside each.
   insertion delay from its Liberty, not a hand-built trunk.
 - The SRAMs have typical timing views only, so every figure on an SRAM path is
   an estimate with a 10% derate.
+- VSS drop at the top leaves 0.22 points to its 2.0% share, at the result
+  SRAMs. The drop figures assume the bump map of `doc/integration.rst`.
+- A long workload made only of stacks clipped by the window has not been run.
+  The model puts its steady state at about 24.5 updates per cycle, close to
+  the target, and the bench's short clipped case gives 20.47 with its fill and
+  drain counted (doc/spec.rst, Throughput).
 - One control mutant survives; `tb/README.rst` gives the argument that it
   changes nothing at the ports.
 
@@ -63,7 +76,7 @@ Figures are from commit 29121d2 and the run named beside each.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (also `.ci/run`): the testbench with coverage and mutants, the tile's flow through placement with equivalence and the floorplan and scan check, and the early sign-off of both levels; about 19 minutes |
+| `make ci` | the test command (also `.ci/run`): the testbench with coverage and mutants, the tile's flow through placement with equivalence and the floorplan and scan check, and the early sign-off of both levels; about 17 minutes |
 | `make signoff` | every level from the sources to GDS and views, both sign-off runs and the project's own checks |
 | `make checks` | the project's own checks: flat timing, scan shift, four-state reset, layout targets, accumulator report |
 | `make tile-route`, `make top-place`, ... | single stages; see `flow/README.rst` |
