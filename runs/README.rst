@@ -106,3 +106,22 @@ signoff-top-3 (``make check-flat-timing``) gave setup +27.1 ps at SS and hold
 +9.9 ps at FF in the functional mode, and +30.6 ps of hold at SS. The shift
 mode met with the same hold figures.
 
+
+clock-trees is the project's own measurement of the clock trees of commit
+2659a64 (``make tile-clock-tree top-clock-tree``), the arrival at every sink
+at SS with the final parasitics and propagated clocks:
+
+=================================== ======= ================ =========
+sinks                               count   arrival ps       spread ps
+=================================== ======= ================ =========
+tile flops, from the tile's pin     4,847   222.6 to 249.1   26.5
+top clk_core flops                  2,726   425.9 to 439.8   14.0
+tile clock pins at the top          8       187.0 to 215.3   28.3
+SRAM clock pins                     10      437.0 to 453.5   16.5
+top clk_fabric flops                1,790   282.4 to 297.5   15.1
+=================================== ======= ================ =========
+
+A tile's flops are therefore clocked 409.6 to 464.4 ps after the top's
+``clk_core`` port, around the top's own flops at 425.9 to 439.8 ps. The
+sign-off command's port-register skew at SS is 5.0 ps for ``clk_core`` and
+8.7 ps for ``clk_fabric`` at the top, and 7.1 ps in the tile.

@@ -48,6 +48,7 @@ Figures are from commit 2659a64 and the run named beside each.
 | coverage | 90% of lines and branches | 100% of 943 lines, 100% of 362 branches | signoff-top-3 |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 (one proved equivalent), 19 of 20 | signoff-top-3 |
 | DRC and LVS | no class of error beyond a stock block's | pass at both levels | signoff-tile-4, signoff-top-3 |
+| clock trees | insertion delay and skew at each level | tile 222.6 to 249.1 ps (26.5 ps); top flops 425.9 to 439.8 ps, tile pins 187.0 to 215.3 ps | clock-trees |
 
 ## Open items
 
@@ -79,6 +80,7 @@ Figures are from commit 2659a64 and the run named beside each.
 | `make ci` | the test command (also `.ci/run`): the testbench with coverage and mutants, the tile's flow through placement with equivalence and the floorplan and scan check, and the early sign-off of both levels; about 17 minutes |
 | `make signoff` | every level from the sources to GDS and views, both sign-off runs and the project's own checks |
 | `make checks` | the project's own checks: flat timing, scan shift, four-state reset, layout targets, accumulator report |
+| `make tile-clock-tree`, `make top-clock-tree` | clock arrival at every sink of the final layout |
 | `make tile-route`, `make top-place`, ... | single stages; see `flow/README.rst` |
 
 The project needs the installed `signoff` command, which is the sign-off; the
