@@ -25,3 +25,7 @@ the tile's core was sized anew from W = 6 (see ``flow/README.rst``).
 
 Not checked: whether the mapper can be made smaller; the counts come from
 the RTL as it stood, before its own tests had run.
+
+The top's own logic, with the eight tiles as blocks, synthesizes to 15,578
+cells against the plan's 14,000 (sign-off run signoff-top-3, figure
+``synth_cells`` in ``signoff.csv``). The tile of that run has 34,849.

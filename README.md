@@ -39,6 +39,7 @@ Figures are from commit 2659a64 and the run named beside each.
 | flat timing across both levels | no negative slack | func SS setup +27.1 ps, hold +9.9 ps at FF, shift met | check-flat-timing on signoff-tile-4 and signoff-top-3 |
 | sustained workload | at least 24 updates per cycle, bit-exact | 29.72, every sums word compared | signoff-top-3, bench `test=workload` |
 | tile size | about 28,000 cells | 34,849 cells synthesized at W = 6 | tile-width, signoff-tile-4 |
+| top size | about 14,000 cells of its own | 15,578 cells synthesized | signoff-top-3 |
 | tile utilization | 58% | 57.0% | signoff-tile-4 |
 | SLVT share | at most 32% of cells | 0% | check-layout |
 | static IR drop | 3% per rail: 1.0% in the tile, 2.0% at the top | tile 0.13%; top 1.26% VDD, 1.78% VSS | signoff-tile-4, signoff-top-3 |
