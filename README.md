@@ -78,7 +78,7 @@ Figures are from commit 2659a64 and the run named beside each.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (also `.ci/run`): the testbench with coverage and mutants, the tile's flow through placement with equivalence and the floorplan and scan check, and the early sign-off of both levels; about 17 minutes |
+| `make ci` | the test command (also `.ci/run`): the testbench with coverage and mutants, the tile's flow through placement with equivalence and the floorplan and scan check, and the early sign-off of both levels; about 13 to 17 minutes |
 | `make signoff` | every level from the sources to GDS and views, both sign-off runs and the project's own checks |
 | `make checks` | the project's own checks: flat timing, scan shift, four-state reset, layout targets, accumulator report |
 | `make tile-clock-tree`, `make top-clock-tree` | clock arrival at every sink of the final layout |
