@@ -1,9 +1,11 @@
 # Fujieda-FP tile: the specification's limits
 kind = "block"
 kit = "asap7"
+# cell ceiling at twice the estimate of 28,000, held as the bar itself
 cells = 56000
 
 [limits]
+size_ratio = 1.0
 ir_drop_pct = 1.0
 
 [routing]
@@ -23,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline frozen with the RTL: 74.09 x 135.81 um
+[[goal]]
+figure = "die_area_um2"
+max = 10070.0

@@ -1,9 +1,11 @@
 # Fujieda-FP top level: the specification's limits
 kind = "block"
 kit = "asap7"
+# cell ceiling at twice the estimate of 14,000, held as the bar itself
 cells = 28000
 
 [limits]
+size_ratio = 1.0
 ir_drop_pct = 2.0
 
 [routing]
@@ -66,3 +68,8 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 24.0
+
+# outline frozen with the RTL: 330.43 x 348.84 um
+[[goal]]
+figure = "die_area_um2"
+max = 115300.0
