@@ -152,3 +152,24 @@ checks-bad: $(CHECKS_CELLS)
 	$(call expect_failure,layout,$(call layout_targets,tile,$(BAD_DIR)/slvt_heavy.def,$(CHECKS_LEFS),$(BAD_DIR)/layout.log),$(BAD_DIR)/layout.log,slvt_share  *MISS) \
 	$(call expect_failure,accumulator,$(call accumulator,$(BAD_DIR)/slvt_heavy.def,$(BAD_DIR)/foreign.spef,$(BAD_DIR)/accumulator.log),$(BAD_DIR)/accumulator.log,^accumulator: ) \
 	exit $$status
+
+# Long runs of the testbench outside CI and sign-off: the RTL of both levels
+# with the kit cells that it instantiates and the SRAM models, one case
+# folder a run, each with its own log.
+BENCH_DIR = $(BUILD)/bench
+BENCH_FILES = $(CHECKS_CELLS) $(sort $(CHECKS_SRAM_MODELS) $(top_RTL) $(tile_RTL)) \
+  tb/fp_ahb_master.sv tb/fp_stream_sender.sv tb/fp_sums_checker.sv tb/fp_tb.sv
+BENCH_TIMEOUT = timeout 3600
+LONG_CASES = clipped_workload
+
+.PHONY: bench-long
+bench-long: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(LONG_CASES)))
+
+$(BENCH_DIR)/%.log: $(BENCH_FILES) $$(wildcard tests/cases/%/*.hex)
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/$*.f
+	@echo "run: bench +test=$*"
+	@$(BENCH_TIMEOUT) $(CHECKS_SIM_RUN) -f $(BENCH_DIR)/$*.f --top fp_tb +test=$* +cases=tests/cases > $@.new 2>&1; \
+	  status=$$?; grep -h 'updates per cycle\|^FIGURE\|^model\|^ERROR\|^BENCH' $@.new; \
+	  if [ $$status -eq 0 ] && tail -1 $@.new | grep -q '^BENCH PASS'; then mv $@.new $@; \
+	  else echo "bench +test=$*: failed (exit $$status), see $@.new"; exit 1; fi

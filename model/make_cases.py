@@ -497,6 +497,41 @@ def clipped_stacks():
     return case
 
 
+CLIPPED_WORKLOAD_PASSES = 6
+CLIPPED_WORKLOAD_REPEATS = 4
+
+
+def clipped_workload():
+    """A long workload made only of clipped stacks: six passes, each of the
+    clipped_stacks pattern four times over with fresh voxel values, and each
+    pass's tables shifted in u so that every apply carries new tables."""
+    case = Case("clipped_workload", "six long passes of stacks one row tall with edges between row edges")
+    generator = random.Random(707)
+    pitch = 4096
+    fraction = 1229
+    expected = {0: {1, 7}, 1: {3, 5}}
+    for number in range(CLIPPED_WORKLOAD_PASSES):
+        views = []
+        for t in range(TILES):
+            below = 4 if t % 2 == 0 else 2
+            views.append(parallel_view(-pitch // 2 + 157 * t + 61 * number,
+                                       (2 * COLUMNS - 1) * pitch // 68, 41,
+                                       5000, fraction - below * pitch, pitch))
+        spans = []
+        for _ in range(CLIPPED_WORKLOAD_REPEATS):
+            for y in range(27):
+                for chunk in range(4):
+                    for z in (0, 4):
+                        spans.append(crafted_span(8 * chunk + y % 3, y, z, 8, generator))
+        for x, y, z, rows in spans:
+            for t in range(TILES):
+                transaxial, axial = fp_model.row_segments(views[t], x & 1023, y, z)
+                assert len(axial) in expected[t % 2], "tile %d: %d axial segments" % (t, len(axial))
+        case.add_pass(views, [(x & 1023, y, z, rows) for x, y, z, rows in spans])
+    case.program_in_order()
+    return case
+
+
 # Core cycles from the second apply to the clear. In the RTL simulation,
 # waits from 1300 to 3600 cycles all land after pass 0's first saturation
 # and before its drain.
@@ -624,7 +659,7 @@ def stream_edges():
 
 
 BUILDERS = [small, full_drain, pass_end_miss, view_change, clipped_stacks, saturate,
-            stream_edges, workload]
+            stream_edges, workload, clipped_workload]
 
 
 def check_case(case):
