@@ -33,8 +33,10 @@ ci-early: tile-ci-place $(CI_TOP_DIR)/1_synth.v
 	$(SIGNOFF) run signoff/fp_top.toml --early $(CI_TOP_DIR)/1_synth.v -D tile_views=$(CI_DIR)/no-views --out $(CI_DIR)/fp_top.early
 
 # Every level from the sources to GDS, the sign-off runs one at a time, then
-# the project's own checks.
-signoff: signoff-tile signoff-top checks
+# the project's own checks, which read the runs' netlists and parasitics and
+# so start only after both runs, also under make -j.
+signoff: signoff-tile signoff-top
+	$(MAKE) checks
 
 signoff-tile: tile-finish tile-views
 	$(SIGNOFF) run signoff/fp_tile.toml
