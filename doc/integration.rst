@@ -1,80 +1,188 @@
 Integration notes
 =================
 
-``fp_top`` is delivered as a hard block with its GDS, a LEF abstract, Liberty
-timing models at SS and FF, the final netlist, its parasitics and the
-constraints by mode. The eight ``fp_tile`` instances inside it are hardened
-once and placed as copies, so the same views also exist for the tile.
+Chip integration takes ``fp_top`` as a hard block. Its eight ``fp_tile``
+instances are hardened once and placed as copies (the south row mirrored in
+y), and the tile's views are handed off too, since the top's views hold the
+tile as a macro. Figures here come from the layouts of commit 10ea185, built
+from an empty build folder, and the runs named beside them; the runs table
+is in ``runs/README.rst``.
 
 Hand-off views
 --------------
 
-``make signoff`` builds both levels from the sources and leaves the views in
-the build folder, and ``make top-views`` adds the top's abstract and timing
-models. The files are not kept in the repository.
+``make signoff`` builds both levels from the sources and signs them off, and
+``make handoff`` then writes the views below into ``build/handoff/`` with a
+manifest (``MANIFEST.txt``) that gives each file's size, SHA-256, the step
+that made it, the commit and the sign-off runs of the same layouts. No view is
+kept in the repository.
 
-======================================== =============================================
-file                                     content
-======================================== =============================================
-``build/fp_tile/6_final.gds``            tile layout
-``build/fp_tile/views/fp_tile.lef``      tile abstract, pins on the south edge on M5,
-                                         supply pins on M6
-``build/fp_tile/views/fp_tile_ss.lib``   tile timing model at SS (0.63 V, 100 C)
-``build/fp_tile/views/fp_tile_ff.lib``   tile timing model at FF
-``build/fp_top/6_final.gds``             top layout, tiles and SRAMs included
-``build/fp_top/6_final.v``               top netlist with the tiles as instances
-``build/fp_top/views/fp_top.lef``        top abstract, 330.43 x 348.84 um, signal pins
-                                         on M4 on the west and east edges of the spine
-``build/fp_top/views/fp_top_ss.lib``     top timing model at SS, and ``_ff`` at FF
-``build/signoff/<level>/parasitics/``    extracted parasitics of each level
-``flow/constraints/fp_top.func.sdc``     functional mode
-``flow/constraints/fp_top.shift.sdc``    scan shift mode
-======================================== =============================================
+=============================== ===============================================================
+file (in ``fp_tile/``, ``fp_top/``) how it is made
+=============================== ===============================================================
+``NAME.gds``                    final layout, merged with the kit's cells by KLayout; the top's
+                                holds the tile's layout; the kit's SRAMs have no layout and
+                                stay empty cells
+``NAME.lef``                    abstract of the final database; the tile's is the one that the
+                                top's flow and sign-off read
+``NAME_ss.lib``, ``_tt``,       timing model of the routed level at one corner, written in a
+``_ff``                         session with only that corner loaded, on extracted parasitics,
+                                from the constraints without a driver on the clock port; the
+                                tile's are the ones that the top's sign-off read, which the
+                                manifest checks by SHA-256 against that run's inputs
+``NAME.v``                      final netlist without fill, tap and decap cells
+``NAME_physical.v``             final netlist with them
+``NAME_ss.spef``, ``_ff``       extraction of the final database by the kit's rules; the kit has
+                                one set of rules, so both files hold the same extraction
+``NAME.func.sdc``, ``.shift``   each mode's constraints as the sign-off reads them (scan_en held
+                                by case analysis, a BUFx2 driver on every input), written from
+                                the final database with every value resolved and no script
+                                sourced; port delays count from a register clock pin, which is
+                                how the constraints place them at the mean clock arrival
+=============================== ===============================================================
 
-Clocks and resets
------------------
+Ports
+-----
 
-``clk_core`` enters at the west end of the spine and ``clk_fabric`` at the east
-edge. They are asynchronous to each other, and every crossing between them
-goes through the apply handshake or a two-flop synchronizer (see the
-specification, Configuration and apply). ``rst_core_n`` may be asserted at any
-time and must stay low for at least 6 ns. ``rst_fabric_n`` is the AHB-Lite
-HRESETn and must be released synchronously to ``clk_fabric``.
-
-Port timing
------------
-
-================= ============== ========================================================
-ports             clock          outside delay, in and out
-================= ============== ========================================================
-``vox_in_*``      clk_core       578 ps
-``sum_out_*``     clk_core       400 ps
-``ahb_*``         clk_fabric     1.0 ns
-``scan_*``        both           shift mode only, at 10 ns
-================= ============== ========================================================
-
-Delays count from the mean clock arrival at the block's registers. Every port
+Every signal pin of the top is on M4, on the west or east edge of the spine
+(y = 137.8 to 211.0 um of the 348.84 um height). Budgets are outside delays,
+in and out, from the mean clock arrival at the block's registers; every port
 is driven by a BUFx2 cell and loaded with 10 fF in the constraints.
 
-Scan
-----
+=============================== ====== ===== ============ ==============================
+ports                           side   layer clock        outside delay (func; shift)
+=============================== ====== ===== ============ ==============================
+``clk_core``                    west   M4    \            clock, 888 ps; 10 ns in shift
+``rst_core_n``                  west   M4    asynchronous asserted at any time (below)
+``vox_in_data[127:0]``,         west   M4    clk_core     578 ps; 578 ps
+``vox_in_valid``,
+``vox_in_ready``
+``scan_en``, ``scan_mode``,     west   M4    clk_core,    shift only: 2.0 ns;
+``scan_in[8:0]``,                            clk_fabric   func: 177.6 ps, held at 0
+``scan_out[8:0]``
+``clk_fabric``                  east   M4    \            clock, 2.0 ns; 10 ns in shift
+``rst_fabric_n``                east   M4    clk_fabric   0.5 ns; 2.5 ns (released
+                                                          synchronously)
+``sum_out_data[63:0]``,         east   M4    clk_core     400 ps; 400 ps
+``sum_out_last``,
+``sum_out_valid``,
+``sum_out_ready``
+``ahb_*`` (AHB-Lite slave)      east   M4    clk_fabric   1.0 ns; 1.0 ns
+``VDD``, ``VSS``                top    M9    \            straps, see Power
+=============================== ====== ===== ============ ==============================
 
-Nine chains. Chain t (0 to 7) runs through tile t's chain and then a share of
-the top's core flops, and chain 8 holds the fabric flops. In the shift mode
-``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. The
-chains use the kit's SDFH cells, which have only an inverted output, so a
-chain inverts at every stage.
+The tile's pins, for reference, are all on its south edge (the spine side) on
+M5, with VDD and VSS on M6: run (broadcast) pins at x = 4.0 to 13.2 um,
+configuration at 29.7 to 32.5, ``clk_core`` at 36.3, reset, scan and status at
+38.6 to 39.0, and drain pins at 45.5 to 56.8 um. Each tile pin has 60% of the
+period as its outside delay, in and out.
+
+Clocks
+------
+
+``clk_core`` and ``clk_fabric`` are asynchronous to each other; every
+crossing goes through the apply handshake or a two-flop synchronizer (the
+specification, Configuration and apply). Arrival at every sink was measured
+at SS with the final parasitics and propagated clocks by ``make
+tile-clock-tree`` and ``make top-clock-tree`` (run clock-trees):
+
+=================================== ======= ================ =========
+sinks, from the level's clock port  count   arrival ps       spread ps
+=================================== ======= ================ =========
+tile flops, from the tile's pin     4,847   222.6 to 249.1   26.5
+top clk_core flops                  2,726   425.9 to 439.8   14.0
+tile clock pins at the top          8       187.0 to 215.3   28.3
+SRAM clock pins                     10      437.0 to 453.5   16.5
+top clk_fabric flops                1,790   282.4 to 297.5   15.1
+=================================== ======= ================ =========
+
+A tile's flops are clocked 409.6 to 464.4 ps after the top's ``clk_core``
+port. The chip's tree must deliver each clock to the top's port pin with the
+skew that its own constraints allow between that pin and the chip's logic
+that talks to the block; the block's port budgets count from the mean arrival
+at its registers (403 ps for ``clk_core`` and 266 ps for ``clk_fabric``
+at SS, as the sign-off run signoff-top-4 computes it), so the chip should balance its registers that face
+the block to that insertion delay. The timing models carry these latencies.
+
+Resets
+------
+
+Each domain may be reset alone; no order between them is needed.
+
+============== ===================================================================
+reset          sequencing
+============== ===================================================================
+rst_core_n     asserted and released at any time, with no relation to either
+               clock, and held low for at least 6 ns. Both edges reach the core
+               flops through a two-flop synchronizer on clk_core (two cycles,
+               one more in the tiles, which register it at their input), so a
+               pulse shorter than that can be missed. ``vox_in_ready`` and
+               ``sum_out_valid`` are forced low directly by the port as long as
+               it is low. Core reset alone clears every core register except
+               the view banks, and the apply handshake's fabric half.
+rst_fabric_n   AHB-Lite HRESETn: asserted and released synchronously to
+               clk_fabric, at least one clk_fabric cycle low. ``ahb_hreadyout``
+               is high while it is low, and the first transfer after release is
+               taken. Fabric reset alone clears the AHB slave, ``CTRL`` and the
+               sticky status bits; the view table and an outstanding apply stay.
+============== ===================================================================
+
+The bench covers each alone (``+test=core_reset``, ``+test=fabric_reset``),
+and ``make check-reset`` simulates the synthesized netlists from an all-X
+start through the reset sequence (0 X among 45 control outputs).
 
 Power
 -----
 
-The top carries VDD and VSS on M7 to M9, with M8 and M9 straps of 1.6 um every
-5 um. The grid expects a checkerboard of 7 x 7 bumps at a 50 um pitch, VDD and
-VSS alternating, each a 16 um pad over the M9 straps of its net. The drop
-figures assume exactly these bumps, and a denser or wider bump map can only
-lower them.
+The top carries VDD and VSS on M7 to M9: M8 and M9 straps of 1.5 um every 5 um,
+and M5 and M6 straps of their own over the result SRAMs. The tile's grid ends
+on M6, where the top's grid joins it. The drop figures assume a checkerboard of
+7 x 7 bumps at a 50 um pitch, VDD and VSS alternating, each a 16 um pad over
+the M9 straps of its net, with three source points on the straps under each
+pad (``make top-power-sources`` writes them). A denser or wider bump map can
+only lower the drop.
 
-The static IR limit of 3% per rail is shared out as 2.0% in the top and 1.0%
-in each tile, measured from the bump points on M9. The sign-off run of the top
-gave 1.26% on VDD, at a slab SRAM, and 1.78% on VSS, at a result SRAM, and the
-tile gave 0.13% alone (runs signoff-top-3 and signoff-tile-4).
+================ ====================== =========================================
+level            share of the 3% drop   static drop at TT on the workload
+================ ====================== =========================================
+fp_tile          1.0%                   0.13% (0.9 mV), run signoff-tile-5
+fp_top           2.0%                   1.26% on VDD at a slab SRAM, 1.78% on VSS
+                                        at a result SRAM, run signoff-top-4
+================ ====================== =========================================
+
+Power on the sustained workload at TT (20.5 us, ``+test=workload``): 11.5 mW a
+tile (run signoff-tile-5) and 161 mW for the top, of which 154 mW is in its
+macros (the eight tiles, each counted with its own run's power, and the ten
+SRAMs) (run signoff-top-4).
+
+Scan
+----
+
+Nine chains, every flop scanned (43,292 flops, none off a chain, from
+``make check-scan``). Chain t (0 to 7) runs through tile t and then a share of
+the top's ``clk_core`` flops, 5,187 or 5,188 flops each; chain 8 holds the
+1,790 ``clk_fabric`` flops. Chains never mix clock domains. The chains use the
+kit's SDFH cells, which have only an inverted output, so chains 1 and 3 invert
+from ``scan_in`` to ``scan_out`` and the others do not.
+
+The shift mode: ``scan_en`` = 1 and ``scan_mode`` = 1 (``scan_mode`` bypasses
+the reset synchronizer, and ``scan_en`` holds every clock gate open through
+its SE pin), both
+clocks at 100 MHz, scan ports with 2.0 ns outside delays. ``make check-scan``
+shifts a pattern through all nine chains of the final netlists and compares it
+with the traced order.
+
+Estimates and what was not checked
+----------------------------------
+
+- The kit's SRAMs have typical timing views only. Every path to or from an
+  SRAM is timed on them at every corner with a 10% derate, so those slacks,
+  and the SRAMs' share of power, are estimates.
+- The sign-off command's DRC ran the kit's deck on 238 of the top's 1,190
+  windows of 10 um, which it draws itself, and on 36 of the tile's 112. The
+  other windows were not checked. It leaves out 16 rules that stock blocks
+  break too (counted as stock markers, not judged).
+- The kit has no LVS deck; the sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device.
+- The kit's SRAMs have no layout, so the GDS holds them as empty cells.
+- The drop figures assume the bump map above.

@@ -382,6 +382,14 @@ Each tile pin gets 60% of the period as outside delay, in and out. The top's
 feeder flop and the tile's port flop then share the remaining 40% each, and
 flat timing across both levels checks their sum.
 
+Hold is repaired in each level to a margin of 10 ps over the 8 ps hold
+uncertainty, so the tile's timing alone leaves room for hold inside a tile to
+come out worse in flat timing than alone. The tile alone gave +9.8 ps at FF
+(signoff-tile-5), and flat timing across both levels gave +9.9 ps at FF, with
++19.7 ps on the paths that cross between the levels (check-flat-timing of the
+clean build, commit 10ea185). Flat was 0.1 ps better than alone, so none of
+the 9.8 ps that the tile's budget leaves above its uncertainty was used.
+
 The SRAMs have only typical timing views, so they carry a 10% derate and their
 figures are estimates. Their pins are on one edge on M4 and need about 50 ps
 of hold buffering at every corner.
@@ -457,5 +465,30 @@ two cycles with one lane to spare. The throughput model of the clipped case
 with A = 1 and 7, which is about 24.5 updates per cycle between the pass's
 fill and its drain. That case is a single short pass, so with fill and drain
 counted it gives 21.4 in the model and 20.5 in the bench
-(``FIGURE clipped_updates_per_cycle``). A long workload made only of clipped
-stacks would sit close to the target and has not been run.
+(``FIGURE clipped_updates_per_cycle``).
+
+A long workload made only of clipped stacks, ``clipped_workload``, has six
+passes of 6,912 rows, each the clipped pattern four times over with fresh
+voxel values and each pass with new tables. ``make bench-long`` runs it
+outside CI and sign-off, with every sums word compared with the model's:
+
+======================== ============ ============ ==========================
+run                      cycles       updates per  note
+                                      cycle
+======================== ============ ============ ==========================
+throughput model         116,915      24.34
+bench, RTL (bench-long)  122,170      23.29        bit-exact, BENCH PASS
+======================== ============ ============ ==========================
+
+This input class falls short of the target of 24 by 0.71 updates per cycle,
+or 3%. The sustained-workload target stays measured on the sustained workload
+(29.72). The model shows the cause: on the tiles that see A = 1 and 7, 23% of
+the lanes stay idle in the cycles where they issue (106,232 of 462,968 lane
+slots), because a row of 7 updates takes two cycles and packing across rows
+fills at most two transaxial segments a cycle. The broadcast serves all tiles
+together, so those tiles pace it through their credits (69,393 cycles in which
+the broadcast waits for credits), while the tiles with A = 3 and 5 starve for
+about 17,500 cycles each. The RTL takes 4.5% more cycles than the model here,
+as on the short clipped case (4.3%), against 0.4% on the sustained workload;
+the stage in which the RTL loses those cycles against the model has not been
+traced.
