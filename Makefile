@@ -44,6 +44,8 @@ FLOW_COMMON = flow/common/stage.tcl flow/common/pdn.tcl flow/common/clock_roots.
 
 # $(call stamp,FILE,INPUTS,VALUES) rewrites FILE only when the content of the
 # inputs or the values change, so that a stage reruns on content, not dates.
+# Inputs are named relative to the checkout, so that another checkout of the
+# same commit finds the stamps of a build folder current.
 define stamp
 	@mkdir -p $(dir $(1))
 	@{ sha256sum $(2); printf '%s\n' '$(subst ','\'',$(3))'; } > $(1).new
@@ -63,7 +65,7 @@ endef
 # expanded a second time, so that a level can add to them after level_flow.
 define pnr_stage
 $$($(1)_DIR)/$(2).stamp: $$($(1)_DIR)/$(3) $$$$($(1)_INPUTS) FORCE
-	$$(call stamp,$$@,$$($(1)_DIR)/$(3) $(4) $$(FLOW_COMMON) $$($(1)_SDC) $$(wildcard $$(PNR_HOOKS)/*.tcl) $$($(1)_INPUTS),$$($(1)_STAMPED_ENV))
+	$$(call stamp,$$@,$$($(1)_DIR)/$(3) $(4) $$(FLOW_COMMON) $$($(1)_SDC) $$(patsubst $$(CURDIR)/%,%,$$(wildcard $$(PNR_HOOKS)/*.tcl)) $$($(1)_INPUTS),$$($(1)_STAMPED_ENV))
 $$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
 	$$(call run_logged,$$($(1)_DIR)/logs/$(2).log,\
 	  env $$($(1)_ENV) INPUT=$$($(1)_DIR)/$(3) STAGE=$(2) $$(PNR_RUN) $(4))

@@ -52,6 +52,9 @@ if left_empty:
 # the top and the cells below it
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+# no dates in the library and structure headers, so that the same layout
+# always gives the same file
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(out, save)
 step(f"wrote {out}, {len(used)} kinds of cell")
