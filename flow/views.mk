@@ -1,5 +1,10 @@
 # Hand-off views of both levels, from the final databases, with a manifest.
-# make handoff; nothing here is committed.
+# make handoff, after make signoff; nothing here is committed. The layouts and
+# views that sign-off judged are not prerequisites, so that handoff never
+# builds them again (make would remake even an order-only prerequisite whose
+# inputs are newer); the recipes copy or read them as they are and fail when
+# one is missing, and the manifest holds each against the SHA-256 that the
+# sign-off runs recorded for their inputs.
 
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_LEVELS = tile top
@@ -11,15 +16,15 @@ handoff_files = $(1)/$(1).gds $(1)/$(1).lef $(1)/$(1)_ss.lib $(1)/$(1)_tt.lib $(
   $(foreach mode,$(HANDOFF_MODES),$(1)/$(1).$(mode).sdc)
 
 define handoff_level
-$(HANDOFF_DIR)/$$($(1)_DESIGN)/copied: $$($(1)_DIR)/6_final.gds \
-    $$(addprefix $$($(1)_DIR)/views/$$($(1)_DESIGN),.lef _ss.lib _tt.lib _ff.lib)
+$(HANDOFF_DIR)/$$($(1)_DESIGN)/copied: FORCE
 	@mkdir -p $$(dir $$@)
 	cp $$($(1)_DIR)/6_final.gds $$(dir $$@)$$($(1)_DESIGN).gds
 	cp $$(addprefix $$($(1)_DIR)/views/$$($(1)_DESIGN),.lef _ss.lib _tt.lib _ff.lib) $$(dir $$@)
 	@touch $$@
 
-$(HANDOFF_DIR)/$$($(1)_DESIGN)/%.written: $$($(1)_DIR)/6_final.odb flow/common/handoff.tcl \
+$(HANDOFF_DIR)/$$($(1)_DESIGN)/%.written: flow/common/handoff.tcl FORCE \
     flow/constraints/$$($(1)_DESIGN).%.sdc
+	@test -f $$($(1)_DIR)/6_final.odb || { echo "handoff: no $$($(1)_DIR)/6_final.odb, run make signoff first"; exit 1; }
 	$$(call run_logged,$$($(1)_DIR)/logs/9_handoff_$$*.log,\
 	  env $$($(1)_ENV) STAGE=9_handoff_$$* MODE=$$* MODE_SDC=flow/constraints/$$($(1)_DESIGN).$$*.sdc \
 	  INPUT=$$($(1)_DIR)/6_final.odb OUTPUT_DIR=$(HANDOFF_DIR)/$$($(1)_DESIGN) $$(PNR_RUN) flow/common/handoff.tcl)
@@ -36,5 +41,5 @@ handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 	  --expect $(call handoff_files,fp_tile) $(call handoff_files,fp_top) \
 	  $(foreach run,$(wildcard $(BUILD)/signoff/*/report.json $(BUILD)/release/*/report.json),\
 	    --run $(notdir $(patsubst %/,%,$(dir $(run))))$(if $(findstring /release/,$(run)),-release)=$(run)) \
-	  --tile-read-by $(BUILD)/signoff/fp_top/report.json \
-	  --tile-views $(foreach view,.lef _ss.lib _tt.lib _ff.lib,fp_tile/fp_tile$(view)=$(TOP_TILE_VIEWS)/fp_tile$(view))
+	  $(foreach design,fp_tile fp_top,--same $(BUILD)/signoff/$(design)/report.json,$(design)/$(design).gds,build/$(design)/6_final.gds) \
+	  $(foreach view,.lef _ss.lib _tt.lib _ff.lib,--same $(BUILD)/signoff/fp_top/report.json,fp_tile/fp_tile$(view),$(TOP_TILE_VIEWS)/fp_tile$(view))

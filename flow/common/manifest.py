@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Writes the hand-off folder's manifest: each file with its size, SHA-256
 and the step that made it, the commit of the checkout, and the sign-off runs
-of the same layouts. It fails on a missing file, and when a tile view handed
-off differs from the one that the top's sign-off run read."""
+of the same layouts. It fails on a missing file, and when a file handed off
+differs from the one that a sign-off run read (by the SHA-256 that the run's
+report gives for its inputs)."""
 
 import argparse
 import datetime
@@ -51,8 +52,8 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--expect", nargs="+", required=True, help="files the folder must hold")
     parser.add_argument("--run", action="append", default=[], help="NAME=REPORT.json of a sign-off run")
-    parser.add_argument("--tile-read-by", help="the top's report.json, whose inputs name the tile's views")
-    parser.add_argument("--tile-views", nargs="*", default=[], help="HANDED=READ pairs of tile views")
+    parser.add_argument("--same", action="append", default=[],
+                        help="REPORT.json,HANDED,READ: HANDED must equal the READ that the run read")
     arguments = parser.parse_args()
 
     problems = []
@@ -87,27 +88,30 @@ def main():
                                              made_by(relative)))
     lines.append("")
 
-    if arguments.tile_read_by:
-        try:
-            with open(arguments.tile_read_by) as handle:
-                inputs = json.load(handle)["inputs"]
-        except (OSError, ValueError, KeyError) as error:
-            inputs = None
-            problems.append("the top's report names no inputs: %s" % error)
-        lines.append("tile views against the inputs of %s:" % arguments.tile_read_by)
-        for pair in arguments.tile_views:
-            handed, read = pair.split("=", 1)
-            if inputs is None:
-                continue
-            if read not in inputs:
-                problems.append("the top's sign-off read no %s" % read)
-            elif handed not in sums:
-                problems.append("%s was not handed off" % handed)
-            elif inputs[read] != sums[handed]:
-                problems.append("%s differs from the %s that the top's sign-off read" % (handed, read))
-            else:
-                lines.append("  %s is the %s that it read" % (handed, read))
-        lines.append("")
+    if arguments.same:
+        lines.append("files handed off against the inputs of the sign-off runs:")
+    reports = {}
+    for item in arguments.same:
+        report, handed, read = item.split(",")
+        if report not in reports:
+            try:
+                with open(report) as handle:
+                    reports[report] = json.load(handle)["inputs"]
+            except (OSError, ValueError, KeyError) as error:
+                reports[report] = None
+                problems.append("%s names no inputs: %s" % (report, error))
+        inputs = reports[report]
+        if inputs is None:
+            continue
+        if read not in inputs:
+            problems.append("the run of %s read no %s" % (report, read))
+        elif handed not in sums:
+            problems.append("%s was not handed off" % handed)
+        elif inputs[read] != sums[handed]:
+            problems.append("%s differs from the %s that the run of %s read" % (handed, read, report))
+        else:
+            lines.append("  %s is the %s that %s read" % (handed, read, os.path.dirname(report)))
+    lines.append("")
 
     lines.extend("PROBLEM: %s" % problem for problem in problems)
     lines.append("manifest: %d files, %s" % (len(sums), "FAIL" if problems else "complete"))
