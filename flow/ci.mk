@@ -41,5 +41,7 @@ signoff: signoff-tile signoff-top
 signoff-tile: tile-finish tile-views
 	$(SIGNOFF) run signoff/fp_tile.toml
 
-signoff-top: signoff-tile top-finish
+# The top's own abstract and timing models are not read by its sign-off, but
+# chip integration takes them (make handoff), so the build makes them too.
+signoff-top: signoff-tile top-finish top-views
 	$(SIGNOFF) run signoff/fp_top.toml
