@@ -58,6 +58,18 @@ signoff-tile-4        tile  sign-off      +37.8 ps  0        +9.8 ps  \         
                                                                                                   PASS
 signoff-top-3         top   sign-off      +64.3 ps  0        +10.4 ps \         0      3,214     SIGNOFF
                                                                                                   PASS
+signoff-tile-5        tile  sign-off      +37.8 ps  0        +9.8 ps  \         0      5,432     SIGNOFF
+                                                                                                  PASS,
+                                                                                                  clean
+                                                                                                  build
+signoff-top-4         top   sign-off      +64.3 ps  0        +10.4 ps \         0      3,214     SIGNOFF
+                                                                                                  PASS,
+                                                                                                  clean
+                                                                                                  build
+release-tile-1        tile  sign-off      +37.8 ps  0        +9.8 ps  \         0      5,432     release
+                                                                                                  1.0
+release-top-1         top   sign-off      +64.3 ps  0        +10.4 ps \         0      3,214     release
+                                                                                                  1.0
 ===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
 
 signoff-tile-1 is the first whole sign-off run of the tile (``make
@@ -125,3 +137,15 @@ A tile's flops are therefore clocked 409.6 to 464.4 ps after the top's
 ``clk_core`` port, around the top's own flops at 425.9 to 439.8 ps. The
 sign-off command's port-register skew at SS is 5.0 ps for ``clk_core`` and
 8.7 ps for ``clk_fabric`` at the top, and 7.1 ps in the tile.
+
+signoff-tile-5 and signoff-top-4 are the whole runs of the clean build: a
+fresh clone of commit 10ea185 with an empty build folder, ``make -j2
+signoff``, 74 minutes to the end of the own checks, all passed
+(``clean-build.rst``). Their layouts are byte for byte those of commit
+2659a64, and every figure in ``signoff.csv`` came out the same, so the file
+was not recorded again.
+
+release-tile-1 and release-top-1 are ``signoff run --release`` of both levels
+on commit 89868f3 (tag ``v1.0``) and that build, each SIGNOFF PASS with
+``release`` true (``release-1.0.rst``).
+
