@@ -5,10 +5,12 @@ The accumulator file (``u_file`` in ``fp_tile``) holds the window's 24 sums of
 28 bits in flip-flops, with four read-modify-write ports and a drain port.
 Each port's read mux, 28-bit adder and saturation stay in a module of their
 own (``u_port_0`` to ``u_port_3``), so that its read-to-write path can be
-timed alone. The figures below were read by ``make check-accumulator`` from
-the routed tile of the sign-off run that passed (runs/signoff-tile-2.txt),
-with the sign-off tool's extracted parasitics at the slow corner (SS, 0.63 V,
-100 C), 5% derates and 27 ps of setup uncertainty.
+timed alone. The figures below were read by ``make check-accumulator
+SIGNOFF_OUT=build/release`` from the routed tile of release 1.0, as the release
+run release-tile-1 wrote it, with that run's extracted parasitics at the slow
+corner (SS, 0.63 V, 100 C), 5% derates and 27 ps of setup uncertainty. The
+own check of the clean build (runs/clean-build.rst) read the same figures from
+signoff-tile-5.
 
 Share of the tile
 -----------------

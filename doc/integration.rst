@@ -12,13 +12,14 @@ Hand-off views
 --------------
 
 ``make signoff`` builds both levels from the sources and signs them off, and
-``make handoff`` then writes the views below into ``build/handoff/`` with a
+``make handoff`` then writes the views below into ``build/handoff/fp_tile/``
+and ``build/handoff/fp_top/`` (``NAME`` is the level's design) with a
 manifest (``MANIFEST.txt``) that gives each file's size, SHA-256, the step
 that made it, the commit and the sign-off runs of the same layouts. No view is
 kept in the repository.
 
 =============================== ===============================================================
-file (in ``fp_tile/``, ``fp_top/``) how it is made
+file                            how it is made
 =============================== ===============================================================
 ``NAME.gds``                    final layout, merged with the kit's cells by KLayout; the top's
                                 holds the tile's layout; the kit's SRAMs have no layout and
@@ -180,8 +181,9 @@ Estimates and what was not checked
   and the SRAMs' share of power, are estimates.
 - The sign-off command's DRC ran the kit's deck on 238 of the top's 1,190
   windows of 10 um, which it draws itself, and on 36 of the tile's 112. The
-  other windows were not checked. It leaves out 16 rules that stock blocks
-  break too (counted as stock markers, not judged).
+  other windows were not checked. It leaves out 14 rules at the top and 10 in
+  the tile that stock blocks break too (counted as stock markers, not
+  judged).
 - The kit has no LVS deck; the sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device.
 - The kit's SRAMs have no layout, so the GDS holds them as empty cells.

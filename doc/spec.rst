@@ -416,6 +416,10 @@ scan insertion, 4,400 um2 once the clock tree, buffering and repair have added
 placed tile fixed the real figures. At W = 6 the tile synthesizes to 34,849
 cells, 5,136 um2 with scan flops, and with 8% growth at 58% its core is
 71.93 x 133.65 um in a die of 74.09 x 135.81 um (run tile-w6-first).
+The corrected plan is therefore about 35,000 cells a tile at W = 6, against
+the requirements' estimate of about 28,000. The boundary mapper, which does
+not depend on W, accounts for the difference (16,844 cells, 44% of the tile
+at W = 8 in the first synthesis, run tile-width).
 
 Four tiles with channels of 11.35 um make the die 330.43 um wide. The plan's
 spine of about 55 um could not carry the top's horizontal wiring: about 2,000
