@@ -65,7 +65,8 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=issue_rate"
     ]
   },
   "spec": "doc/spec.rst",

@@ -69,9 +69,10 @@ C2   Row coordinates can't be derived for  serious  Span descriptors in the voxe
      a slab that is not a box.                      in the slab buffers with their rows.          y = 0 and 11 to 20 at y = 1),
                                                                                                   ``test=workload``
 C3   Voxel stacks clipped by the window    serious  The issue stage packs across segments and     ``test=clipped_stacks`` (its own
-     give axial counts of 1 and 7, and              rows, up to two transaxial segments a cycle,  throughput figure), throughput model
-     one transaxial segment a cycle limits          behind a short segment queue.
-     packing to 73%.
+     give axial counts of 1 and 7, and              rows, up to two transaxial segments a cycle,  throughput figure), throughput model;
+     one transaxial segment a cycle limits          behind a short segment queue.                 ``test=issue_rate`` and the end of
+     packing to 73%.                                                                              ``test=ahb_protocol`` (2.5 cycles a row
+                                                                                                  of ten updates)
 C4   The first AHB transfer after a        serious  The fabric flops take ``rst_fabric_n``        ``test=fabric_reset`` (a VIEW write in
      fabric reset is acknowledged but lost          directly as their synchronous reset, because  the first cycle after release, read back)
      while the slave is still held by its           AHB-Lite releases it synchronously.

@@ -17,6 +17,11 @@ module fp_tb;
   localparam int PASS_TAIL_CYCLES = 300;
   localparam int BUSY_READS = 40;
 
+  // issue_rate's pass: rows that give every tile two transaxial segments of
+  // five axial segments each, ten updates a row
+  localparam int RATE_ROWS = 800;
+  localparam int RATE_UPDATES = 10;
+
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [31:0] APPLY_PENDING = 32'h01;
@@ -801,6 +806,86 @@ module fp_tb;
     end
   endtask
 
+  // A pass whose rows give every tile two transaxial segments of five axial
+  // segments each, all of zero voxels, so every sum is 0. The issue stage
+  // fills four lanes a cycle and packs across segments and rows, so ten
+  // updates take 2.5 cycles a row, slower than the merge's two segments and
+  // the credits' 1.5 cycles; a segment issued on its own would take two
+  // cycles, or four a row. The first sums word must come within 2.5 cycles a
+  // row plus the tail after the pass's last beat. Each tile has the five
+  // segments from another stack: rising and falling, one to two rows a
+  // voxel, with voxel 1 or 2 across the window's lower or upper edge.
+  task automatic issue_rate_pass(inout int beat);
+    logic [23:0] rate_m0 [8];
+    logic [23:0] rate_mz [8];
+    longint start;
+    longint cycles;
+    int first_word;
+    int words;
+    int limit;
+    bit error;
+
+    rate_m0 = '{24'(2048), 24'(6144), 24'(-6144), 24'(10240), 24'(22528), 24'(14336), 24'(-10240), 24'(-9216)};
+    rate_mz = '{24'(8192), 24'(4096), 24'(4096), 24'(-4096), 24'(-4096), 24'(-8192), 24'(6144), 24'(7168)};
+    master.plan_clear();
+    for (int tile = 0; tile < 8; tile++) begin
+      master.plan_write(view_address(tile, 0), 32'h0000_1000);
+      master.plan_write(view_address(tile, 1), 32'h0);
+      master.plan_write(view_address(tile, 2), 32'h0);
+      master.plan_write(view_address(tile, 3), 32'(5096 + 1700 * tile));
+      master.plan_write(view_address(tile, 4), 32'h0);
+      master.plan_write(view_address(tile, 5), 32'h0);
+      master.plan_write(view_address(tile, 6), 32'h0000_1000);
+      master.plan_write(view_address(tile, 7), {8'h00, rate_m0[tile]});
+      master.plan_write(view_address(tile, 8), {8'h00, rate_mz[tile]});
+    end
+    master.run_plan();
+    master.write(CTRL, 32'h1, error);
+    if (error) begin
+      report("APPLY of the issue rate pass got ERROR");
+    end
+    wait_apply_done();
+
+    first_word = sums.expected_count;
+    for (int w = 0; w < PASS_WORDS; w++) begin
+      sums.expected[first_word + w] = 64'h0;
+    end
+    sums.expected_count = first_word + PASS_WORDS;
+    words = 1 + RATE_ROWS;
+    for (int b = 0; b < (words + 1) / 2; b++) begin
+      sender.beats[beat + b] = '0;
+    end
+    sender.beats[beat][63:0] = {2'b11, 21'h0, 11'(RATE_ROWS), 10'd0, 10'd0, 10'd0};
+    beat += (words + 1) / 2;
+    sender.beat_count = beat;
+
+    while (sender.accepted < beat) @(posedge clk_core);
+    start = core_cycle;
+    while (sums.received <= first_word) @(posedge clk_core);
+    cycles = core_cycle - start;
+    limit = RATE_ROWS * RATE_UPDATES / 4 + PASS_TAIL_CYCLES;
+    $display("%0d rows of %0d updates a tile: first sums word %0d cycles after the last beat (limit %0d)",
+             RATE_ROWS, RATE_UPDATES, cycles, limit);
+    if (cycles > longint'(limit)) begin
+      report($sformatf("first sums word %0d cycles after the last beat of %0d rows of %0d updates, limit %0d",
+                       cycles, RATE_ROWS, RATE_UPDATES, limit));
+    end
+    while (sums.received < sums.expected_count) @(posedge clk_core);
+  endtask
+
+  task automatic issue_rate_test();
+    int beat;
+    sender.clear();
+    sums.clear();
+    startup();
+    time_limit_ns = 100000.0;
+    sender.enable = 1;
+    beat = 0;
+    issue_rate_pass(beat);
+    repeat (300) @(posedge clk_core);
+    check_end_state();
+  endtask
+
   // A pass held between its slabs is still in flight, so CORE_BUSY must
   // not drop once it has risen. The row hits one tile with one update, and
   // every other tile misses it, so that tile alone holds the level up while
@@ -1178,6 +1263,13 @@ module fp_tb;
     if (sender.accepted != sender.beat_count || sums.received != sums.expected_count) begin
       report($sformatf("%0d beats and %0d words after the held passes", sender.accepted, sums.received));
     end
+
+    // the issue stage's rate, as in issue_rate
+    issue_rate_pass(beat);
+    repeat (300) @(posedge clk_core);
+    if (sender.accepted != sender.beat_count || sums.received != sums.expected_count) begin
+      report($sformatf("%0d beats and %0d words after the issue rate pass", sender.accepted, sums.received));
+    end
   endtask
 
   // main
@@ -1232,6 +1324,7 @@ module fp_tb;
       "fabric_reset": fabric_reset_test();
       "ahb_protocol": ahb_protocol_test();
       "backpressure": backpressure_test();
+      "issue_rate": issue_rate_test();
       "": finish_run("no +test given");
       default: run_case(test_name, "");
     endcase
