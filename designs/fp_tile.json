@@ -66,6 +66,8 @@
     "instance": "dut.u_tile_0",
     "plusargs": [
       "+test=workload",
+      "+test=clipped_stacks",
+      "+test=stream_edges",
       "+test=issue_rate"
     ]
   },
