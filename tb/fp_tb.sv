@@ -36,6 +36,14 @@ module fp_tb;
   // first beat is then taken at the fourth edge.
   localparam int FIRST_BEAT_EDGE = 4;
 
+  // With scan_mode high the synchroniser is bypassed, so the flops leave
+  // reset at the first rising edge after the release and the first beat is
+  // taken at the second. In the fabric domain the bypass makes
+  // STATUS.CORE_RESET rise two fabric cycles earlier than the two flops do.
+  localparam int SCAN_FIRST_BEAT_EDGE = 2;
+  localparam int SCAN_STATUS_LEAD = 2;
+  localparam int RESET_READS = 12;
+
   // clocks and resets
   real core_period_ns = 0.888;
   real fabric_period_ns = 2.0;
@@ -67,6 +75,7 @@ module fp_tb;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hresp;
   logic [8:0]   scan_out;
+  logic         scan_mode = 1'b0;
 
   fp_top dut (
     .clk_core      (clk_core),
@@ -91,7 +100,7 @@ module fp_tb;
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (9'd0),
     .scan_out      (scan_out)
   );
@@ -589,6 +598,8 @@ module fp_tb;
     int beats;
     logic ready_before;
     logic valid_before;
+    int functional_first;
+    int scan_first;
 
     phases[0] = 0.01;
     phases[1] = 0.2;
@@ -688,6 +699,91 @@ module fp_tb;
     join_none
     wait_case_done();
     check_end_state();
+
+    // The same reset with scan_mode low and then high: the bypass must show
+    // in STATUS two fabric cycles earlier, and the first beat after the
+    // release must be taken at the second edge. The seventh start then runs
+    // the case to the end with scan_mode still high.
+    reset_status_lag(functional_first);
+    while ($realtime < reset_hold_end()) @(posedge clk_core);
+    release_core_reset();
+    wait_core_reset_low();
+    scan_mode = 1'b1;
+    reset_status_lag(scan_first);
+    $display("scan_mode 0: CORE_RESET first seen by STATUS read %0d; scan_mode 1: read %0d",
+             functional_first, scan_first);
+    if (functional_first < 0 || scan_first < 0) begin
+      report("STATUS.CORE_RESET never 1 in the reads after rst_core_n fell");
+    end
+    else if (scan_first != functional_first - SCAN_STATUS_LEAD) begin
+      report($sformatf("with scan_mode high CORE_RESET first read 1 at read %0d, expected %0d (read %0d with scan_mode low)",
+                       scan_first, functional_first - SCAN_STATUS_LEAD, functional_first));
+    end
+    sender.restart();
+    sums.restart();
+    while ($realtime < reset_hold_end()) @(posedge clk_core);
+    release_core_reset();
+    release_cycle = core_cycle;
+    while (sender.accepted == 0 && core_cycle < release_cycle + 40) @(posedge clk_core);
+    first_edge = sender.first_accept_cycle + 1 - release_cycle;
+    if (sender.first_accept_cycle < 0) begin
+      report("no beat accepted within 40 cycles of the core reset release in scan mode");
+    end
+    else begin
+      $display("first beat after the core reset in scan mode taken at rising edge %0d after release (expected %0d)",
+               first_edge, SCAN_FIRST_BEAT_EDGE);
+      if (first_edge != SCAN_FIRST_BEAT_EDGE) begin
+        report($sformatf("first beat taken at edge %0d after the core reset release in scan mode, expected %0d",
+                         first_edge, SCAN_FIRST_BEAT_EDGE));
+      end
+    end
+    wait_core_reset_low();
+    fork
+      run_host();
+    join_none
+    wait_case_done();
+    check_end_state();
+    scan_mode = 1'b0;
+  endtask
+
+  // Back-to-back STATUS reads, with rst_core_n falling 0.5 ns after the
+  // third fabric edge of the plan. Gives the index of the first read that
+  // shows CORE_RESET, or -1.
+  real reset_fell_ns = 0.0;
+
+  function automatic real reset_hold_end();
+    return reset_fell_ns + 60.0;
+  endfunction
+
+  task automatic reset_status_lag(output int first);
+    fork
+      begin
+        master.plan_clear();
+        for (int i = 0; i < RESET_READS; i++) begin
+          master.plan_read(STATUS, 32'h0, 32'h0);
+        end
+        master.run_plan();
+      end
+      begin
+        repeat (3) @(posedge clk_fabric);
+        #0.5;
+        rst_core_n = 1'b0;
+        reset_fell_ns = $realtime;
+      end
+    join
+    first = -1;
+    for (int i = 0; i < RESET_READS; i++) begin
+      if (first < 0 && (master.plan[i].rdata & CORE_RESET) != 0) begin
+        first = i;
+      end
+    end
+  endtask
+
+  // released 0.3 ns after a rising edge of clk_core
+  task automatic release_core_reset();
+    @(posedge clk_core);
+    #0.3;
+    rst_core_n = 1'b1;
   endtask
 
   // After a core reset the fabric must see it end, with the apply dropped.
