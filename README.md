@@ -71,8 +71,10 @@ Figures are from commit 2659a64 and the run named beside each.
   The model puts its steady state at about 24.5 updates per cycle, close to
   the target, and the bench's short clipped case gives 20.47 with its fill and
   drain counted (doc/spec.rst, Throughput).
-- One control mutant survives; `tb/README.rst` gives the argument that it
-  changes nothing at the ports.
+- One control mutant survives at each level, a flop without its reset;
+  `tb/README.rst` (Survivors that the ports cannot show) gives the argument
+  that neither changes anything at the ports under a reset of the
+  specification's length. Neither is proved.
 
 ## Using the repository
 
