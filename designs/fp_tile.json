@@ -65,7 +65,10 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=clipped_stacks",
+      "+test=stream_edges",
+      "+test=issue_rate"
     ]
   },
   "spec": "doc/spec.rst",

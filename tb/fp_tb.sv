@@ -17,6 +17,11 @@ module fp_tb;
   localparam int PASS_TAIL_CYCLES = 300;
   localparam int BUSY_READS = 40;
 
+  // issue_rate's pass: rows that give every tile two transaxial segments of
+  // five axial segments each, ten updates a row
+  localparam int RATE_ROWS = 800;
+  localparam int RATE_UPDATES = 10;
+
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [31:0] APPLY_PENDING = 32'h01;
@@ -30,6 +35,14 @@ module fp_tb;
   // first at which the core's flops leave reset and vox_in_ready rises. The
   // first beat is then taken at the fourth edge.
   localparam int FIRST_BEAT_EDGE = 4;
+
+  // With scan_mode high the synchroniser is bypassed, so the flops leave
+  // reset at the first rising edge after the release and the first beat is
+  // taken at the second. In the fabric domain the bypass makes
+  // STATUS.CORE_RESET rise two fabric cycles earlier than the two flops do.
+  localparam int SCAN_FIRST_BEAT_EDGE = 2;
+  localparam int SCAN_STATUS_LEAD = 2;
+  localparam int RESET_READS = 12;
 
   // clocks and resets
   real core_period_ns = 0.888;
@@ -62,6 +75,7 @@ module fp_tb;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hresp;
   logic [8:0]   scan_out;
+  logic         scan_mode = 1'b0;
 
   fp_top dut (
     .clk_core      (clk_core),
@@ -86,7 +100,7 @@ module fp_tb;
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (9'd0),
     .scan_out      (scan_out)
   );
@@ -584,6 +598,8 @@ module fp_tb;
     int beats;
     logic ready_before;
     logic valid_before;
+    int functional_first;
+    int scan_first;
 
     phases[0] = 0.01;
     phases[1] = 0.2;
@@ -683,6 +699,91 @@ module fp_tb;
     join_none
     wait_case_done();
     check_end_state();
+
+    // The same reset with scan_mode low and then high: the bypass must show
+    // in STATUS two fabric cycles earlier, and the first beat after the
+    // release must be taken at the second edge. The seventh start then runs
+    // the case to the end with scan_mode still high.
+    reset_status_lag(functional_first);
+    while ($realtime < reset_hold_end()) @(posedge clk_core);
+    release_core_reset();
+    wait_core_reset_low();
+    scan_mode = 1'b1;
+    reset_status_lag(scan_first);
+    $display("scan_mode 0: CORE_RESET first seen by STATUS read %0d; scan_mode 1: read %0d",
+             functional_first, scan_first);
+    if (functional_first < 0 || scan_first < 0) begin
+      report("STATUS.CORE_RESET never 1 in the reads after rst_core_n fell");
+    end
+    else if (scan_first != functional_first - SCAN_STATUS_LEAD) begin
+      report($sformatf("with scan_mode high CORE_RESET first read 1 at read %0d, expected %0d (read %0d with scan_mode low)",
+                       scan_first, functional_first - SCAN_STATUS_LEAD, functional_first));
+    end
+    sender.restart();
+    sums.restart();
+    while ($realtime < reset_hold_end()) @(posedge clk_core);
+    release_core_reset();
+    release_cycle = core_cycle;
+    while (sender.accepted == 0 && core_cycle < release_cycle + 40) @(posedge clk_core);
+    first_edge = sender.first_accept_cycle + 1 - release_cycle;
+    if (sender.first_accept_cycle < 0) begin
+      report("no beat accepted within 40 cycles of the core reset release in scan mode");
+    end
+    else begin
+      $display("first beat after the core reset in scan mode taken at rising edge %0d after release (expected %0d)",
+               first_edge, SCAN_FIRST_BEAT_EDGE);
+      if (first_edge != SCAN_FIRST_BEAT_EDGE) begin
+        report($sformatf("first beat taken at edge %0d after the core reset release in scan mode, expected %0d",
+                         first_edge, SCAN_FIRST_BEAT_EDGE));
+      end
+    end
+    wait_core_reset_low();
+    fork
+      run_host();
+    join_none
+    wait_case_done();
+    check_end_state();
+    scan_mode = 1'b0;
+  endtask
+
+  // Back-to-back STATUS reads, with rst_core_n falling 0.5 ns after the
+  // third fabric edge of the plan. Gives the index of the first read that
+  // shows CORE_RESET, or -1.
+  real reset_fell_ns = 0.0;
+
+  function automatic real reset_hold_end();
+    return reset_fell_ns + 60.0;
+  endfunction
+
+  task automatic reset_status_lag(output int first);
+    fork
+      begin
+        master.plan_clear();
+        for (int i = 0; i < RESET_READS; i++) begin
+          master.plan_read(STATUS, 32'h0, 32'h0);
+        end
+        master.run_plan();
+      end
+      begin
+        repeat (3) @(posedge clk_fabric);
+        #0.5;
+        rst_core_n = 1'b0;
+        reset_fell_ns = $realtime;
+      end
+    join
+    first = -1;
+    for (int i = 0; i < RESET_READS; i++) begin
+      if (first < 0 && (master.plan[i].rdata & CORE_RESET) != 0) begin
+        first = i;
+      end
+    end
+  endtask
+
+  // released 0.3 ns after a rising edge of clk_core
+  task automatic release_core_reset();
+    @(posedge clk_core);
+    #0.3;
+    rst_core_n = 1'b1;
   endtask
 
   // After a core reset the fabric must see it end, with the apply dropped.
@@ -799,6 +900,86 @@ module fp_tb;
       report($sformatf("first sums word %0d cycles after the last beat of %0d missing rows, limit %0d",
                        cycles, OVERRUN_ROWS, limit));
     end
+  endtask
+
+  // A pass whose rows give every tile two transaxial segments of five axial
+  // segments each, all of zero voxels, so every sum is 0. The issue stage
+  // fills four lanes a cycle and packs across segments and rows, so ten
+  // updates take 2.5 cycles a row, slower than the merge's two segments and
+  // the credits' 1.5 cycles; a segment issued on its own would take two
+  // cycles, or four a row. The first sums word must come within 2.5 cycles a
+  // row plus the tail after the pass's last beat. Each tile has the five
+  // segments from another stack: rising and falling, one to two rows a
+  // voxel, with voxel 1 or 2 across the window's lower or upper edge.
+  task automatic issue_rate_pass(inout int beat);
+    logic [23:0] rate_m0 [8];
+    logic [23:0] rate_mz [8];
+    longint start;
+    longint cycles;
+    int first_word;
+    int words;
+    int limit;
+    bit error;
+
+    rate_m0 = '{24'(2048), 24'(6144), 24'(-6144), 24'(10240), 24'(22528), 24'(14336), 24'(-10240), 24'(-9216)};
+    rate_mz = '{24'(8192), 24'(4096), 24'(4096), 24'(-4096), 24'(-4096), 24'(-8192), 24'(6144), 24'(7168)};
+    master.plan_clear();
+    for (int tile = 0; tile < 8; tile++) begin
+      master.plan_write(view_address(tile, 0), 32'h0000_1000);
+      master.plan_write(view_address(tile, 1), 32'h0);
+      master.plan_write(view_address(tile, 2), 32'h0);
+      master.plan_write(view_address(tile, 3), 32'(5096 + 1700 * tile));
+      master.plan_write(view_address(tile, 4), 32'h0);
+      master.plan_write(view_address(tile, 5), 32'h0);
+      master.plan_write(view_address(tile, 6), 32'h0000_1000);
+      master.plan_write(view_address(tile, 7), {8'h00, rate_m0[tile]});
+      master.plan_write(view_address(tile, 8), {8'h00, rate_mz[tile]});
+    end
+    master.run_plan();
+    master.write(CTRL, 32'h1, error);
+    if (error) begin
+      report("APPLY of the issue rate pass got ERROR");
+    end
+    wait_apply_done();
+
+    first_word = sums.expected_count;
+    for (int w = 0; w < PASS_WORDS; w++) begin
+      sums.expected[first_word + w] = 64'h0;
+    end
+    sums.expected_count = first_word + PASS_WORDS;
+    words = 1 + RATE_ROWS;
+    for (int b = 0; b < (words + 1) / 2; b++) begin
+      sender.beats[beat + b] = '0;
+    end
+    sender.beats[beat][63:0] = {2'b11, 21'h0, 11'(RATE_ROWS), 10'd0, 10'd0, 10'd0};
+    beat += (words + 1) / 2;
+    sender.beat_count = beat;
+
+    while (sender.accepted < beat) @(posedge clk_core);
+    start = core_cycle;
+    while (sums.received <= first_word) @(posedge clk_core);
+    cycles = core_cycle - start;
+    limit = RATE_ROWS * RATE_UPDATES / 4 + PASS_TAIL_CYCLES;
+    $display("%0d rows of %0d updates a tile: first sums word %0d cycles after the last beat (limit %0d)",
+             RATE_ROWS, RATE_UPDATES, cycles, limit);
+    if (cycles > longint'(limit)) begin
+      report($sformatf("first sums word %0d cycles after the last beat of %0d rows of %0d updates, limit %0d",
+                       cycles, RATE_ROWS, RATE_UPDATES, limit));
+    end
+    while (sums.received < sums.expected_count) @(posedge clk_core);
+  endtask
+
+  task automatic issue_rate_test();
+    int beat;
+    sender.clear();
+    sums.clear();
+    startup();
+    time_limit_ns = 100000.0;
+    sender.enable = 1;
+    beat = 0;
+    issue_rate_pass(beat);
+    repeat (300) @(posedge clk_core);
+    check_end_state();
   endtask
 
   // A pass held between its slabs is still in flight, so CORE_BUSY must
@@ -1178,6 +1359,13 @@ module fp_tb;
     if (sender.accepted != sender.beat_count || sums.received != sums.expected_count) begin
       report($sformatf("%0d beats and %0d words after the held passes", sender.accepted, sums.received));
     end
+
+    // the issue stage's rate, as in issue_rate
+    issue_rate_pass(beat);
+    repeat (300) @(posedge clk_core);
+    if (sender.accepted != sender.beat_count || sums.received != sums.expected_count) begin
+      report($sformatf("%0d beats and %0d words after the issue rate pass", sender.accepted, sums.received));
+    end
   endtask
 
   // main
@@ -1232,6 +1420,7 @@ module fp_tb;
       "fabric_reset": fabric_reset_test();
       "ahb_protocol": ahb_protocol_test();
       "backpressure": backpressure_test();
+      "issue_rate": issue_rate_test();
       "": finish_run("no +test given");
       default: run_case(test_name, "");
     endcase

@@ -74,9 +74,15 @@ items are those below.
   and 36 of the tile's 112, which it draws itself. The other windows were not
   checked. It leaves out 14 rules at the top and 10 in the tile that stock
   blocks break too.
-- Six mutants survive and have no better test yet: in the tile 6, 14, 24 and
-  control mutant 99, at the top 23 and control mutant 101 (runs/clean-build.rst
-  describes each). The mutants check passes with them.
+- In the release runs six mutants survived (tile 6, 14, 24 and control 99,
+  top 23 and control 101; runs/clean-build.rst). After the release the bench
+  gained tests that catch four of them (`test=issue_rate`, the tile's own
+  `clipped_stacks` and `stream_edges` runs, and a scan-mode phase of
+  `test=core_reset`); runs mut-tile-1 and mut-top-1 in runs/README.rst. One
+  control mutant still survives at each level, a flop without its reset, and
+  `tb/README.rst` (Survivors that the ports cannot show) gives the argument
+  that neither changes anything at the ports under a reset of the
+  specification's length. Neither is proved.
 - A workload made only of stacks clipped by the window gives 23.29 updates per
   cycle, 3% under the target of 24, which the sustained workload meets. The
   cause is lane packing on the tiles that see 1 and 7 axial segments; the RTL
