@@ -70,6 +70,12 @@ release-tile-1        tile  sign-off      +37.8 ps  0        +9.8 ps  \         
                                                                                                   1.0
 release-top-1         top   sign-off      +64.3 ps  0        +10.4 ps \         0      3,214     release
                                                                                                   1.0
+mut-tile-1            tile  bench         \         \        \        \         \      \         3 of 4
+                                                                                                  survivors
+                                                                                                  caught
+mut-top-1             top   bench         \         \        \        \         \      \         1 of 2
+                                                                                                  survivors
+                                                                                                  caught
 ===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
 
 signoff-tile-1 is the first whole sign-off run of the tile (``make
@@ -148,4 +154,9 @@ was not recorded again.
 release-tile-1 and release-top-1 are ``signoff run --release`` of both levels
 on commit 89868f3 (tag ``v1.0``) and that build, each SIGNOFF PASS with
 ``release`` true (``release-1.0.rst``).
+
+mut-tile-1 and mut-top-1 are ``--only design,bench,coverage,mutants`` runs
+of the bench after the release, with tests for the release's surviving
+mutants; four of the six are now caught, and the gate-level runs of the new
+bench on the release's netlists passed (``mutant-tests.rst``).
 
