@@ -73,7 +73,8 @@ commit 2659a64.
 What stays open
 ---------------
 
-- Surviving mutants, none killed by a better test yet. In the tile: 6
+- Surviving mutants, with no better test at the time of this run (four are
+  caught since, see ``mutant-tests.rst``). In the tile: 6
   (``fp_span_bounds``, ``hi_inside`` stuck at 1 in voxel 1), 14 (bit 9 of
   ``x`` in the voxel queue stuck at 0) and 24 (``fp_axial_merge`` queue entry
   bit 357 stuck at 1), and control mutant 99 (lane 0's reset in

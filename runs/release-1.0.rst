@@ -87,3 +87,5 @@ README: the DRC windows that the command does not draw, six surviving mutants
 without a better test, the workload of clipped stacks at 23.29 updates per
 cycle, the tile's size against the requirements' estimate, the 77 um spine,
 the SRAMs' typical views, and the 0.22 points of VSS margin at the top.
+After the release the bench gained tests that catch four of the six mutants;
+two control mutants still survive (``mutant-tests.rst``).
