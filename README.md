@@ -27,11 +27,16 @@ build folder; its file list is in runs/release-1.0.rst).
 
 The final DEFs and the tile's views of the clean build are byte for byte those
 of commit 2659a64, so the pictures in runs/ show the released layouts. RTL
-freeze is declared at commit 29121d2, with the outline above; the two RTL
+freeze is declared at commit 29121d2, with the outline in the table below;
+the two RTL
 changes since (the reset synchronizer's scan bypass as a kit cell, and the
 top's assertions waiting for a reset) each came from a failing sign-off
-check and are described in runs/top-ir-reset.rst. What
-stays open is listed below.
+check and are described in runs/top-ir-reset.rst.
+
+Since the release the bench has tests that catch four of the release's six
+surviving mutants. The current bench was judged by `--only` runs of the
+design, bench, coverage, mutants and gate-level checks (runs/mutant-tests.rst),
+not by whole runs. What stays open is listed below.
 
 ## Targets and measured figures
 
