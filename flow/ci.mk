@@ -38,10 +38,14 @@ ci-early: tile-ci-place $(CI_TOP_DIR)/1_synth.v
 signoff: signoff-tile signoff-top
 	$(MAKE) checks
 
+# SIGNOFF_ARGS passes options to both whole runs, such as --record after a
+# change that moves a recorded figure.
+SIGNOFF_ARGS ?=
+
 signoff-tile: tile-finish tile-views
-	$(SIGNOFF) run signoff/fp_tile.toml
+	$(SIGNOFF) run signoff/fp_tile.toml $(SIGNOFF_ARGS)
 
 # The top's own abstract and timing models are not read by its sign-off, but
 # chip integration takes them (make handoff), so the build makes them too.
 signoff-top: signoff-tile top-finish top-views
-	$(SIGNOFF) run signoff/fp_top.toml
+	$(SIGNOFF) run signoff/fp_top.toml $(SIGNOFF_ARGS)
