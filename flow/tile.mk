@@ -56,3 +56,11 @@ tile_MAX_LAYER = M6
 tile_ACCUMULATOR = u_file
 
 $(eval $(call level_flow,tile))
+
+# cells and cell area of the synthesized tile by unit, and of its three
+# largest units by function (runs/tile-area.rst)
+AREA_UNITS = fp_boundary_mapper fp_accumulator_file fp_axial_merge
+.PHONY: area-table
+area-table: $(tile_DIR)/1_synth.v
+	python3 flow/report/area_table.py $< --top fp_tile --lef $(call cell_lefs,LVT RVT SLVT) \
+	  $(addprefix --unit ,$(AREA_UNITS))
