@@ -51,6 +51,27 @@ UNIT_RULES = {
         ('carried: n, m, n + Wn', r'^(stage4_[nm]|g_numerator\[\d\]\.g_carry\.stage5_numerator)$'),
         ('control (valid, bank, clock gates)', r'^(port:(out_valid|in_ready)|module:g_clock_gate.*)$'),
     ],
+    # the mapper of release 1.1, whose stages 2 to 4 keep a row two cycles
+    'fp_boundary_mapper 1.1': [
+        ('control (valid, held, bank, clock gates)', r'^(valid|held|bank)$'),
+        ('depth: D0 + Dx x + Dy y (two parameter products)', r'^stage1_depth$'),
+        ('normalisation and leading zeros', r'^stage2_(mantissa|shift|miss)$'),
+        ('seed table', r'^stage2_seed$'),
+        ('Newton step, both products on one multiplier', r'^(stage2_factor|stage3_reciprocal_low)$'),
+        ('n: N0 + Nx x + Ny y (two parameter products)', r'^held2_n$'),
+        ('m: M0 + Mz z (one parameter product)', r'^stage3_m$'),
+        ('n + Wn', r'^stage3_nw$'),
+        ('numerator products, both halves of r on one multiplier each',
+         r'^g_numerator\[\d\]\.(held3_upper|stage4_product)$'),
+        ('shifts with saturation, two shared, and transaxial order', r'^(held4_(first|step)|out_(ulo|uhi))$'),
+        ('axial steps with saturation', r'^out_v$'),
+        ('carried: voxel data', r'^(stage\d|out)_data$'),
+        ('carried: coordinates x, y, z', r'^stage\d_[xyz]$'),
+        ('carried: bank, last, miss', r'^(stage\d|out)_(bank|last|miss)$'),
+        ('carried: shift, seed, r', r'^stage\d_(shift|seed|half)$'),
+        ('carried: n', r'^stage3_n$'),
+        ('control (valid, held, bank, clock gates)', r'^(port:(out_valid|in_ready|busy)|module:(g_clock_gate.*|u_held\d_gate))$'),
+    ],
     'fp_accumulator_file': [
         ('sums: 24 entries of 28 bits, with their write selection', r'^gen_column\[\d\]\.gen_row\[\d\]\.sum$'),
         ('read-add-saturate ports (4)', r'^module:u_port_\d$'),
@@ -248,7 +269,13 @@ def unit_table(modules, area, top):
 
 def function_table(modules, area, direction, unit):
     module = modules[unit]
-    rules = [(group, re.compile(pattern)) for group, pattern in UNIT_RULES[unit]]
+    rule_set = unit
+    for name in UNIT_RULES:
+        marker = name.split(' ', 1)
+        if marker[0] == unit and len(marker) > 1 and any(
+                instance.lstrip('\\').startswith('held2_n') for _, instance, _ in module['cells']):
+            rule_set = name
+    rules = [(group, re.compile(pattern)) for group, pattern in UNIT_RULES[rule_set]]
     view_pattern, bank_pattern = (re.compile(p) for p in SELECT_SOURCES[unit])
 
     def group_of(name):

@@ -1,10 +1,14 @@
 // Maps each voxel row to its transaxial footprint [ulo, uhi) and its axial
-// boundaries v0 to v4. We form the depth d and its reciprocal (seed table and
-// one Newton step) in the first four stages, scale the four numerators n,
-// n + Wn, m and Mz by it in the next two, then shift, saturate and step the
-// axial boundaries in the last two. Every stage reads the view parameters of
-// its own row's bank. A stage only loads when the row ahead moves on, so a
-// stall at the output fills the bubbles behind it.
+// boundaries v0 to v4. Stage 1 forms the depth d, stage 2 normalises it and
+// looks up the reciprocal's seed, one row a cycle. A row that misses on depth
+// leaves there. Stages 2 to 4 keep every other row two cycles each and use
+// each product unit twice: stage 2 forms n and the Newton residual, then the
+// reciprocal r, m and n + Wn; stage 3 scales the four numerators n, n + Wn, m
+// and Mz by r[15:8], then adds their products with r[7:0]; stage 4 shifts and
+// saturates m and Mz, then n and n + Wn, and steps the axial boundaries. A
+// stage only loads when the row ahead moves on, so a stall at the output
+// fills the bubbles behind it. Every stage reads the view parameters of its
+// own row's bank.
 module fp_boundary_mapper
   import fp_pkg::*;
 (
@@ -26,14 +30,15 @@ module fp_boundary_mapper
   output logic                                   out_valid,
   input  logic                                   out_ready,
   output logic                                   out_last,
-  output logic                                   out_miss,
   output logic [4*VOXEL_BITS-1:0]                out_data,
   output logic signed [BOUNDARY_BITS-1:0]        out_ulo,
   output logic signed [BOUNDARY_BITS-1:0]        out_uhi,
-  output logic signed [4:0][BOUNDARY_BITS-1:0]   out_v
+  output logic signed [4:0][BOUNDARY_BITS-1:0]   out_v,
+
+  output logic                                   busy
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 5;
 
   // d, n and n + Wn are exact in 35 bits and m in 34, because every
   // coordinate is below 1024.
@@ -42,6 +47,7 @@ module fp_boundary_mapper
   localparam int NORMAL_BITS = DEPTH_BITS - 1;
   localparam int MANTISSA_BITS = 16;
   localparam int RECIPROCAL_BITS = 16;
+  localparam int RESIDUAL_BITS = 18;
   localparam int SHIFT_BITS = 6;
   localparam int HALF_BITS = RECIPROCAL_BITS / 2;
   localparam int WIDEST_PRODUCT_BITS = DEPTH_BITS + RECIPROCAL_BITS - 1;
@@ -62,33 +68,53 @@ module fp_boundary_mapper
     return value[BOUNDARY_BITS-1:0];
   endfunction
 
-  // Stage control
+  // Stage control. A row of stages 2 to 4 spends its first cycle there with
+  // 'held' low, forming the stage's held values, and may leave from its
+  // second cycle on.
 
   logic [STAGES:1] valid;
-  logic [STAGES:1] upstream_valid;
+  logic [4:2]      held;
   logic [STAGES:1] accept;
   logic [STAGES:1] load;
+  logic [4:2]      first;
+  logic [4:2]      done;
+  logic            drop;
   logic [STAGES:1] stage_clk;
+  logic            held2_clk;
+  logic            held4_clk;
   logic            bank;
 
-  assign upstream_valid = {valid[STAGES-1:1], in_valid};
+  logic            stage2_miss;
+
+  assign drop = valid[2] && stage2_miss;
+  assign first = valid[4:2] & ~held;
+  assign done = valid[4:2] & held;
+
   assign accept[STAGES] = !valid[STAGES] || out_ready;
+  assign accept[4] = !valid[4] || (held[4] && accept[5]);
+  assign accept[3] = !valid[3] || (held[3] && accept[4]);
+  assign accept[2] = !valid[2] || stage2_miss || (held[2] && accept[3]);
+  assign accept[1] = !valid[1] || accept[2];
 
-  for (genvar stage = 1; stage < STAGES; stage++) begin : g_accept
-    assign accept[stage] = !valid[stage] || accept[stage+1];
-  end
-
-  assign load = upstream_valid & accept;
+  assign load[1] = in_valid && accept[1];
+  assign load[2] = valid[1] && accept[2];
+  assign load[3] = done[2] && !stage2_miss && accept[3];
+  assign load[4] = done[3] && accept[4];
+  assign load[5] = done[4] && accept[5];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
+      held <= '0;
     end else begin
-      for (int stage = 1; stage <= STAGES; stage++) begin
-        if (accept[stage]) begin
-          valid[stage] <= upstream_valid[stage];
-        end
-      end
+      valid[1] <= load[1] || (valid[1] && !accept[2]);
+      valid[2] <= load[2] || (valid[2] && !drop && !load[3]);
+      valid[3] <= load[3] || (valid[3] && !load[4]);
+      valid[4] <= load[4] || (valid[4] && !load[5]);
+      valid[5] <= load[5] || (valid[5] && !out_ready);
+      held[2] <= valid[2] && !load[2] && !drop && !load[3];
+      held[3] <= valid[3] && !load[3] && !load[4];
+      held[4] <= valid[4] && !load[4] && !load[5];
     end
   end
 
@@ -111,7 +137,22 @@ module fp_boundary_mapper
     );
   end
 
+  fp_clock_gate u_held2_gate (
+    .clk         (clk),
+    .enable      (first[2] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (held2_clk)
+  );
+
+  fp_clock_gate u_held4_gate (
+    .clk         (clk),
+    .enable      (first[4] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (held4_clk)
+  );
+
   assign in_ready = accept[1];
+  assign busy = |valid;
 
   // Stage 1: depth
 
@@ -138,18 +179,17 @@ module fp_boundary_mapper
     stage1_depth <= depth;
   end
 
-  // Stage 2: normalise and look up the seed
+  // Stage 2: normalise and look up the seed; then n and the Newton step
 
   logic                           stage2_last;
   logic                           stage2_bank;
-  logic                           stage2_miss;
   logic [4*VOXEL_BITS-1:0]        stage2_data;
   logic [COORD_BITS-1:0]          stage2_x;
   logic [COORD_BITS-1:0]          stage2_y;
   logic [COORD_BITS-1:0]          stage2_z;
   logic [SHIFT_BITS-1:0]          stage2_shift;
-  logic [MANTISSA_BITS-1:0]       stage2_mantissa;
   logic [MANTISSA_BITS-1:0]       stage2_seed;
+  logic [RESIDUAL_BITS-1:0]       stage2_factor;
   logic                           miss;
   logic [SHIFT_BITS-1:0]          leading_zeros;
   logic [MANTISSA_BITS-1:0]       mantissa;
@@ -183,28 +223,25 @@ module fp_boundary_mapper
     stage2_y <= stage1_y;
     stage2_z <= stage1_z;
     stage2_shift <= SHIFT_BITS'(NORMAL_BITS + 2) - leading_zeros;
-    stage2_mantissa <= mantissa;
     stage2_seed <= seed;
   end
 
-  // Stage 3: Newton residual, n and m
+  // One multiplier serves the Newton step: seed x mantissa in the row's first
+  // cycle, seed x residual in its second. The factor register takes the
+  // mantissa with the row and the residual at the end of its first cycle.
 
-  logic                           stage3_last;
-  logic                           stage3_bank;
-  logic                           stage3_miss;
-  logic [4*VOXEL_BITS-1:0]        stage3_data;
-  logic [SHIFT_BITS-1:0]          stage3_shift;
-  logic [MANTISSA_BITS-1:0]       stage3_seed;
-  logic [17:0]                    stage3_residual;
-  logic signed [DEPTH_BITS-1:0]   stage3_n;
-  logic signed [AXIAL_BITS-1:0]   stage3_m;
-  logic [31:0]                    seed_product;
-  logic [17:0]                    residual;
+  logic signed [DEPTH_BITS-1:0]   held2_n;
+  logic [MANTISSA_BITS+RESIDUAL_BITS-1:0] newton_product;
+  logic [RESIDUAL_BITS-1:0]       residual;
+  logic [RECIPROCAL_BITS-1:0]     reciprocal;
   logic signed [DEPTH_BITS-1:0]   transaxial;
   logic signed [AXIAL_BITS-1:0]   axial;
 
-  assign seed_product = stage2_mantissa * stage2_seed;
-  assign residual = 18'((32'h8000_0000 - seed_product) >> 14);
+  assign newton_product = stage2_seed * stage2_factor;
+  assign residual = RESIDUAL_BITS'((32'h8000_0000 - newton_product[31:0]) >> 14);
+
+  // r never exceeds 0x8000, so the sum's bits 32 and 33 are always 0
+  assign reciprocal = RECIPROCAL_BITS'((newton_product + 34'h8000) >> 16);
 
   assign transaxial = DEPTH_BITS'($signed(view[stage2_bank][P_N0]))
                     + $signed(view[stage2_bank][P_NX]) * $signed({1'b0, stage2_x})
@@ -212,85 +249,60 @@ module fp_boundary_mapper
   assign axial = AXIAL_BITS'($signed(view[stage2_bank][P_M0]))
                + $signed(view[stage2_bank][P_MZ]) * $signed({1'b0, stage2_z});
 
+  always_ff @(posedge held2_clk) begin
+    held2_n <= transaxial;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load[2] || !rst_n) begin
+      stage2_factor <= RESIDUAL_BITS'(mantissa);
+    end else if (first[2]) begin
+      stage2_factor <= residual;
+    end
+  end
+
+  // Stage 3: the four numerators scaled by r, over two cycles
+
+  logic                           stage3_last;
+  logic                           stage3_bank;
+  logic [4*VOXEL_BITS-1:0]        stage3_data;
+  logic [SHIFT_BITS-1:0]          stage3_shift;
+  logic [HALF_BITS-1:0]           stage3_reciprocal_low;
+  logic [HALF_BITS-1:0]           stage3_half;
+  logic signed [DEPTH_BITS-1:0]   stage3_n;
+  logic signed [DEPTH_BITS-1:0]   stage3_nw;
+  logic signed [AXIAL_BITS-1:0]   stage3_m;
+
   always_ff @(posedge stage_clk[3]) begin
     stage3_last <= stage2_last;
     stage3_bank <= stage2_bank;
-    stage3_miss <= stage2_miss;
     stage3_data <= stage2_data;
     stage3_shift <= stage2_shift;
-    stage3_seed <= stage2_seed;
-    stage3_residual <= residual;
-    stage3_n <= transaxial;
+    stage3_reciprocal_low <= reciprocal[HALF_BITS-1:0];
+    stage3_n <= held2_n;
+    stage3_nw <= held2_n + DEPTH_BITS'($signed(view[stage2_bank][P_WN]));
     stage3_m <= axial;
   end
 
-  // Stage 4: reciprocal and n + Wn
+  // r[15:8] with the row, r[7:0] from the end of its first cycle
+  always_ff @(posedge clk) begin
+    if (load[3] || !rst_n) begin
+      stage3_half <= reciprocal[RECIPROCAL_BITS-1:HALF_BITS];
+    end else if (first[3]) begin
+      stage3_half <= stage3_reciprocal_low;
+    end
+  end
+
+  // Stage 4: shift and saturate, two numerators a cycle, then order and step
 
   logic                           stage4_last;
-  logic                           stage4_bank;
-  logic                           stage4_miss;
   logic [4*VOXEL_BITS-1:0]        stage4_data;
   logic [SHIFT_BITS-1:0]          stage4_shift;
-  logic [RECIPROCAL_BITS-1:0]     stage4_reciprocal;
-  logic signed [DEPTH_BITS-1:0]   stage4_n;
-  logic signed [DEPTH_BITS-1:0]   stage4_nw;
-  logic signed [AXIAL_BITS-1:0]   stage4_m;
-  logic [RECIPROCAL_BITS-1:0]     reciprocal;
-
-  // r never exceeds 0x8000, so the sum's bits 32 and 33 are always 0
-  assign reciprocal = RECIPROCAL_BITS'((stage3_seed * stage3_residual + 34'h8000) >> 16);
 
   always_ff @(posedge stage_clk[4]) begin
     stage4_last <= stage3_last;
-    stage4_bank <= stage3_bank;
-    stage4_miss <= stage3_miss;
     stage4_data <= stage3_data;
     stage4_shift <= stage3_shift;
-    stage4_reciprocal <= reciprocal;
-    stage4_n <= stage3_n;
-    stage4_nw <= stage3_n + DEPTH_BITS'($signed(view[stage3_bank][P_WN]));
-    stage4_m <= stage3_m;
-  end
-
-  // Stages 5 to 7: scale, shift and saturate. Each product q * r is split
-  // at bit 8 of r: stage 5 forms q * r[15:8] and stage 6 adds q * r[7:0].
-
-  logic                           stage5_last;
-  logic                           stage5_bank;
-  logic                           stage5_miss;
-  logic [4*VOXEL_BITS-1:0]        stage5_data;
-  logic [SHIFT_BITS-1:0]          stage5_shift;
-  logic [HALF_BITS-1:0]           stage5_reciprocal_low;
-
-  logic                           stage6_last;
-  logic                           stage6_miss;
-  logic [4*VOXEL_BITS-1:0]        stage6_data;
-  logic [SHIFT_BITS-1:0]          stage6_shift;
-
-  logic                           stage7_last;
-  logic                           stage7_miss;
-  logic [4*VOXEL_BITS-1:0]        stage7_data;
-
-  always_ff @(posedge stage_clk[5]) begin
-    stage5_last <= stage4_last;
-    stage5_bank <= stage4_bank;
-    stage5_miss <= stage4_miss;
-    stage5_data <= stage4_data;
-    stage5_shift <= stage4_shift;
-    stage5_reciprocal_low <= stage4_reciprocal[HALF_BITS-1:0];
-  end
-
-  always_ff @(posedge stage_clk[6]) begin
-    stage6_last <= stage5_last;
-    stage6_miss <= stage5_miss;
-    stage6_data <= stage5_data;
-    stage6_shift <= stage5_shift;
-  end
-
-  always_ff @(posedge stage_clk[7]) begin
-    stage7_last <= stage6_last;
-    stage7_miss <= stage6_miss;
-    stage7_data <= stage6_data;
   end
 
   // numerators 0 to 3 are n, n + Wn, m and Mz
@@ -298,71 +310,78 @@ module fp_boundary_mapper
     localparam int WIDTH = NUMERATOR_BITS[index];
     localparam int PRODUCT_BITS = WIDTH + RECIPROCAL_BITS - 1;
 
-    logic signed [WIDTH-1:0]           numerator4;
-    logic signed [WIDTH-1:0]           numerator5;
-    logic signed [WIDTH+HALF_BITS-1:0] stage5_upper;
-    logic signed [PRODUCT_BITS-1:0]    stage6_product;
-    logic [BOUNDARY_BITS-1:0]          stage7_boundary;
-    logic signed [PRODUCT_BITS-1:0]    shifted;
+    logic signed [WIDTH-1:0]           numerator;
+    logic signed [WIDTH+HALF_BITS-1:0] held3_upper;
+    logic signed [PRODUCT_BITS-1:0]    scaled;
+    logic signed [PRODUCT_BITS-1:0]    stage4_product;
 
     if (index == 0) begin : g_n
-      assign numerator4 = stage4_n;
+      assign numerator = stage3_n;
     end else if (index == 1) begin : g_nw
-      assign numerator4 = stage4_nw;
+      assign numerator = stage3_nw;
     end else if (index == 2) begin : g_m
-      assign numerator4 = stage4_m;
+      assign numerator = stage3_m;
     end else begin : g_mz
-      assign numerator4 = $signed(view[stage4_bank][P_MZ]);
+      assign numerator = $signed(view[stage3_bank][P_MZ]);
     end
 
-    // Mz is read again from the bank, the other numerators ride along
-    if (index == 3) begin : g_reread
-      assign numerator5 = $signed(view[stage5_bank][P_MZ]);
-    end else begin : g_carry
-      logic signed [WIDTH-1:0] stage5_numerator;
+    // q x r[15:8] in the first cycle, q x r[7:0] + (q x r[15:8] << 8) in the
+    // second: the held upper product is 0 while the row's first cycle runs
+    assign scaled = numerator * $signed({1'b0, stage3_half})
+                  + (PRODUCT_BITS'(held3_upper) <<< HALF_BITS);
 
-      always_ff @(posedge stage_clk[5]) begin
-        stage5_numerator <= numerator4;
+    always_ff @(posedge clk) begin
+      if (load[3] || !rst_n) begin
+        held3_upper <= '0;
+      end else if (first[3]) begin
+        held3_upper <= scaled[WIDTH+HALF_BITS-1:0];
       end
-
-      assign numerator5 = stage5_numerator;
     end
 
-    always_ff @(posedge stage_clk[5]) begin
-      stage5_upper <= numerator4 * $signed({1'b0, stage4_reciprocal[RECIPROCAL_BITS-1:HALF_BITS]});
-    end
-
-    always_ff @(posedge stage_clk[6]) begin
-      stage6_product <= numerator5 * $signed({1'b0, stage5_reciprocal_low})
-                      + (PRODUCT_BITS'(stage5_upper) <<< HALF_BITS);
-    end
-
-    assign shifted = stage6_product >>> stage6_shift;
-
-    always_ff @(posedge stage_clk[7]) begin
-      stage7_boundary <= saturate(WIDEST_PRODUCT_BITS'(shifted));
+    always_ff @(posedge stage_clk[4]) begin
+      stage4_product <= scaled;
     end
   end
 
-  // Stage 8: transaxial order and axial steps
+  // One pair of shifters: m and Mz in the row's first cycle, n and n + Wn in
+  // its second.
+
+  logic signed [WIDEST_PRODUCT_BITS-1:0] shift_in [2];
+  logic signed [WIDEST_PRODUCT_BITS-1:0] shifted [2];
+  logic [BOUNDARY_BITS-1:0]              bounded [2];
+  logic signed [BOUNDARY_BITS-1:0]       held4_first;
+  logic signed [BOUNDARY_BITS-1:0]       held4_step;
+
+  assign shift_in[0] = held[4] ? WIDEST_PRODUCT_BITS'(g_numerator[0].stage4_product)
+                               : WIDEST_PRODUCT_BITS'(g_numerator[2].stage4_product);
+  assign shift_in[1] = held[4] ? WIDEST_PRODUCT_BITS'(g_numerator[1].stage4_product)
+                               : WIDEST_PRODUCT_BITS'(g_numerator[3].stage4_product);
+
+  for (genvar side = 0; side < 2; side++) begin : g_shift
+    assign shifted[side] = shift_in[side] >>> stage4_shift;
+    assign bounded[side] = saturate(shifted[side]);
+  end
+
+  always_ff @(posedge held4_clk) begin
+    held4_first <= $signed(bounded[0]);
+    held4_step <= $signed(bounded[1]);
+  end
+
+  // Stage 5: transaxial order and axial steps
 
   logic signed [BOUNDARY_BITS-1:0]  edge_a;
   logic signed [BOUNDARY_BITS-1:0]  edge_b;
   logic                             edges_swapped;
-  logic signed [BOUNDARY_BITS-1:0]  first;
-  logic signed [BOUNDARY_BITS-1:0]  step;
   logic signed [AXIAL_SUM_BITS-1:0] first_wide;
   logic signed [AXIAL_SUM_BITS-1:0] step_wide;
   logic signed [AXIAL_SUM_BITS-1:0] axial_sum [5];
 
-  assign edge_a = $signed(g_numerator[0].stage7_boundary);
-  assign edge_b = $signed(g_numerator[1].stage7_boundary);
+  assign edge_a = $signed(bounded[0]);
+  assign edge_b = $signed(bounded[1]);
   assign edges_swapped = edge_b < edge_a;
 
-  assign first = $signed(g_numerator[2].stage7_boundary);
-  assign step = $signed(g_numerator[3].stage7_boundary);
-  assign first_wide = AXIAL_SUM_BITS'(first);
-  assign step_wide = AXIAL_SUM_BITS'(step);
+  assign first_wide = AXIAL_SUM_BITS'(held4_first);
+  assign step_wide = AXIAL_SUM_BITS'(held4_step);
 
   assign axial_sum[0] = first_wide;
   assign axial_sum[1] = first_wide + step_wide;
@@ -370,10 +389,9 @@ module fp_boundary_mapper
   assign axial_sum[3] = first_wide + step_wide + (step_wide <<< 1);
   assign axial_sum[4] = first_wide + (step_wide <<< 2);
 
-  always_ff @(posedge stage_clk[8]) begin
-    out_last <= stage7_last;
-    out_miss <= stage7_miss;
-    out_data <= stage7_data;
+  always_ff @(posedge stage_clk[5]) begin
+    out_last <= stage4_last;
+    out_data <= stage4_data;
     out_ulo <= edges_swapped ? edge_b : edge_a;
     out_uhi <= edges_swapped ? edge_a : edge_b;
     for (int k = 0; k < 5; k++) begin

@@ -134,7 +134,7 @@ module fp_tile (
   logic                                  mapped_valid;
   logic                                  mapped_ready;
   logic                                  mapped_last;
-  logic                                  mapped_miss;
+  logic                                  mapper_busy;
   logic signed [BOUNDARY_BITS-1:0]       mapped_ulo;
   logic signed [BOUNDARY_BITS-1:0]       mapped_uhi;
   logic signed [4:0][BOUNDARY_BITS-1:0]  mapped_v;
@@ -155,11 +155,11 @@ module fp_tile (
     .out_valid (mapped_valid),
     .out_ready (mapped_ready),
     .out_last  (mapped_last),
-    .out_miss  (mapped_miss),
     .out_ulo   (mapped_ulo),
     .out_uhi   (mapped_uhi),
     .out_v     (mapped_v),
-    .out_data  (mapped_data)
+    .out_data  (mapped_data),
+    .busy      (mapper_busy)
   );
 
   // transaxial merge
@@ -178,7 +178,6 @@ module fp_tile (
     .in_valid    (mapped_valid),
     .in_ready    (mapped_ready),
     .in_last     (mapped_last),
-    .in_miss     (mapped_miss),
     .in_ulo      (mapped_ulo),
     .in_uhi      (mapped_uhi),
     .row_accept  (row_accept),
@@ -305,20 +304,14 @@ module fp_tile (
     end
   end
 
-  // occupancy of the queue and the mapper
+  // occupancy of the queue
   logic [2:0] queue_fill;
-  logic [3:0] mapper_fill;
-  logic       mapped_accept;
-
-  assign mapped_accept = mapped_valid && mapped_ready;
 
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
       queue_fill <= '0;
-      mapper_fill <= '0;
     end else begin
       queue_fill <= queue_fill + 3'(run_valid_q) - 3'(queue_pop);
-      mapper_fill <= mapper_fill + 4'(queue_pop) - 4'(mapped_accept);
     end
   end
 
@@ -327,7 +320,7 @@ module fp_tile (
 
   assign busy = run_valid_q
              || (queue_fill != '0)
-             || (mapper_fill != '0)
+             || mapper_busy
              || transaxial_busy
              || axial_busy
              || (|lane_busy)
@@ -353,8 +346,5 @@ module fp_tile (
   // The broadcast's credits keep the queue from overflowing.
   a_queue_room : assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !reset_seen)
     run_valid_q |-> (queue_fill < 3'(QUEUE_DEPTH)));
-
-  a_mapper_fill : assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1 || !reset_seen)
-    !(queue_pop && !mapped_accept && mapper_fill == '1));
 
 endmodule

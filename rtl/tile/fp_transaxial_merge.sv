@@ -1,8 +1,8 @@
 // Transaxial merge: walks each mapped row's footprint [ulo, uhi) across the
 // window's columns. The row stage finds the first and last column touched and
 // the footprint's offsets in them, and the walk stage emits one segment
-// (column, ovl_u) a cycle from the first column to the last. A miss or a row
-// that touches no column spends one cycle there and emits nothing, while a
+// (column, ovl_u) a cycle from the first column to the last. A row that
+// touches no column spends one cycle there and emits nothing, while a
 // pass-end token goes out in order as a segment of its own. The axial merge
 // holds the same rows in step, paced by row_accept and row_advance.
 module fp_transaxial_merge (
@@ -13,7 +13,6 @@ module fp_transaxial_merge (
   input  logic                                    in_valid,
   output logic                                    in_ready,
   input  logic                                    in_last,
-  input  logic                                    in_miss,
   input  logic signed [fp_pkg::BOUNDARY_BITS-1:0] in_ulo,
   input  logic signed [fp_pkg::BOUNDARY_BITS-1:0] in_uhi,
 
@@ -121,7 +120,7 @@ module fp_transaxial_merge (
   always_ff @(posedge clk) begin
     if (row_accept) begin
       row_last <= in_last;
-      row_touched <= span_touched && !in_miss;
+      row_touched <= span_touched;
       row_first <= span_first;
       row_final <= span_final;
       row_lo_offset <= span_lo_offset;
