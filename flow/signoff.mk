@@ -173,3 +173,46 @@ $(BENCH_DIR)/%.log: $(BENCH_FILES) $$(wildcard tests/cases/%/*.hex)
 	  status=$$?; grep -h 'updates per cycle\|^FIGURE\|^model\|^ERROR\|^BENCH' $@.new; \
 	  if [ $$status -eq 0 ] && tail -1 $@.new | grep -q '^BENCH PASS'; then mv $@.new $@; \
 	  else echo "bench +test=$*: failed (exit $$status), see $@.new"; exit 1; fi
+
+# Differential bench of the boundary mapper against the mapper of release 1.0
+# (review finding A8): the reference is that release's source, taken from git
+# and renamed, into the build folder. Three view distributions, two seeds
+# each; the bad copy zero-extends the products of m and Mz in front of the
+# shared shifters and must fail.
+MAPPER_REFERENCE_COMMIT = 89868f3
+MAPPER_DIR = $(BUILD)/mapper
+MAPPER_RUNS = random:1 random:2 typical:1 typical:2 shallow:1 shallow:2 saturate:1 saturate:2
+MAPPER_FILES = rtl/fp_pkg.sv rtl/lib/fp_clock_gate.sv sim/ICGx1_ASAP7_75t_R.sv \
+  rtl/tile/fp_mapper_seed_table.sv $(MAPPER_DIR)/fp_boundary_mapper_1_0.sv tests/mapper/mapper_diff_tb.sv
+
+$(MAPPER_DIR)/fp_boundary_mapper_1_0.sv: FORCE
+	@mkdir -p $(MAPPER_DIR)
+	@git show $(MAPPER_REFERENCE_COMMIT):rtl/tile/fp_boundary_mapper.sv \
+	  | sed 's/^module fp_boundary_mapper$$/module fp_boundary_mapper_1_0/' > $@.new
+	@grep -q '^module fp_boundary_mapper_1_0$$' $@.new || { echo "mapper-diff: no 1.0 mapper in $(MAPPER_REFERENCE_COMMIT)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call mapper_diff,MAPPER_SOURCE,DIR)
+define mapper_diff
+mkdir -p $(2); status=0; \
+printf '%s\n' $(MAPPER_FILES) $(1) > $(2)/files.f; \
+for run in $(MAPPER_RUNS); do \
+  $(CHECKS_TIMEOUT) $(CHECKS_SIM_RUN) -f $(2)/files.f --top mapper_diff_tb +mode=$${run%:*} +seed=$${run#*:} \
+    > $(2)/$${run%:*}_$${run#*:}.log 2>&1 || status=1; \
+  grep -h '^mode\|MAPPER DIFF\|differs' $(2)/$${run%:*}_$${run#*:}.log || status=1; \
+  tail -1 $(2)/$${run%:*}_$${run#*:}.log | grep -q 'MAPPER DIFF PASS' || status=1; \
+done; exit $$status
+endef
+
+.PHONY: mapper-diff mapper-diff-bad
+mapper-diff: $(MAPPER_DIR)/fp_boundary_mapper_1_0.sv
+	@$(call mapper_diff,rtl/tile/fp_boundary_mapper.sv,$(MAPPER_DIR)/current)
+
+mapper-diff-bad: $(MAPPER_DIR)/fp_boundary_mapper_1_0.sv
+	@mkdir -p $(MAPPER_DIR)/bad
+	@sed 's/WIDEST_PRODUCT_BITS.(g_numerator\[\([23]\)\].stage4_product)/{{(WIDEST_PRODUCT_BITS - 49){1'"'"'b0}}, 49'"'"'(g_numerator[\1].stage4_product)}/' \
+	  rtl/tile/fp_boundary_mapper.sv > $(MAPPER_DIR)/bad/fp_boundary_mapper.sv
+	@! cmp -s rtl/tile/fp_boundary_mapper.sv $(MAPPER_DIR)/bad/fp_boundary_mapper.sv || { echo "mapper-diff-bad: the bad copy equals the mapper"; exit 1; }
+	@if ( $(call mapper_diff,$(MAPPER_DIR)/bad/fp_boundary_mapper.sv,$(MAPPER_DIR)/bad) ) > $(MAPPER_DIR)/bad.log 2>&1; then \
+	  cat $(MAPPER_DIR)/bad.log; echo "mapper-diff-bad: the bad copy passed"; exit 1; \
+	else grep -m 3 'differs\|FAIL' $(MAPPER_DIR)/bad.log; echo "mapper-diff-bad: the bad copy failed, as it must"; fi
