@@ -231,7 +231,7 @@ module fp_boundary_mapper
   // mantissa with the row and the residual at the end of its first cycle.
 
   logic signed [DEPTH_BITS-1:0]   held2_n;
-  logic [MANTISSA_BITS+RESIDUAL_BITS-1:0] newton_product;
+  (* keep *) logic [MANTISSA_BITS+RESIDUAL_BITS-1:0] newton_product;
   logic [RESIDUAL_BITS-1:0]       residual;
   logic [RECIPROCAL_BITS-1:0]     reciprocal;
   logic signed [DEPTH_BITS-1:0]   transaxial;
