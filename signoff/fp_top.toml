@@ -101,12 +101,12 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
-# bump points on M9: 7 x 7 bumps at a 50 um pitch, three points on the M9
+# bump points on M9: 7 x 6 bumps at a 50 um pitch, three points on the M9
 # straps under each 16 um pad, written by the top's floorplan and copied here
 # by flow/top/power_sources.py (make top-power-sources)
 [power]
-sources.VDD = [["M9", 19.500, 19.087], ["M9", 19.500, 24.420], ["M9", 19.500, 29.753], ["M9", 14.500, 19.087], ["M9", 14.500, 24.420], ["M9", 14.500, 29.753], ["M9", 9.500, 19.087], ["M9", 9.500, 24.420], ["M9", 9.500, 29.753], ["M9", 19.500, 119.087], ["M9", 19.500, 124.420], ["M9", 19.500, 129.753], ["M9", 14.500, 119.087], ["M9", 14.500, 124.420], ["M9", 14.500, 129.753], ["M9", 9.500, 119.087], ["M9", 9.500, 124.420], ["M9", 9.500, 129.753], ["M9", 19.500, 219.087], ["M9", 19.500, 224.420], ["M9", 19.500, 229.753], ["M9", 14.500, 219.087], ["M9", 14.500, 224.420], ["M9", 14.500, 229.753], ["M9", 9.500, 219.087], ["M9", 9.500, 224.420], ["M9", 9.500, 229.753], ["M9", 19.500, 319.087], ["M9", 19.500, 324.420], ["M9", 19.500, 329.753], ["M9", 14.500, 319.087], ["M9", 14.500, 324.420], ["M9", 14.500, 329.753], ["M9", 9.500, 319.087], ["M9", 9.500, 324.420], ["M9", 9.500, 329.753], ["M9", 69.500, 69.087], ["M9", 69.500, 74.420], ["M9", 69.500, 79.753], ["M9", 64.500, 69.087], ["M9", 64.500, 74.420], ["M9", 64.500, 79.753], ["M9", 59.500, 69.087], ["M9", 59.500, 74.420], ["M9", 59.500, 79.753], ["M9", 69.500, 169.087], ["M9", 69.500, 174.420], ["M9", 69.500, 179.753], ["M9", 64.500, 169.087], ["M9", 64.500, 174.420], ["M9", 64.500, 179.753], ["M9", 59.500, 169.087], ["M9", 59.500, 174.420], ["M9", 59.500, 179.753], ["M9", 69.500, 269.087], ["M9", 69.500, 274.420], ["M9", 69.500, 279.753], ["M9", 64.500, 269.087], ["M9", 64.500, 274.420], ["M9", 64.500, 279.753], ["M9", 59.500, 269.087], ["M9", 59.500, 274.420], ["M9", 59.500, 279.753], ["M9", 119.500, 19.087], ["M9", 119.500, 24.420], ["M9", 119.500, 29.753], ["M9", 114.500, 19.087], ["M9", 114.500, 24.420], ["M9", 114.500, 29.753], ["M9", 109.500, 19.087], ["M9", 109.500, 24.420], ["M9", 109.500, 29.753], ["M9", 119.500, 119.087], ["M9", 119.500, 124.420], ["M9", 119.500, 129.753], ["M9", 114.500, 119.087], ["M9", 114.500, 124.420], ["M9", 114.500, 129.753], ["M9", 109.500, 119.087], ["M9", 109.500, 124.420], ["M9", 109.500, 129.753], ["M9", 119.500, 219.087], ["M9", 119.500, 224.420], ["M9", 119.500, 229.753], ["M9", 114.500, 219.087], ["M9", 114.500, 224.420], ["M9", 114.500, 229.753], ["M9", 109.500, 219.087], ["M9", 109.500, 224.420], ["M9", 109.500, 229.753], ["M9", 119.500, 319.087], ["M9", 119.500, 324.420], ["M9", 119.500, 329.753], ["M9", 114.500, 319.087], ["M9", 114.500, 324.420], ["M9", 114.500, 329.753], ["M9", 109.500, 319.087], ["M9", 109.500, 324.420], ["M9", 109.500, 329.753], ["M9", 169.500, 69.087], ["M9", 169.500, 74.420], ["M9", 169.500, 79.753], ["M9", 164.500, 69.087], ["M9", 164.500, 74.420], ["M9", 164.500, 79.753], ["M9", 159.500, 69.087], ["M9", 159.500, 74.420], ["M9", 159.500, 79.753], ["M9", 169.500, 169.087], ["M9", 169.500, 174.420], ["M9", 169.500, 179.753], ["M9", 164.500, 169.087], ["M9", 164.500, 174.420], ["M9", 164.500, 179.753], ["M9", 159.500, 169.087], ["M9", 159.500, 174.420], ["M9", 159.500, 179.753], ["M9", 169.500, 269.087], ["M9", 169.500, 274.420], ["M9", 169.500, 279.753], ["M9", 164.500, 269.087], ["M9", 164.500, 274.420], ["M9", 164.500, 279.753], ["M9", 159.500, 269.087], ["M9", 159.500, 274.420], ["M9", 159.500, 279.753], ["M9", 219.500, 19.087], ["M9", 219.500, 24.420], ["M9", 219.500, 29.753], ["M9", 214.500, 19.087], ["M9", 214.500, 24.420], ["M9", 214.500, 29.753], ["M9", 209.500, 19.087], ["M9", 209.500, 24.420], ["M9", 209.500, 29.753], ["M9", 219.500, 119.087], ["M9", 219.500, 124.420], ["M9", 219.500, 129.753], ["M9", 214.500, 119.087], ["M9", 214.500, 124.420], ["M9", 214.500, 129.753], ["M9", 209.500, 119.087], ["M9", 209.500, 124.420], ["M9", 209.500, 129.753], ["M9", 219.500, 219.087], ["M9", 219.500, 224.420], ["M9", 219.500, 229.753], ["M9", 214.500, 219.087], ["M9", 214.500, 224.420], ["M9", 214.500, 229.753], ["M9", 209.500, 219.087], ["M9", 209.500, 224.420], ["M9", 209.500, 229.753], ["M9", 219.500, 319.087], ["M9", 219.500, 324.420], ["M9", 219.500, 329.753], ["M9", 214.500, 319.087], ["M9", 214.500, 324.420], ["M9", 214.500, 329.753], ["M9", 209.500, 319.087], ["M9", 209.500, 324.420], ["M9", 209.500, 329.753], ["M9", 269.500, 69.087], ["M9", 269.500, 74.420], ["M9", 269.500, 79.753], ["M9", 264.500, 69.087], ["M9", 264.500, 74.420], ["M9", 264.500, 79.753], ["M9", 259.500, 69.087], ["M9", 259.500, 74.420], ["M9", 259.500, 79.753], ["M9", 269.500, 169.087], ["M9", 269.500, 174.420], ["M9", 269.500, 179.753], ["M9", 264.500, 169.087], ["M9", 264.500, 174.420], ["M9", 264.500, 179.753], ["M9", 259.500, 169.087], ["M9", 259.500, 174.420], ["M9", 259.500, 179.753], ["M9", 269.500, 269.087], ["M9", 269.500, 274.420], ["M9", 269.500, 279.753], ["M9", 264.500, 269.087], ["M9", 264.500, 274.420], ["M9", 264.500, 279.753], ["M9", 259.500, 269.087], ["M9", 259.500, 274.420], ["M9", 259.500, 279.753], ["M9", 319.500, 19.087], ["M9", 319.500, 24.420], ["M9", 319.500, 29.753], ["M9", 314.500, 19.087], ["M9", 314.500, 24.420], ["M9", 314.500, 29.753], ["M9", 309.500, 19.087], ["M9", 309.500, 24.420], ["M9", 309.500, 29.753], ["M9", 319.500, 119.087], ["M9", 319.500, 124.420], ["M9", 319.500, 129.753], ["M9", 314.500, 119.087], ["M9", 314.500, 124.420], ["M9", 314.500, 129.753], ["M9", 309.500, 119.087], ["M9", 309.500, 124.420], ["M9", 309.500, 129.753], ["M9", 319.500, 219.087], ["M9", 319.500, 224.420], ["M9", 319.500, 229.753], ["M9", 314.500, 219.087], ["M9", 314.500, 224.420], ["M9", 314.500, 229.753], ["M9", 309.500, 219.087], ["M9", 309.500, 224.420], ["M9", 309.500, 229.753], ["M9", 319.500, 319.087], ["M9", 319.500, 324.420], ["M9", 319.500, 329.753], ["M9", 314.500, 319.087], ["M9", 314.500, 324.420], ["M9", 314.500, 329.753], ["M9", 309.500, 319.087], ["M9", 309.500, 324.420], ["M9", 309.500, 329.753]]
-sources.VSS = [["M9", 22.000, 69.087], ["M9", 22.000, 74.420], ["M9", 22.000, 79.753], ["M9", 17.000, 69.087], ["M9", 17.000, 74.420], ["M9", 17.000, 79.753], ["M9", 12.000, 69.087], ["M9", 12.000, 74.420], ["M9", 12.000, 79.753], ["M9", 22.000, 169.087], ["M9", 22.000, 174.420], ["M9", 22.000, 179.753], ["M9", 17.000, 169.087], ["M9", 17.000, 174.420], ["M9", 17.000, 179.753], ["M9", 12.000, 169.087], ["M9", 12.000, 174.420], ["M9", 12.000, 179.753], ["M9", 22.000, 269.087], ["M9", 22.000, 274.420], ["M9", 22.000, 279.753], ["M9", 17.000, 269.087], ["M9", 17.000, 274.420], ["M9", 17.000, 279.753], ["M9", 12.000, 269.087], ["M9", 12.000, 274.420], ["M9", 12.000, 279.753], ["M9", 72.000, 19.087], ["M9", 72.000, 24.420], ["M9", 72.000, 29.753], ["M9", 67.000, 19.087], ["M9", 67.000, 24.420], ["M9", 67.000, 29.753], ["M9", 62.000, 19.087], ["M9", 62.000, 24.420], ["M9", 62.000, 29.753], ["M9", 72.000, 119.087], ["M9", 72.000, 124.420], ["M9", 72.000, 129.753], ["M9", 67.000, 119.087], ["M9", 67.000, 124.420], ["M9", 67.000, 129.753], ["M9", 62.000, 119.087], ["M9", 62.000, 124.420], ["M9", 62.000, 129.753], ["M9", 72.000, 219.087], ["M9", 72.000, 224.420], ["M9", 72.000, 229.753], ["M9", 67.000, 219.087], ["M9", 67.000, 224.420], ["M9", 67.000, 229.753], ["M9", 62.000, 219.087], ["M9", 62.000, 224.420], ["M9", 62.000, 229.753], ["M9", 72.000, 319.087], ["M9", 72.000, 324.420], ["M9", 72.000, 329.753], ["M9", 67.000, 319.087], ["M9", 67.000, 324.420], ["M9", 67.000, 329.753], ["M9", 62.000, 319.087], ["M9", 62.000, 324.420], ["M9", 62.000, 329.753], ["M9", 122.000, 69.087], ["M9", 122.000, 74.420], ["M9", 122.000, 79.753], ["M9", 117.000, 69.087], ["M9", 117.000, 74.420], ["M9", 117.000, 79.753], ["M9", 112.000, 69.087], ["M9", 112.000, 74.420], ["M9", 112.000, 79.753], ["M9", 122.000, 169.087], ["M9", 122.000, 174.420], ["M9", 122.000, 179.753], ["M9", 117.000, 169.087], ["M9", 117.000, 174.420], ["M9", 117.000, 179.753], ["M9", 112.000, 169.087], ["M9", 112.000, 174.420], ["M9", 112.000, 179.753], ["M9", 122.000, 269.087], ["M9", 122.000, 274.420], ["M9", 122.000, 279.753], ["M9", 117.000, 269.087], ["M9", 117.000, 274.420], ["M9", 117.000, 279.753], ["M9", 112.000, 269.087], ["M9", 112.000, 274.420], ["M9", 112.000, 279.753], ["M9", 172.000, 19.087], ["M9", 172.000, 24.420], ["M9", 172.000, 29.753], ["M9", 167.000, 19.087], ["M9", 167.000, 24.420], ["M9", 167.000, 29.753], ["M9", 162.000, 19.087], ["M9", 162.000, 24.420], ["M9", 162.000, 29.753], ["M9", 172.000, 119.087], ["M9", 172.000, 124.420], ["M9", 172.000, 129.753], ["M9", 167.000, 119.087], ["M9", 167.000, 124.420], ["M9", 167.000, 129.753], ["M9", 162.000, 119.087], ["M9", 162.000, 124.420], ["M9", 162.000, 129.753], ["M9", 172.000, 219.087], ["M9", 172.000, 224.420], ["M9", 172.000, 229.753], ["M9", 167.000, 219.087], ["M9", 167.000, 224.420], ["M9", 167.000, 229.753], ["M9", 162.000, 219.087], ["M9", 162.000, 224.420], ["M9", 162.000, 229.753], ["M9", 172.000, 319.087], ["M9", 172.000, 324.420], ["M9", 172.000, 329.753], ["M9", 167.000, 319.087], ["M9", 167.000, 324.420], ["M9", 167.000, 329.753], ["M9", 162.000, 319.087], ["M9", 162.000, 324.420], ["M9", 162.000, 329.753], ["M9", 222.000, 69.087], ["M9", 222.000, 74.420], ["M9", 222.000, 79.753], ["M9", 217.000, 69.087], ["M9", 217.000, 74.420], ["M9", 217.000, 79.753], ["M9", 212.000, 69.087], ["M9", 212.000, 74.420], ["M9", 212.000, 79.753], ["M9", 222.000, 169.087], ["M9", 222.000, 174.420], ["M9", 222.000, 179.753], ["M9", 217.000, 169.087], ["M9", 217.000, 174.420], ["M9", 217.000, 179.753], ["M9", 212.000, 169.087], ["M9", 212.000, 174.420], ["M9", 212.000, 179.753], ["M9", 222.000, 269.087], ["M9", 222.000, 274.420], ["M9", 222.000, 279.753], ["M9", 217.000, 269.087], ["M9", 217.000, 274.420], ["M9", 217.000, 279.753], ["M9", 212.000, 269.087], ["M9", 212.000, 274.420], ["M9", 212.000, 279.753], ["M9", 272.000, 19.087], ["M9", 272.000, 24.420], ["M9", 272.000, 29.753], ["M9", 267.000, 19.087], ["M9", 267.000, 24.420], ["M9", 267.000, 29.753], ["M9", 262.000, 19.087], ["M9", 262.000, 24.420], ["M9", 262.000, 29.753], ["M9", 272.000, 119.087], ["M9", 272.000, 124.420], ["M9", 272.000, 129.753], ["M9", 267.000, 119.087], ["M9", 267.000, 124.420], ["M9", 267.000, 129.753], ["M9", 262.000, 119.087], ["M9", 262.000, 124.420], ["M9", 262.000, 129.753], ["M9", 272.000, 219.087], ["M9", 272.000, 224.420], ["M9", 272.000, 229.753], ["M9", 267.000, 219.087], ["M9", 267.000, 224.420], ["M9", 267.000, 229.753], ["M9", 262.000, 219.087], ["M9", 262.000, 224.420], ["M9", 262.000, 229.753], ["M9", 272.000, 319.087], ["M9", 272.000, 324.420], ["M9", 272.000, 329.753], ["M9", 267.000, 319.087], ["M9", 267.000, 324.420], ["M9", 267.000, 329.753], ["M9", 262.000, 319.087], ["M9", 262.000, 324.420], ["M9", 262.000, 329.753], ["M9", 322.000, 69.087], ["M9", 322.000, 74.420], ["M9", 322.000, 79.753], ["M9", 317.000, 69.087], ["M9", 317.000, 74.420], ["M9", 317.000, 79.753], ["M9", 312.000, 69.087], ["M9", 312.000, 74.420], ["M9", 312.000, 79.753], ["M9", 322.000, 169.087], ["M9", 322.000, 174.420], ["M9", 322.000, 179.753], ["M9", 317.000, 169.087], ["M9", 317.000, 174.420], ["M9", 317.000, 179.753], ["M9", 312.000, 169.087], ["M9", 312.000, 174.420], ["M9", 312.000, 179.753], ["M9", 322.000, 269.087], ["M9", 322.000, 274.420], ["M9", 322.000, 279.753], ["M9", 317.000, 269.087], ["M9", 317.000, 274.420], ["M9", 317.000, 279.753], ["M9", 312.000, 269.087], ["M9", 312.000, 274.420], ["M9", 312.000, 279.753]]
+sources.VDD = [["M9", 19.500, 29.507], ["M9", 19.500, 34.840], ["M9", 19.500, 40.173], ["M9", 14.500, 29.507], ["M9", 14.500, 34.840], ["M9", 14.500, 40.173], ["M9", 9.500, 29.507], ["M9", 9.500, 34.840], ["M9", 9.500, 40.173], ["M9", 19.500, 129.507], ["M9", 19.500, 134.840], ["M9", 19.500, 140.173], ["M9", 14.500, 129.507], ["M9", 14.500, 134.840], ["M9", 14.500, 140.173], ["M9", 9.500, 129.507], ["M9", 9.500, 134.840], ["M9", 9.500, 140.173], ["M9", 19.500, 229.507], ["M9", 19.500, 234.840], ["M9", 19.500, 240.173], ["M9", 14.500, 229.507], ["M9", 14.500, 234.840], ["M9", 14.500, 240.173], ["M9", 9.500, 229.507], ["M9", 9.500, 234.840], ["M9", 9.500, 240.173], ["M9", 69.500, 79.507], ["M9", 69.500, 84.840], ["M9", 69.500, 90.173], ["M9", 64.500, 79.507], ["M9", 64.500, 84.840], ["M9", 64.500, 90.173], ["M9", 59.500, 79.507], ["M9", 59.500, 84.840], ["M9", 59.500, 90.173], ["M9", 69.500, 179.507], ["M9", 69.500, 184.840], ["M9", 69.500, 190.173], ["M9", 64.500, 179.507], ["M9", 64.500, 184.840], ["M9", 64.500, 190.173], ["M9", 59.500, 179.507], ["M9", 59.500, 184.840], ["M9", 59.500, 190.173], ["M9", 69.500, 279.507], ["M9", 69.500, 284.840], ["M9", 69.500, 290.173], ["M9", 64.500, 279.507], ["M9", 64.500, 284.840], ["M9", 64.500, 290.173], ["M9", 59.500, 279.507], ["M9", 59.500, 284.840], ["M9", 59.500, 290.173], ["M9", 119.500, 29.507], ["M9", 119.500, 34.840], ["M9", 119.500, 40.173], ["M9", 114.500, 29.507], ["M9", 114.500, 34.840], ["M9", 114.500, 40.173], ["M9", 109.500, 29.507], ["M9", 109.500, 34.840], ["M9", 109.500, 40.173], ["M9", 119.500, 129.507], ["M9", 119.500, 134.840], ["M9", 119.500, 140.173], ["M9", 114.500, 129.507], ["M9", 114.500, 134.840], ["M9", 114.500, 140.173], ["M9", 109.500, 129.507], ["M9", 109.500, 134.840], ["M9", 109.500, 140.173], ["M9", 119.500, 229.507], ["M9", 119.500, 234.840], ["M9", 119.500, 240.173], ["M9", 114.500, 229.507], ["M9", 114.500, 234.840], ["M9", 114.500, 240.173], ["M9", 109.500, 229.507], ["M9", 109.500, 234.840], ["M9", 109.500, 240.173], ["M9", 169.500, 79.507], ["M9", 169.500, 84.840], ["M9", 169.500, 90.173], ["M9", 164.500, 79.507], ["M9", 164.500, 84.840], ["M9", 164.500, 90.173], ["M9", 159.500, 79.507], ["M9", 159.500, 84.840], ["M9", 159.500, 90.173], ["M9", 169.500, 179.507], ["M9", 169.500, 184.840], ["M9", 169.500, 190.173], ["M9", 164.500, 179.507], ["M9", 164.500, 184.840], ["M9", 164.500, 190.173], ["M9", 159.500, 179.507], ["M9", 159.500, 184.840], ["M9", 159.500, 190.173], ["M9", 169.500, 279.507], ["M9", 169.500, 284.840], ["M9", 169.500, 290.173], ["M9", 164.500, 279.507], ["M9", 164.500, 284.840], ["M9", 164.500, 290.173], ["M9", 159.500, 279.507], ["M9", 159.500, 284.840], ["M9", 159.500, 290.173], ["M9", 219.500, 29.507], ["M9", 219.500, 34.840], ["M9", 219.500, 40.173], ["M9", 214.500, 29.507], ["M9", 214.500, 34.840], ["M9", 214.500, 40.173], ["M9", 209.500, 29.507], ["M9", 209.500, 34.840], ["M9", 209.500, 40.173], ["M9", 219.500, 129.507], ["M9", 219.500, 134.840], ["M9", 219.500, 140.173], ["M9", 214.500, 129.507], ["M9", 214.500, 134.840], ["M9", 214.500, 140.173], ["M9", 209.500, 129.507], ["M9", 209.500, 134.840], ["M9", 209.500, 140.173], ["M9", 219.500, 229.507], ["M9", 219.500, 234.840], ["M9", 219.500, 240.173], ["M9", 214.500, 229.507], ["M9", 214.500, 234.840], ["M9", 214.500, 240.173], ["M9", 209.500, 229.507], ["M9", 209.500, 234.840], ["M9", 209.500, 240.173], ["M9", 269.500, 79.507], ["M9", 269.500, 84.840], ["M9", 269.500, 90.173], ["M9", 264.500, 79.507], ["M9", 264.500, 84.840], ["M9", 264.500, 90.173], ["M9", 259.500, 79.507], ["M9", 259.500, 84.840], ["M9", 259.500, 90.173], ["M9", 269.500, 179.507], ["M9", 269.500, 184.840], ["M9", 269.500, 190.173], ["M9", 264.500, 179.507], ["M9", 264.500, 184.840], ["M9", 264.500, 190.173], ["M9", 259.500, 179.507], ["M9", 259.500, 184.840], ["M9", 259.500, 190.173], ["M9", 269.500, 279.507], ["M9", 269.500, 284.840], ["M9", 269.500, 290.173], ["M9", 264.500, 279.507], ["M9", 264.500, 284.840], ["M9", 264.500, 290.173], ["M9", 259.500, 279.507], ["M9", 259.500, 284.840], ["M9", 259.500, 290.173], ["M9", 319.500, 29.507], ["M9", 319.500, 34.840], ["M9", 319.500, 40.173], ["M9", 314.500, 29.507], ["M9", 314.500, 34.840], ["M9", 314.500, 40.173], ["M9", 309.500, 29.507], ["M9", 309.500, 34.840], ["M9", 309.500, 40.173], ["M9", 319.500, 129.507], ["M9", 319.500, 134.840], ["M9", 319.500, 140.173], ["M9", 314.500, 129.507], ["M9", 314.500, 134.840], ["M9", 314.500, 140.173], ["M9", 309.500, 129.507], ["M9", 309.500, 134.840], ["M9", 309.500, 140.173], ["M9", 319.500, 229.507], ["M9", 319.500, 234.840], ["M9", 319.500, 240.173], ["M9", 314.500, 229.507], ["M9", 314.500, 234.840], ["M9", 314.500, 240.173], ["M9", 309.500, 229.507], ["M9", 309.500, 234.840], ["M9", 309.500, 240.173]]
+sources.VSS = [["M9", 22.000, 79.507], ["M9", 22.000, 84.840], ["M9", 22.000, 90.173], ["M9", 17.000, 79.507], ["M9", 17.000, 84.840], ["M9", 17.000, 90.173], ["M9", 12.000, 79.507], ["M9", 12.000, 84.840], ["M9", 12.000, 90.173], ["M9", 22.000, 179.507], ["M9", 22.000, 184.840], ["M9", 22.000, 190.173], ["M9", 17.000, 179.507], ["M9", 17.000, 184.840], ["M9", 17.000, 190.173], ["M9", 12.000, 179.507], ["M9", 12.000, 184.840], ["M9", 12.000, 190.173], ["M9", 22.000, 279.507], ["M9", 22.000, 284.840], ["M9", 22.000, 290.173], ["M9", 17.000, 279.507], ["M9", 17.000, 284.840], ["M9", 17.000, 290.173], ["M9", 12.000, 279.507], ["M9", 12.000, 284.840], ["M9", 12.000, 290.173], ["M9", 72.000, 29.507], ["M9", 72.000, 34.840], ["M9", 72.000, 40.173], ["M9", 67.000, 29.507], ["M9", 67.000, 34.840], ["M9", 67.000, 40.173], ["M9", 62.000, 29.507], ["M9", 62.000, 34.840], ["M9", 62.000, 40.173], ["M9", 72.000, 129.507], ["M9", 72.000, 134.840], ["M9", 72.000, 140.173], ["M9", 67.000, 129.507], ["M9", 67.000, 134.840], ["M9", 67.000, 140.173], ["M9", 62.000, 129.507], ["M9", 62.000, 134.840], ["M9", 62.000, 140.173], ["M9", 72.000, 229.507], ["M9", 72.000, 234.840], ["M9", 72.000, 240.173], ["M9", 67.000, 229.507], ["M9", 67.000, 234.840], ["M9", 67.000, 240.173], ["M9", 62.000, 229.507], ["M9", 62.000, 234.840], ["M9", 62.000, 240.173], ["M9", 122.000, 79.507], ["M9", 122.000, 84.840], ["M9", 122.000, 90.173], ["M9", 117.000, 79.507], ["M9", 117.000, 84.840], ["M9", 117.000, 90.173], ["M9", 112.000, 79.507], ["M9", 112.000, 84.840], ["M9", 112.000, 90.173], ["M9", 122.000, 179.507], ["M9", 122.000, 184.840], ["M9", 122.000, 190.173], ["M9", 117.000, 179.507], ["M9", 117.000, 184.840], ["M9", 117.000, 190.173], ["M9", 112.000, 179.507], ["M9", 112.000, 184.840], ["M9", 112.000, 190.173], ["M9", 122.000, 279.507], ["M9", 122.000, 284.840], ["M9", 122.000, 290.173], ["M9", 117.000, 279.507], ["M9", 117.000, 284.840], ["M9", 117.000, 290.173], ["M9", 112.000, 279.507], ["M9", 112.000, 284.840], ["M9", 112.000, 290.173], ["M9", 172.000, 29.507], ["M9", 172.000, 34.840], ["M9", 172.000, 40.173], ["M9", 167.000, 29.507], ["M9", 167.000, 34.840], ["M9", 167.000, 40.173], ["M9", 162.000, 29.507], ["M9", 162.000, 34.840], ["M9", 162.000, 40.173], ["M9", 172.000, 129.507], ["M9", 172.000, 134.840], ["M9", 172.000, 140.173], ["M9", 167.000, 129.507], ["M9", 167.000, 134.840], ["M9", 167.000, 140.173], ["M9", 162.000, 129.507], ["M9", 162.000, 134.840], ["M9", 162.000, 140.173], ["M9", 172.000, 229.507], ["M9", 172.000, 234.840], ["M9", 172.000, 240.173], ["M9", 167.000, 229.507], ["M9", 167.000, 234.840], ["M9", 167.000, 240.173], ["M9", 162.000, 229.507], ["M9", 162.000, 234.840], ["M9", 162.000, 240.173], ["M9", 222.000, 79.507], ["M9", 222.000, 84.840], ["M9", 222.000, 90.173], ["M9", 217.000, 79.507], ["M9", 217.000, 84.840], ["M9", 217.000, 90.173], ["M9", 212.000, 79.507], ["M9", 212.000, 84.840], ["M9", 212.000, 90.173], ["M9", 222.000, 179.507], ["M9", 222.000, 184.840], ["M9", 222.000, 190.173], ["M9", 217.000, 179.507], ["M9", 217.000, 184.840], ["M9", 217.000, 190.173], ["M9", 212.000, 179.507], ["M9", 212.000, 184.840], ["M9", 212.000, 190.173], ["M9", 222.000, 279.507], ["M9", 222.000, 284.840], ["M9", 222.000, 290.173], ["M9", 217.000, 279.507], ["M9", 217.000, 284.840], ["M9", 217.000, 290.173], ["M9", 212.000, 279.507], ["M9", 212.000, 284.840], ["M9", 212.000, 290.173], ["M9", 272.000, 29.507], ["M9", 272.000, 34.840], ["M9", 272.000, 40.173], ["M9", 267.000, 29.507], ["M9", 267.000, 34.840], ["M9", 267.000, 40.173], ["M9", 262.000, 29.507], ["M9", 262.000, 34.840], ["M9", 262.000, 40.173], ["M9", 272.000, 129.507], ["M9", 272.000, 134.840], ["M9", 272.000, 140.173], ["M9", 267.000, 129.507], ["M9", 267.000, 134.840], ["M9", 267.000, 140.173], ["M9", 262.000, 129.507], ["M9", 262.000, 134.840], ["M9", 262.000, 140.173], ["M9", 272.000, 229.507], ["M9", 272.000, 234.840], ["M9", 272.000, 240.173], ["M9", 267.000, 229.507], ["M9", 267.000, 234.840], ["M9", 267.000, 240.173], ["M9", 262.000, 229.507], ["M9", 262.000, 234.840], ["M9", 262.000, 240.173], ["M9", 322.000, 79.507], ["M9", 322.000, 84.840], ["M9", 322.000, 90.173], ["M9", 317.000, 79.507], ["M9", 317.000, 84.840], ["M9", 317.000, 90.173], ["M9", 312.000, 79.507], ["M9", 312.000, 84.840], ["M9", 312.000, 90.173], ["M9", 322.000, 179.507], ["M9", 322.000, 184.840], ["M9", 322.000, 190.173], ["M9", 317.000, 179.507], ["M9", 317.000, 184.840], ["M9", 317.000, 190.173], ["M9", 312.000, 179.507], ["M9", 312.000, 184.840], ["M9", 312.000, 190.173], ["M9", 322.000, 279.507], ["M9", 322.000, 284.840], ["M9", 322.000, 290.173], ["M9", 317.000, 279.507], ["M9", 317.000, 284.840], ["M9", 317.000, 290.173], ["M9", 312.000, 279.507], ["M9", 312.000, 284.840], ["M9", 312.000, 290.173]]
 
 # AHB-Lite inputs that the slave never needs
 [[allow]]
