@@ -104,7 +104,7 @@ Plan for release 1.1
 The mapper is busy far less than its rate of one row a cycle asks for. A
 tile's queue receives a row at most every 1.5 cycles, as its four credits
 allow, and a row that hits keeps the issue stage busy about 2.5 cycles on the
-sustained workload (doc/spec.rst, Throughput). The throughput model, run with
+sustained workload (Fujieda-FP specification, Throughput). The throughput model, run with
 the mapper taking a row at most every second cycle, gives 29.83 updates per
 cycle on the sustained workload and 24.34 on the clipped-stack workload, both
 as at one row a cycle; every third cycle would give 29.65 and 22.67. The
@@ -172,3 +172,100 @@ shifter (one level each); rows that arrive in the beat's second cycle wait one
 cycle; the bank a row reads must stay its own over the longer stay. The
 clipped-stack figures at the new rate come from ``make bench-long`` and go
 beside 1.0's 23.29.
+
+Release 1.1: the same table, and each change's saving
+------------------------------------------------------
+
+Run tile-area-1.1: ``make area-table`` on the tile synthesized from the RTL
+of the 1.1 mapper (commit of this record's section), with the rules for the
+1.1 mapper's register names in ``flow/report/area_table.py``.
+
+::
+
+    By unit
+    
+    instance                     module                      cells       %   area um2       %
+    u_mapper                     fp_boundary_mapper          13351   42.0%     1687.9   39.3%
+    u_file                       fp_accumulator_file          6838   21.5%      962.1   22.4%
+    u_axial                      fp_axial_merge               5711   18.0%      788.4   18.3%
+    u_queue                      fp_voxel_queue               1260    4.0%      201.2    4.7%
+    u_view                       fp_view_registers             501    1.6%      134.3    3.1%
+    gen_lane[2].u_lane           fp_multiply_lane              842    2.6%      105.8    2.5%
+    gen_lane[1].u_lane           fp_multiply_lane              845    2.7%      105.5    2.5%
+    gen_lane[0].u_lane           fp_multiply_lane              819    2.6%      105.1    2.4%
+    gen_lane[3].u_lane           fp_multiply_lane              834    2.6%      105.0    2.4%
+    (own cells of fp_tile)       fp_tile                       533    1.7%       66.2    1.5%
+    u_transaxial                 fp_transaxial_merge           260    0.8%       38.2    0.9%
+    total                                                    31794             4299.8
+    
+    fp_boundary_mapper by function (13351 cells, 1687.9 um2)
+    
+    function                                               logic       um2   regs       um2     total      %
+    control (valid, held, bank, clock gates)                  24       3.4      9       2.7       6.1   0.4%
+    depth: D0 + Dx x + Dy y (two parameter products)        1572     185.4     35      10.2     195.6  11.6%
+    normalisation and leading zeros                           11       1.1      7       2.0       3.1   0.2%
+    seed table                                               384      36.1     16       4.7      40.9   2.4%
+    Newton step, both products on one multiplier            1302     154.0     34      10.0     164.0   9.7%
+    n: N0 + Nx x + Ny y (two parameter products)            1764     202.7     35      10.2     212.9  12.6%
+    m: M0 + Mz z (one parameter product)                     817      94.2     34       9.9     104.1   6.2%
+    n + Wn                                                   207      21.7     35      10.2      31.9   1.9%
+    numerator products, both halves of r on one multiplier each    3926     436.5    344     100.3     536.8  31.8%
+    shifts with saturation, two shared, and transaxial order     917     102.8     96      28.0     130.8   7.7%
+    axial steps with saturation                              540      58.4    120      35.0      93.4   5.5%
+    carried: voxel data                                      320      14.0    320      93.3     107.3   6.4%
+    carried: coordinates x, y, z                              40       1.7     60      17.5      19.2   1.1%
+    carried: bank, last, miss                                  3       0.1      8       2.3       2.5   0.1%
+    carried: shift, seed                                      12       0.5     12       3.5       4.1   0.2%
+    carried: n                                                 6       0.3     35      10.2      10.5   0.6%
+    view-bank selection                                       32       2.7      0       0.0       2.7   0.2%
+    shared by several of the above                           262      20.9      0       0.0      20.9   1.2%
+    (drives nothing)                                          12       1.3      0       0.0       1.3   0.1%
+    
+    fp_accumulator_file by function (6838 cells, 962.1 um2)
+    
+    function                                               logic       um2   regs       um2     total      %
+    sums: 24 entries of 28 bits, with their write selection    1559     228.3    672     196.0     424.3  44.1%
+    read-add-saturate ports (4)                             2255     278.3      0       0.0     278.3  28.9%
+    same-address merge of the four lanes                     660      73.8    113      33.0     106.8  11.1%
+    drain: column read and its registers                     481      63.7    121      35.3      99.0  10.3%
+    control (dirty, saturated, clock gates)                   23       3.2      2       0.6       3.7   0.4%
+    shared by several of the above                           952      50.1      0       0.0      50.1   5.2%
+    
+    fp_axial_merge by function (5711 cells, 788.4 um2)
+    
+    function                                               logic       um2   regs       um2     total      %
+    voxel stage: spans, first rows and edge overlaps        1105     115.6    100      29.2     144.8  18.4%
+    list stage: axial list of the row                        714      81.9    101      29.5     111.3  14.1%
+    issue stage: lane fill                                   535      57.3    108      31.5      88.8  11.3%
+    carried: voxel data (voxel, list, issue)                 657      74.2    192      56.0     130.2  16.5%
+    segment queue (3 entries, with data)                    1877     296.7      0       0.0     296.7  37.6%
+    shared by several of the above                           322      16.5      0       0.0      16.5   2.1%
+
+Each change against the plan's estimate, from the function rows of the two
+tables (um2 of cell area at synthesis):
+
+============================================ ========= ========= ========= =========
+change                                       1.0       1.1       saving    plan
+============================================ ========= ========= ========= =========
+Newton step on one multiplier                184.0     164.0     -20.0     -85
+numerators on one 35 x 8 multiplier each     796.6     536.8     -259.8    -280
+two shared shifters (with transaxial order)  194.2     130.8     -63.4     -60
+carried registers (data, coordinates, flags, 264.9     143.6     -121.3    -120
+shift, seed, n, m)
+the mapper's other rows, unchanged RTL       751.1     712.9     -38.2     0
+mapper                                       2,190.7   1,687.9   -502.8    -545
+the tile's other units                       2,591.9   2,611.9   +20.0     0
+tile                                         4,782.6   4,299.8   -482.8    -545
+============================================ ========= ========= ========= =========
+
+The tile has 31,794 cells against 34,849 (-8.8%) and 4,299.8 um2 of cells
+against 4,782.6 (-10.1%). The Newton step saves a quarter of the estimate: its
+one multiplier still needs the subtraction for the residual, the rounding of
+the reciprocal and a selection of what loads the factor register, and the
+multiplier is 16 x 18 bits where each of 1.0's was 16 x 16 or 16 x 18. Without
+a ``keep`` on its product, synthesis built the product once for each of its
+two readers and the step came to 246 um2, larger than in 1.0; with it, 164
+um2. The other units moved by +0.8% between the two synthesis runs with
+unchanged RTL, and the mapper's unchanged rows by -5%: synthesis chooses each
+structure by the time its stage has, so a change in one place moves others.
+The design review's count (finding A5) expected at most about -490 um2.
