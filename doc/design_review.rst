@@ -135,3 +135,225 @@ Not reviewed by hand: the routing capacity of the spine over slab set B (about
 960 horizontal wires against roughly 1,000 to 1,500 usable tracks), the drain
 wires from tile 0 to the east end, and static IR. These are left to global
 routing and the sign-off runs.
+
+Tile area plan for release 1.1
+------------------------------
+
+The plan in the run record tile-area-1.0 (changes P1 and P2) was checked
+before its RTL, against the 1.0 mapper of commit 5d73bc4, the tile, the
+transaxial merge, the voxel queue, the view registers, the specification, the
+bench and the 1.0 timing (run tile-w6-final, release-tile-1 and the routed
+tile's reports). The throughput model was run unchanged for 1.0 and with two
+variants added from outside the model folder: rows spaced two cycles apart at
+any phase, which gives the plan's figures (29.83 and 24.34), and a pipeline of
+stages 1 and 2, three stages on a free-running two-cycle beat and the output
+register, with misses on depth dropped at stage 2. The same pipeline at one
+row a cycle gives 29.79 and 24.33, so part of the loss in A6 comes from the
+smaller pipeline and not from the beat. Which cases reach each arithmetic
+corner was counted with the reference model over the held cases. No RTL of
+1.1 was simulated, synthesized or timed, and no path of the plan was timed.
+The mux delays in A4 are read from cells of the 1.0 path, not from a run.
+
+==== ===================================== ======== ============================================= ==========================================
+id   failing case                          severity what the plan or RTL must do                  covered by
+==== ===================================== ======== ============================================= ==========================================
+A1   P1 drops rows that miss on depth at   major    The mapper gives a pulse for each row it      test=ahb_protocol (a_mapper_fill, and
+     the second stage, but the tile counts          drops and the tile subtracts it from          CORE_BUSY at the end of the run);
+     rows in the mapper from the queue's            mapper_fill. The assertion stays as it is.    test=pass_end_miss (81 tile-rows that miss
+     pop to the transaxial merge's accept                                                         on depth)
+     (mapper_fill). A dropped row is never
+     subtracted, so after 15 of them
+     a_mapper_fill fails, and stat_busy
+     and CORE_BUSY never fall. Case: the
+     overrun passes of test=ahb_protocol,
+     1,022 rows each with every view
+     parameter 0.
+A2   A token must not be dropped, yet its  major    Drop only rows (last low), as the 1.0 miss    test=ahb_protocol (watchdog)
+     d is usually not positive behind rows          flag already does. The token goes through the
+     that miss on depth. The broadcast              beat stages like a row that hits.
+     sends a token with the coordinates
+     that follow the pass's last row (x +
+     1, same y and z), and in the overrun
+     passes of test=ahb_protocol every
+     parameter is 0, so the token's d is
+     exactly 0. A drop that tests d alone
+     loses the token, drain_req never
+     rises and the block hangs.
+A3   The plan does not say what a beat     moderate A stalled stage keeps every register of its   test=backpressure (the chain filled from
+     stage does when the stage ahead is             row, and a row moves only at the end of a     the output), test=workload (rows of two or
+     still full at the beat's end. If the           beat it has completed. The partial product is more segments stall the mapper), both
+     partial product is added in place              kept apart from the product, or its second    compared bit-exact
+     (product plus q x r[7:0] into the              cycle is never repeated.
+     same register), or a held value is
+     loaded on the beat's phase alone, a
+     stall by the transaxial merge over a
+     beat's second cycle adds q x r[7:0]
+     twice, or overwrites the held m and
+     Mz boundaries with the next row's.
+A4   A selection in front of a shared      moderate Select r's half into the operand flop a cycle not covered by any held test; the tile's
+     multiplier costs more than the slack.          ahead, so the multiplier is fed from a flop   timing after synthesis and routing
+     In the routed reports of the build             as in 1.0. The Newton multiplier's second
+     (5_route.setup.rpt), stage2_bank to            operand likewise goes into a flop (the
+     stage3_n has +24.5 ps, and                     mantissa at the beat's start, then e), which
+     stage5_reciprocal_low to                       moves the selection to the end of the
+     g_numerator[2].stage6_product has              residual path. That path's slack is not in
+     +27.4 ps, the third worst path, which          the reports' ten worst and was not measured.
+     the plan does not mention. On that             The shifter selection needs the same check.
+     path r's low half is recoded and
+     buffered to a fanout of 23, and
+     single AO21 and AO32 cells take 31 to
+     43 ps at the slow corner. One such
+     level in front of the recoding would
+     leave the path at about -4 to -16 ps.
+A5   The plan does not place 1.0's stage 8 moderate State the stages, what each register holds,   not covered by any held test; the area
+     (order of ua and ub, axial steps with          the latency and the flop count, and put stage table (make area-table) on the 1.1 netlist
+     saturation). Five copies of the voxel          8 in a cycle of its own unless the merged
+     data need the third beat stage and             path is shown to meet timing. Until synthesis
+     the output register to be one, which           shows otherwise, expect a total of about 490
+     puts shift, saturation, the 24-bit             um2 at most, not 545 um2.
+     compare and the swap for n and n + Wn
+     in one cycle, where 1.0 had two. With
+     stage 8 in a cycle of its own the
+     data is copied six times. Counted
+     register by register here, the plan
+     saves about 216 flops (about 63 um2),
+     not 415 (120 um2), and the Newton
+     product's saving of 85 um2 includes
+     the subtraction and rounding that
+     stay.
+A6   The claim that a row every second     minor    Give the figures for the pipeline as it will  test=workload and test=clipped_stacks
+     cycle costs nothing rests on a model           be built and expect about 0.3% more cycles on figures; make bench-long (not in CI)
+     run that only spaces rows two cycles           clipped stacks, which are already short of
+     apart, at any phase, with eight rows           the target in the bench (23.29).
+     of room. With a free-running beat (a
+     row at the second stage waits for the
+     beat's first cycle), six rows of room
+     and P1, the model gives 22,754 cycles
+     (29.73) on the sustained workload,
+     117,217 (24.27) on the clipped-stack
+     workload and 5,574 (21.29) on
+     clipped_stacks, against 22,673,
+     116,915 and 5,555 for 1.0. Rows that
+     miss on u or v still take the beat.
+     None of the workloads has a row that
+     misses on depth, so P1 does nothing
+     for them.
+A7   The timed passes meet their limits    minor    Drop from the second stage's registered miss  test=ahb_protocol (time_missing_rows),
+     only if P1 drops a miss every cycle.           flag, whatever the beat stages hold. The      test=issue_rate and the end of
+     In 1.0 the pass of missing rows took           issue rate pass is paced at 2.5 cycles a row  test=ahb_protocol (issue_rate_pass)
+     1,678 cycles against 1,833, and the            by the issue stage and should keep its
+     issue rate pass 2,146 against 2,300            margin.
+     (sign-off bench logs). At one row
+     every second cycle the 1,022 missing
+     rows alone need 2,044 cycles. A drop
+     that waits for the beat, or for the
+     first beat stage to be free, fails. A
+     drop decided in front of the second
+     stage's flops also puts a 35-bit
+     compare into the ready path to the
+     queue.
+A8   Two arithmetic cases of the shared    minor    Compare the 1.1 mapper with the 1.0 mapper on Mz < 0 and saturation: not covered by any
+     shifters are in no held test. No held          random rows and on views with Mz < 0 and      held test. r = 0x8000: test=view_change,
+     case with non-zero voxels has Mz < 0           saturating boundaries, outside the held       pass_end_miss, saturate, stream_edges,
+     (only the issue rate pass does, and            bench, and record it.                         clipped_stacks. m < 0: every case
+     all of its sums are 0), and no held
+     case saturates ua, ub, v0 or s at
+     either end. The Mz product (39 bits)
+     and the m product (49 bits) must be
+     sign-extended to the n products' 50
+     bits in front of a shared shifter. A
+     zero extension, for example through
+     an unsigned part-select in a
+     conditional, gives a wrong s for
+     every row with Mz < 0. The reciprocal
+     0x8000 (d a power of two, for example
+     D0 = 4096) needs r[15:8] = 0x80 taken
+     as unsigned.
+A9   The beat's phase flop must start in a minor    Give the phase a synchronous reset to the     test=core_reset; gate-level runs from
+     known state. Without a reset it stays          beat's first cycle, and force the beat        random and all-ones starts
+     unknown in four-state simulation, and          stages' clock gates on in reset like the
+     after a reset in the middle of a beat          others.
+     a row could start in the beat's
+     second cycle.
+A10  No fault found for the view banks, by minor    Carry the bank bit into every beat stage.     test=view_change, test=workload
+     reasoning only. A bank is written
+     only after pass P - 2 has drained,
+     which is after its last row left the
+     mapper, however long the row stayed.
+     Each beat stage must read Wn (first
+     beat stage, second cycle) and Mz
+     (both cycles of the second) from its
+     own row's bank bit, not from the
+     input bank, which flips behind a
+     token.
+A11  The specification still says that a   minor    Update the specification's Tile and           not covered by any held test
+     row with d <= 0 passes through the             Throughput sections and the model's mapper
+     tile and costs a cycle in each merge,          with the RTL, and cite by title and section.
+     and that the mapper takes a row a
+     cycle. The throughput model's mapper
+     figures (latency 8, room for 8, one
+     row a cycle) describe 1.0. The plan
+     cites the specification by file name.
+==== ===================================== ======== ============================================= ==========================================
+
+Outcome in the 1.1 RTL
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.1 RTL answers each finding as follows. Figures are from
+the held bench on that RTL (every run BENCH PASS), ``make mapper-diff`` and
+``make bench-long``.
+
+==== ==========================================================================
+id   outcome
+==== ==========================================================================
+A1   The mapper has a ``busy`` output (any stage valid), and the tile's busy
+     flag takes it in place of the count of rows between the queue's pop and
+     the merge's accept; the count and its assertion are gone. A dropped row
+     leaves the mapper, so busy falls with it. ``test=ahb_protocol`` passes,
+     with its CORE_BUSY reads and both passes of 1,022 rows that miss.
+A2   The drop uses stage 2's miss flag, which is low for a token as in 1.0.
+     ``test=ahb_protocol`` passes (no watchdog).
+A3   There is no free-running beat. Each of stages 2 to 4 keeps a row at least
+     two cycles: a flag per stage tells the row's first cycle, in which the
+     stage's held values load (their clock gates open only then), and the row
+     may leave from its second cycle on, however long the stage ahead stalls.
+     The numerators' upper products are cleared when a row enters stage 3, so
+     the second cycle adds them once. ``test=backpressure`` (both seeds),
+     ``test=workload`` and ``make mapper-diff`` (random back-pressure on both
+     mappers) pass.
+A4   r's half and the Newton multiplier's second factor are registers: the
+     half takes r[15:8] with the row and r[7:0] at the end of its first cycle,
+     the factor the mantissa with the row and the residual at the end of its
+     first cycle, so no selection stands in front of either multiplier. The
+     shifters keep a selection at their inputs. Timing after layout: the
+     tile's worst path is still the depth stage, from the queue; see the
+     release record.
+A5   Stage 8 of 1.0 is merged into the last beat stage (shift, saturation,
+     order and axial steps in the row's second cycle there), so the voxel data
+     is copied five times. Measured at synthesis (run tile-area-1.1 in the
+     area record): the mapper is 1,687.9 um2 against 2,190.7, -502.8 um2, and
+     the tile -482.8 um2 (-10.1%), below the plan's -545 um2. The Newton step
+     saves 20 um2 of its estimated 85.
+A6   Bench figures: ``test=workload`` 29.56 updates per cycle (1.0: 29.72),
+     ``test=clipped_stacks`` 20.41 (20.47), ``make bench-long`` 23.24 on the
+     clipped-stack workload (23.29), 122,415 cycles (122,170).
+A7   Rows that miss leave from stage 2 in the cycle after they enter it,
+     whatever stages 3 to 5 hold. The timed passes took 1,678 cycles against
+     1,833 and 2,146 against 2,300, as in 1.0.
+A8   ``make mapper-diff`` compares the mapper with 1.0's on eight runs of
+     20,000 random rows, with rows that miss, negative Mz and boundaries
+     clamped at both ends; all pass, and ``make mapper-diff-bad`` shows it
+     failing on a copy that zero-extends the m and Mz products. This bench is
+     not part of the sign-off command's runs.
+A9   No phase flop exists; the per-stage flags and valid bits have a
+     synchronous reset, and every stage's clock gates are forced on in reset
+     as in 1.0. ``test=core_reset`` passes, and the four-state reset check runs
+     in ``make checks``.
+A10  Each stage carries its row's bank: stage 2 reads N0, Nx, Ny, Wn, M0 and Mz
+     from ``stage2_bank``, stage 3 reads Mz from ``stage3_bank``.
+     ``test=view_change`` and ``make mapper-diff`` (different banks behind
+     every token) pass.
+A11  The specification's Tile and Throughput sections describe the 1.1 mapper.
+     The throughput model still describes the 1.0 mapper (one row a cycle,
+     latency 8); its figures are given beside the bench's and not changed.
+==== ==========================================================================

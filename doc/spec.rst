@@ -204,9 +204,13 @@ unit                     function
 ``fp_voxel_queue``       four entries, each a voxel row with (x, y, z) or a
                          pass-end token; returns one credit per pop
 ``fp_boundary_mapper``   n, d, m; reciprocal by seed table and one Newton step;
-                         ua, ub and v0 to v4; pipelined over about eight stages
+                         ua, ub and v0 to v4, in five stages: d, then its
+                         normalisation and seed, a row a cycle; a row that
+                         misses on depth leaves there; the next three stages
+                         keep a row two cycles each and use each product unit
+                         twice
 ``fp_transaxial_merge``  walks [ulo, uhi) across the window's columns, one
-                         segment a cycle; skips rows that miss
+                         segment a cycle; skips rows that touch no column
 ``fp_axial_merge``       the axial segment list of each row, and the issue stage
                          that packs the cross product into four lanes
 ``fp_multiply_lane``     weight, then contribution, both rounded half up
@@ -452,8 +456,9 @@ Throughput
 Peak is 8 tiles x 4 lanes = 32 updates per cycle, and the target is 24, or
 75%. A voxel row that hits a window gives T transaxial segments (about 2) and
 A axial segments (at most 7, and fewer near the window's edge), so T x A
-updates. A row that misses one tile's
-window still costs that tile a cycle. The plan budgets 88% for lane packing,
+updates. A row that misses one tile on depth
+(d <= 0) leaves that tile's mapper at its second stage, one a cycle; a row
+that misses the window still costs the tile a cycle in each merge. The plan budgets 88% for lane packing,
 95% for rows that miss a window, 95% for broadcast stalls with the real credit
 loop and 97% for drain and pass overhead, which gives about 24.7 updates per
 cycle. That leaves little margin, so the issue stage packs across segments and
@@ -461,6 +466,17 @@ rows (up to two transaxial segments a cycle), and the sustained workload's
 passes are at least two slabs long. The testbench prints
 ``FIGURE updates_per_cycle``, counted over the whole workload from the first
 accepted beat to the last sums word.
+
+Behind its second stage the mapper takes a row at most every second cycle
+(release 1.1). A row that hits keeps the issue stage busy about 2.5 cycles on
+the sustained workload, and the credits deliver at most a row every 1.5
+cycles, so the lanes and not the mapper pace a tile; rows that miss on depth
+leave the mapper at the credits' rate. The bench gives 29.56 updates per
+cycle on the sustained workload (1.0: 29.72) and 20.41 on the short clipped
+case (1.0: 20.47). The throughput model describes 1.0's mapper (a row a
+cycle, latency 8); a copy of it with the 1.1 pipeline, run from outside the
+model, gives 29.73 and, on the clipped-stack workload below, 24.27 (design
+review, finding A6).
 
 Stacks clipped by the window are the hard case. With voxels one detector row
 tall, a tile sees A = 1 and 7 (or 3 and 5) on alternate rows, and a 7 fills
@@ -481,11 +497,14 @@ run                      cycles       updates per  note
                                       cycle
 ======================== ============ ============ ==========================
 throughput model         116,915      24.34
-bench, RTL (bench-long)  122,170      23.29        bit-exact, BENCH PASS
+bench, RTL (bench-long)  122,170      23.29        bit-exact, BENCH PASS;
+                                                   release 1.0
+bench, RTL (bench-long)  122,415      23.24        bit-exact, BENCH PASS;
+                                                   release 1.1
 ======================== ============ ============ ==========================
 
 This input class falls short of the target of 24 by 0.71 updates per cycle,
-or 3%. The sustained-workload target stays measured on the sustained workload
+or 3% (0.76 in release 1.1). The sustained-workload target stays measured on the sustained workload
 (29.72). The model shows the cause: on the tiles that see A = 1 and 7, 23% of
 the lanes stay idle in the cycles where they issue (106,232 of 462,968 lane
 slots), because a row of 7 updates takes two cycles and packing across rows
