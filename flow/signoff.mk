@@ -216,3 +216,34 @@ mapper-diff-bad: $(MAPPER_DIR)/fp_boundary_mapper_1_0.sv
 	@if ( $(call mapper_diff,$(MAPPER_DIR)/bad/fp_boundary_mapper.sv,$(MAPPER_DIR)/bad) ) > $(MAPPER_DIR)/bad.log 2>&1; then \
 	  cat $(MAPPER_DIR)/bad.log; echo "mapper-diff-bad: the bad copy passed"; exit 1; \
 	else grep -m 3 'differs\|FAIL' $(MAPPER_DIR)/bad.log; echo "mapper-diff-bad: the bad copy failed, as it must"; fi
+
+# Equivalence of the transaxial merge with release 1.0's, whose miss input the
+# 1.1 mapper no longer drives: 1.0's merge with the input tied low is proved
+# equal to the current merge by induction over their registers, which keep
+# their names. Both sides are RTL, so this runs in Yosys's equivalence passes
+# rather than in the netlist-to-RTL flow of tools/. The bad input ties the
+# miss input high and must not prove.
+MERGE_EQUIV_DIR = $(BUILD)/equiv-merge
+MERGE_EQUIV_RTL = rtl/fp_pkg.sv rtl/tile/fp_span_bounds.sv rtl/tile/fp_cell_overlap.sv \
+  $(MERGE_EQUIV_DIR)/fp_transaxial_merge_1_0.sv rtl/tile/fp_transaxial_merge.sv tests/equiv/merge_wrappers.sv
+
+$(MERGE_EQUIV_DIR)/fp_transaxial_merge_1_0.sv: FORCE
+	@mkdir -p $(MERGE_EQUIV_DIR)
+	@git show $(MAPPER_REFERENCE_COMMIT):rtl/tile/fp_transaxial_merge.sv \
+	  | sed 's/^module fp_transaxial_merge (/module fp_transaxial_merge_1_0 (/' > $@.new
+	@grep -q '^module fp_transaxial_merge_1_0 (' $@.new || { echo "equiv-merge: no 1.0 merge in $(MAPPER_REFERENCE_COMMIT)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call merge_equiv,MISS,LOG)
+define merge_equiv
+yosys -q -l $(2) -p 'read_slang $(MERGE_EQUIV_RTL) --top gold_merge --top gate_merge -G gold_merge.MISS=$(1); \
+  proc; opt_clean; async2sync; equiv_make gold_merge gate_merge equiv; hierarchy -top equiv; \
+  equiv_simple -seq 5; equiv_induct -seq 5; equiv_status -assert' > /dev/null 2>&1
+endef
+
+.PHONY: equiv-merge
+equiv-merge: $(MERGE_EQUIV_DIR)/fp_transaxial_merge_1_0.sv
+	@if $(call merge_equiv,0,$(MERGE_EQUIV_DIR)/proof.log); then grep 'Of those cells' $(MERGE_EQUIV_DIR)/proof.log; \
+	  else tail -5 $(MERGE_EQUIV_DIR)/proof.log; echo "equiv-merge: not proved"; exit 1; fi
+	@if $(call merge_equiv,1,$(MERGE_EQUIV_DIR)/bad.log); then echo "equiv-merge: the bad input (miss tied high) proved"; exit 1; \
+	  else grep -m 1 'Of those cells' $(MERGE_EQUIV_DIR)/bad.log; echo "equiv-merge: the bad input failed, as it must"; fi
