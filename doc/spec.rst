@@ -420,10 +420,20 @@ scan insertion, 4,400 um2 once the clock tree, buffering and repair have added
 placed tile fixed the real figures. At W = 6 the tile synthesizes to 34,849
 cells, 5,136 um2 with scan flops, and with 8% growth at 58% its core is
 71.93 x 133.65 um in a die of 74.09 x 135.81 um (run tile-w6-first).
-The corrected plan is therefore about 35,000 cells a tile at W = 6, against
+The corrected plan was therefore about 35,000 cells a tile at W = 6, against
 the requirements' estimate of about 28,000. The boundary mapper, which does
 not depend on W, accounts for the difference (16,844 cells, 44% of the tile
 at W = 8 in the first synthesis, run tile-width).
+
+Release 1.1 shares the mapper's Newton, numerator and shift units over two
+cycles a row (Tile). The tile then synthesizes to 31,794 cells and 4,299.8
+um2 of cells, against 34,849 and 4,782.6 um2 in 1.0 (runs tile-area-1.0 and
+tile-area-1.1): 14% over the requirements' estimate of about 28,000 cells,
+where 1.0 was 24% over. The corrected plan is now about 32,000 cells a tile at
+W = 6. At 58% the placed and routed tile needs a core of 71.93 x 119.07 um,
+441 rows, in a die of 74.09 x 121.23 um (8,981.7 um2, against 10,061.9 um2 in
+1.0); the width and the pin edge stay as they were, so only the height
+changes.
 
 Four tiles with channels of 11.35 um make the die 330.43 um wide. The plan's
 spine of about 55 um could not carry the top's horizontal wiring: about 2,000
@@ -431,6 +441,12 @@ nets cross it (the view table's read path, the SRAMs' read data and eight
 117-bit drain buses), and over the SRAMs only M6 is free. Global routing
 overflowed on 17% of the die at 55 um and was clean at 77 um (run top-spine).
 Two tiles and a 77 um spine make the die 348.84 um tall, an aspect of 0.947.
+In release 1.1 the tile is 121.23 um tall and the die 330.43 x 319.68 um
+(105,630.6 um2, against 115,265.8 um2), an aspect of 0.967. The spine stays at
+77 um, and routing still sets it: with the 1.1 tile, a spine of 66 um leaves
+1,899 nets to cross a cut through the west slab set against 1,607 tracks, and
+58 um leaves 1,622 against 1,198; global routing fails at both (runs
+top-spine-66 and top-spine-58). The SRAMs alone need 42 um.
 
 The 256x64 SRAMs (16.72 x 42 um) stand upright in the spine in facing pairs,
 with their pin edges toward a shared logic channel. The slab sets lie on both

@@ -44,3 +44,11 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 if {[info exists ::env(FP_SDC_PURPOSE)] && $::env(FP_SDC_PURPOSE) eq "flow"} {
   set_false_path -setup -from [get_ports scan_en]
 }
+
+# The input flops' hold lost 1.3 ps from the flow's final timing to sign-off's
+# in the 1.1 tile, where they are the tile's worst hold paths, so the flow
+# repairs them against an input that may change 6 ps before the mean clock
+# arrival. Sign-off and the timing views keep the budget above.
+if {[info exists ::env(FP_SDC_PURPOSE)] && $::env(FP_SDC_PURPOSE) eq "flow"} {
+  set_input_delay {*}$outside -min -6 [delete_from_list $inputs [get_ports scan_en]]
+}
