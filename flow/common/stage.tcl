@@ -86,6 +86,39 @@ proc apply_padding {} {
   puts "padding: [llength $padded] cells"
 }
 
+# Every signal port keeps its buffer between it and the logic. Repair may hang
+# a load on the port's own net, beside the buffer (the top's sum_out_ready at
+# placement, seen by sign-off's port_buffers item); such loads go behind the
+# buffer: an input port's onto the buffer's output, an output port's onto the
+# buffer's input.
+proc keep_port_buffers {} {
+  set moved 0
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set direction [$bterm getIoType]
+    set pattern [expr {$direction eq "INPUT" ? "input*" : "output*"}]
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[string match $pattern [[$iterm getInst] getName]]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq ""} continue
+    set behind ""
+    foreach iterm [$buffer getITerms] {
+      if {$direction eq "INPUT" && [$iterm isOutputSignal]} { set behind [$iterm getNet] }
+      if {$direction ne "INPUT" && [$iterm isInputSignal]} { set behind [$iterm getNet] }
+    }
+    if {$behind eq "" || $behind eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $buffer || ![$iterm isInputSignal]} continue
+      $iterm disconnect
+      $iterm connect $behind
+      incr moved
+    }
+  }
+  puts "port buffers: $moved pins moved behind their port's buffer"
+}
+
 proc save_stage {} {
   write_def $::stage_dir/$::stage.def
   write_db $::stage_dir/$::stage.odb

@@ -95,6 +95,7 @@ report_clock_latency > $::stage_dir/reports/4_cts.latency.rpt
 # repair behind the tree
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+keep_port_buffers
 detailed_placement
 check_placement
 

@@ -23,6 +23,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+keep_port_buffers
 detailed_placement
 check_placement
 

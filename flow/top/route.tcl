@@ -23,6 +23,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+keep_port_buffers
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::stage_dir/reports/5_route.congestion_repaired.rpt
