@@ -76,6 +76,12 @@ mut-tile-1            tile  bench         \         \        \        \         
 mut-top-1             top   bench         \         \        \        \         \      \         1 of 2
                                                                                                   survivors
                                                                                                   caught
+signoff-tile-6        tile  sign-off      +37.8 ps  0        +9.8 ps  \         0      5,432     main passes
+                                                                                                  again,
+                                                                                                  recorded
+signoff-top-5         top   sign-off      +64.3 ps  0        +10.4 ps \         0      3,214     main passes
+                                                                                                  again,
+                                                                                                  recorded
 ===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
 
 signoff-tile-1 is the first whole sign-off run of the tile (``make
@@ -152,7 +158,7 @@ signoff``, 74 minutes to the end of the own checks, all passed
 was not recorded again.
 
 release-tile-1 and release-top-1 are ``signoff run --release`` of both levels
-on commit 89868f3 (tag ``v1.0``) and that build, each SIGNOFF PASS with
+on commit 89868f3 and that build, each SIGNOFF PASS with
 ``release`` true (``release-1.0.rst``).
 
 mut-tile-1 and mut-top-1 are ``--only design,bench,coverage,mutants`` runs
@@ -160,3 +166,9 @@ of the bench after the release, with tests for the release's surviving
 mutants; four of the six are now caught, and the gate-level runs of the new
 bench on the release's netlists passed (``mutant-tests.rst``).
 
+signoff-tile-6 and signoff-top-5 are whole runs with ``--record`` on commit
+cc66223, on a build folder whose final DEFs equal the clean build's of commit
+10ea185, one after the other: SIGNOFF PASS at both levels. They add the
+figure of the tile's ``clipped_stacks`` run to ``signoff.csv``, which a fresh
+clone's whole run of the tile had failed on (``signoff-tile-6.txt``,
+``signoff-top-5.txt``).

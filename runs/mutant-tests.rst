@@ -38,5 +38,5 @@ The top's list of runs is at the command's limit of twelve, so
     mut-gatesim-top:  PASS bench 16 of 16, PASS gatesim 24 of 24 (the release's routed top)
 
 Not run on this bench: the whole sign-off of either level. The release runs
-judged the bench of the tag, and a whole run of the current commit would
+judged the bench of the release commit, and a whole run of the current commit would
 also take the tile's power from its new list of runs.

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 89868f3, tagged ``v1.0``. Its design, bench,
+Release 1.0 is commit 89868f3 (the repository holds no tags; the commit names the release). Its design, bench,
 constraints and flow are those of commit 10ea185, whose clean build
 (runs/clean-build.rst) the release runs judged. Between the two commits only
 the hand-off target and documents changed.
@@ -46,9 +46,9 @@ Hand-off views
 ``make handoff`` on the same build folder, at commit fdd02f9, wrote 22 files
 and a manifest (``build/handoff/MANIFEST.txt``, not committed) that found
 both GDS files equal to those that signoff-tile-5 and signoff-top-4 read, and
-the four tile views equal to those that signoff-top-4 read. The tag's own
+the four tile views equal to those that signoff-top-4 read. The release commit's own
 ``make signoff`` does not build the top's abstract and timing models, which
-its sign-off does not read; they were built with ``make top-views`` at the tag
+its sign-off does not read; they were built with ``make top-views`` at the release commit
 before ``make handoff``, and commit fdd02f9 adds them to ``make signoff``.
 
 =============================== ============ ===============================

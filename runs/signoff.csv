@@ -1,4 +1,5 @@
 name,figure,value
+fp_tile,bench_clipped_updates_per_cycle,20.47
 fp_tile,bench_cycles,22760
 fp_tile,bench_updates_per_cycle,29.72
 fp_tile,cell_area_um2,5431.95

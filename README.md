@@ -13,7 +13,18 @@ under the top `fp_top`, which also holds ten SRAMs.
 
 ## Status
 
-Release 1.0 is commit 89868f3 (tag `v1.0`). A fresh clone of commit 10ea185
+Main signs off again. On commit cc66223, whose design, bench and
+constraints are those of the release with the bench's later tests, a whole
+run of the tile with `--record` and then of the top gave SIGNOFF PASS at both
+levels (signoff-tile-6, signoff-top-5). A fresh clone of the previous head
+had stopped at the tile's record check, because the tile's bench list had
+gained `clipped_stacks` after the release and only `--only` runs had
+followed, which leave that check out; `runs/signoff.csv` now holds its figure
+(`bench_clipped_updates_per_cycle` 20.47, run signoff-tile-6), and the
+other figures came out as recorded. From here on, a commit that changes what
+a run measures lands only after a whole run of each level that it touches.
+
+Release 1.0 is commit 89868f3. A fresh clone of commit 10ea185
 with an empty build folder ran `make signoff` to the end: both levels from
 the sources to GDS, SIGNOFF PASS for the tile (signoff-tile-5) and the top
 (signoff-top-4), and every own check passed (runs/clean-build.rst). On the
@@ -34,9 +45,8 @@ top's assertions waiting for a reset) each came from a failing sign-off
 check and are described in runs/top-ir-reset.rst.
 
 Since the release the bench has tests that catch four of the release's six
-surviving mutants. The current bench was judged by `--only` runs of the
-design, bench, coverage, mutants and gate-level checks (runs/mutant-tests.rst),
-not by whole runs. What stays open is listed below.
+surviving mutants (runs/mutant-tests.rst); the whole runs signoff-tile-6 and
+signoff-top-5 judged that bench. What stays open is listed below.
 
 ## Targets and measured figures
 
@@ -66,11 +76,15 @@ build of commit 10ea185) unless another run is named.
 
 ## Release 1.0
 
-Release 1.0 is commit 89868f3, tag `v1.0`. To rebuild it, check out the tag
-with an empty build folder and run `make signoff`, then `make handoff` (from
-commit fdd02f9 on; at the tag, `make top-views` first). `make signoff` takes
-about 75 minutes on 15 cores and ends with both sign-off verdicts and the own
-checks; `make handoff` writes `build/handoff/` with its manifest. Its open
+Release 1.0 is commit 89868f3; the repository holds no tags, so the commit
+names it. To rebuild it, check out that commit into a checkout of its own
+(`git worktree add ../fujieda-fp-1.0 89868f3`, or `git checkout 89868f3` in
+a fresh clone), link or make an empty build folder there, and run `make
+signoff`, then `make top-views` and `make handoff` from the commit after it,
+fdd02f9 (at 89868f3 itself `make signoff` does not build the top's own
+views). `make signoff` takes about 75 minutes on 15 cores and ends with both
+sign-off verdicts and the own checks; `make handoff` writes `build/handoff/`
+with its manifest. Its open
 items are those below.
 
 ## Open items
@@ -103,8 +117,9 @@ items are those below.
   an estimate with a 10% derate.
 - VSS drop at the top leaves 0.22 points to its 2.0% share, at the result
   SRAMs. The drop figures assume the bump map of `doc/integration.rst`.
-- The hand-off views were written at commit fdd02f9, not at the tag, because
-  the tag's `make signoff` does not build the top's own views.
+- The hand-off views were written at commit fdd02f9, not at the release
+  commit 89868f3, because that commit's `make signoff` does not build the
+  top's own views.
 
 ## Using the repository
 
