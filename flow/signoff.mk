@@ -247,3 +247,28 @@ equiv-merge: $(MERGE_EQUIV_DIR)/fp_transaxial_merge_1_0.sv
 	  else tail -5 $(MERGE_EQUIV_DIR)/proof.log; echo "equiv-merge: not proved"; exit 1; fi
 	@if $(call merge_equiv,1,$(MERGE_EQUIV_DIR)/bad.log); then echo "equiv-merge: the bad input (miss tied high) proved"; exit 1; \
 	  else grep -m 1 'Of those cells' $(MERGE_EQUIV_DIR)/bad.log; echo "equiv-merge: the bad input failed, as it must"; fi
+
+# Worst slack by class of path (the units a path starts and ends in), at SS
+# for setup and FF for hold in the functional mode, on the sign-off netlists
+# and parasitics: the tile alone, the top with the tiles' timing models, and
+# flat.
+PATH_CLASSES_DIR = $(CHECKS_DIR)/path-classes
+TILE_VIEWS_LIB = $(BUILD)/fp_tile/views/fp_tile_$(call lc,$(1)).lib
+lc = $(shell echo $(1) | tr A-Z a-z)
+
+# $(call path_classes,DESIGN,NETLISTS,SPEFS,SDC,CORNER,CHECK,EXTRA_LIBS,LOG)
+define path_classes
+env LIB_FILES='$(call corner_libs,$(CHECKS_VTS),$(5)) $(CHECKS_SRAM_LIBS) $(7)' NETLISTS='$(2)' DESIGN=$(1) \
+  SPEFS='$(3)' SDC_FILE=$(4) CHECK=$(6) $(CHECKS_TIMEOUT) $(CHECKS_PNR_RUN) flow/report/path_classes.tcl > $(8) 2>&1 \
+  || { tail -3 $(8); exit 1; }; head -16 $(8)
+endef
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(PATH_CLASSES_DIR)
+	@$(call path_classes,fp_tile,$(FLAT_TILE_NETLIST),=$(call signoff_spef,fp_tile,SS),flow/constraints/fp_tile.func.sdc,SS,max,,$(PATH_CLASSES_DIR)/tile_setup.log)
+	@$(call path_classes,fp_tile,$(FLAT_TILE_NETLIST),=$(call signoff_spef,fp_tile,FF),flow/constraints/fp_tile.func.sdc,FF,min,,$(PATH_CLASSES_DIR)/tile_hold.log)
+	@$(call path_classes,fp_top,$(FLAT_TOP_NETLIST),=$(call signoff_spef,fp_top,SS),flow/constraints/fp_top.func.sdc,SS,max,$(call TILE_VIEWS_LIB,SS),$(PATH_CLASSES_DIR)/top_setup.log)
+	@$(call path_classes,fp_top,$(FLAT_TOP_NETLIST),=$(call signoff_spef,fp_top,FF),flow/constraints/fp_top.func.sdc,FF,min,$(call TILE_VIEWS_LIB,FF),$(PATH_CLASSES_DIR)/top_hold.log)
+	@$(call path_classes,fp_top,$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST),=$(call signoff_spef,fp_top,SS) $(foreach t,0 1 2 3 4 5 6 7,u_tile_$(t)=$(call signoff_spef,fp_tile,SS)),flow/constraints/fp_top.func.sdc,SS,max,,$(PATH_CLASSES_DIR)/flat_setup.log)
+	@$(call path_classes,fp_top,$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST),=$(call signoff_spef,fp_top,FF) $(foreach t,0 1 2 3 4 5 6 7,u_tile_$(t)=$(call signoff_spef,fp_tile,FF)),flow/constraints/fp_top.func.sdc,FF,min,,$(PATH_CLASSES_DIR)/flat_hold.log)
