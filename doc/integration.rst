@@ -4,9 +4,11 @@ Integration notes
 Chip integration takes ``fp_top`` as a hard block. Its eight ``fp_tile``
 instances are hardened once and placed as copies (the south row mirrored in
 y), and the tile's views are handed off too, since the top's views hold the
-tile as a macro. Figures here come from the layouts of commit 10ea185, built
-from an empty build folder, and the runs named beside them; the runs table
-is in ``runs/README.rst``.
+tile as a macro. Figures here are those of release 1.1 (commit fa26d30),
+from the layouts of its clean build (a fresh clone of commit 65b342d built
+from an empty build folder) and the runs named beside them; the runs table
+is in ``runs/README.rst``, and release 1.0's figures are in
+``runs/release-1.0.rst``.
 
 Hand-off views
 --------------
@@ -46,7 +48,7 @@ Ports
 -----
 
 Every signal pin of the top is on M4, on the west or east edge of the spine
-(y = 137.8 to 211.0 um of the 348.84 um height). Budgets are outside delays,
+(y = 123.4 to 196.4 um of the 319.68 um height; the die is 330.43 um wide). Budgets are outside delays,
 in and out, from the mean clock arrival at the block's registers; every port
 is driven by a BUFx2 cell and loaded with 10 fF in the constraints.
 
@@ -90,19 +92,19 @@ tile-clock-tree`` and ``make top-clock-tree`` (run clock-trees):
 =================================== ======= ================ =========
 sinks, from the level's clock port  count   arrival ps       spread ps
 =================================== ======= ================ =========
-tile flops, from the tile's pin     4,847   222.6 to 249.1   26.5
-top clk_core flops                  2,726   425.9 to 439.8   14.0
-tile clock pins at the top          8       187.0 to 215.3   28.3
-SRAM clock pins                     10      437.0 to 453.5   16.5
-top clk_fabric flops                1,790   282.4 to 297.5   15.1
+tile flops, from the tile's pin     4,402   196.1 to 222.5   26.3
+top clk_core flops                  2,726   428.4 to 448.3   19.9
+tile clock pins at the top          8       235.7 to 252.9   17.2
+SRAM clock pins                     10      441.9 to 461.2   19.3
+top clk_fabric flops                1,790   256.5 to 262.8   6.3
 =================================== ======= ================ =========
 
-A tile's flops are clocked 409.6 to 464.4 ps after the top's ``clk_core``
+A tile's flops are clocked 431.8 to 475.4 ps after the top's ``clk_core``
 port. The chip's tree must deliver each clock to the top's port pin with the
 skew that its own constraints allow between that pin and the chip's logic
 that talks to the block; the block's port budgets count from the mean arrival
-at its registers (403 ps for ``clk_core`` and 266 ps for ``clk_fabric``
-at SS, as the sign-off run signoff-top-4 computes it), so the chip should balance its registers that face
+at its registers (402 ps for ``clk_core`` and 239 ps for ``clk_fabric``
+at SS, as the sign-off run signoff-top-6 computes it), so the chip should balance its registers that face
 the block to that insertion delay. The timing models carry these latencies.
 
 Resets
@@ -138,7 +140,7 @@ Power
 The top carries VDD and VSS on M7 to M9: M8 and M9 straps of 1.5 um every 5 um,
 and M5 and M6 straps of their own over the result SRAMs. The tile's grid ends
 on M6, where the top's grid joins it. The drop figures assume a checkerboard of
-7 x 7 bumps at a 50 um pitch, VDD and VSS alternating, each a 16 um pad over
+7 x 6 bumps at a 50 um pitch (7 x 7 on release 1.0's taller die), VDD and VSS alternating, each a 16 um pad over
 the M9 straps of its net, with three source points on the straps under each
 pad (``make top-power-sources`` writes them). A denser or wider bump map can
 only lower the drop.
@@ -146,25 +148,29 @@ only lower the drop.
 ================ ====================== =========================================
 level            share of the 3% drop   static drop at TT on the workload
 ================ ====================== =========================================
-fp_tile          1.0%                   0.13% (0.9 mV), run signoff-tile-5
-fp_top           2.0%                   1.26% on VDD at a slab SRAM, 1.78% on VSS
-                                        at a result SRAM, run signoff-top-4
+fp_tile          1.0%                   0.14% (1.0 mV), run signoff-tile-7
+fp_top           2.0%                   1.40% on VDD and 1.69% on VSS, each at a
+                                        result SRAM, run signoff-top-6
 ================ ====================== =========================================
 
-Power on the sustained workload at TT (20.5 us, ``+test=workload``): 11.5 mW a
-tile (run signoff-tile-5) and 161 mW for the top, of which 154 mW is in its
+Power on the sustained workload at TT (20.6 us, ``+test=workload``): 12.4 mW a
+tile (run signoff-tile-7) and 168 mW for the top, of which 161 mW is in its
 macros (the eight tiles, each counted with its own run's power, and the ten
-SRAMs) (run signoff-top-4).
+SRAMs at 3 mW each) (run signoff-top-6). Release 1.0 took 11.5 mW a tile and
+161 mW; the 1.1 tile is smaller but its shared units switch in both cycles of
+a row.
 
 Scan
 ----
 
-Nine chains, every flop scanned (43,292 flops, none off a chain, from
+Nine chains, every flop scanned (39,732 flops, none off a chain, from
 ``make check-scan``). Chain t (0 to 7) runs through tile t and then a share of
-the top's ``clk_core`` flops, 5,187 or 5,188 flops each; chain 8 holds the
+the top's ``clk_core`` flops, 4,742 or 4,743 flops each; chain 8 holds the
 1,790 ``clk_fabric`` flops. Chains never mix clock domains. The chains use the
-kit's SDFH cells, which have only an inverted output, so chains 1 and 3 invert
-from ``scan_in`` to ``scan_out`` and the others do not.
+kit's SDFH cells, which have only an inverted output, so chains 0, 2 and 4 to
+7 invert from ``scan_in`` to ``scan_out`` and chains 1, 3 and 8 do not (the
+parity depends on each chain's flops, and changed from release 1.0, where
+chains 1 and 3 inverted).
 
 The shift mode: ``scan_en`` = 1 and ``scan_mode`` = 1 (``scan_mode`` bypasses
 the reset synchronizer, and ``scan_en`` holds every clock gate open through
@@ -179,9 +185,11 @@ Estimates and what was not checked
 - The kit's SRAMs have typical timing views only. Every path to or from an
   SRAM is timed on them at every corner with a 10% derate, so those slacks,
   and the SRAMs' share of power, are estimates.
-- The sign-off command's DRC ran the kit's deck on 238 of the top's 1,190
-  windows of 10 um, which it draws itself, and on 36 of the tile's 112. The
-  other windows were not checked. It leaves out 14 rules at the top and 10 in
+- The sign-off command's DRC ran the kit's deck on 218 of the top's 1,088
+  windows of at most 10 um, which it draws itself, and on 36 of the tile's
+  104, in each whole run; two more seeds at each level drew others
+  (``runs/release-1.1.rst``, DRC windows). The other windows were not
+  checked. In the whole runs it leaves out 15 rules at the top and 10 in
   the tile that stock blocks break too (counted as stock markers, not
   judged).
 - The kit has no LVS deck; the sign-off traced the GDS's metal and vias to the

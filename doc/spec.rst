@@ -442,7 +442,7 @@ nets cross it (the view table's read path, the SRAMs' read data and eight
 overflowed on 17% of the die at 55 um and was clean at 77 um (run top-spine).
 Two tiles and a 77 um spine make the die 348.84 um tall, an aspect of 0.947.
 In release 1.1 the tile is 121.23 um tall and the die 330.43 x 319.68 um
-(105,630.6 um2, against 115,265.8 um2), an aspect of 0.967. The spine stays at
+(105,630.6 um2, against 115,265.8 um2), an aspect of 1.034. The spine stays at
 77 um, and routing still sets it: with the 1.1 tile, a spine of 66 um leaves
 1,899 nets to cross a cut through the west slab set against 1,607 tracks, and
 58 um leaves 1,622 against 1,198; global routing fails at both (runs

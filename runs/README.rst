@@ -82,6 +82,28 @@ signoff-tile-6        tile  sign-off      +37.8 ps  0        +9.8 ps  \         
 signoff-top-5         top   sign-off      +64.3 ps  0        +10.4 ps \         0      3,214     main passes
                                                                                                   again,
                                                                                                   recorded
+tile-area-1.0         tile  synthesis     \         \        \        \         \      4,783     mapper is
+                                                                                                  46% of the
+                                                                                                  tile
+tile-area-1.1         tile  synthesis     \         \        \        \         \      4,300     mapper
+                                                                                                  shares its
+                                                                                                  products
+top-spine-66          top   global route  \         \        \        fails     \      \         spine stays
+                                                                                                  77 um
+top-spine-58          top   global route  \         \        \        fails     \      \         spine stays
+                                                                                                  77 um
+signoff-tile-7        tile  sign-off      +30.8 ps  0        +10.3 ps \         0      4,903     SIGNOFF
+                                                                                                  PASS, 1.1
+                                                                                                  recorded
+signoff-top-6         top   sign-off      +40.7 ps  0        +13.0 ps \         0      3,266     SIGNOFF
+                                                                                                  PASS, 1.1
+                                                                                                  recorded
+release-tile-2        tile  sign-off      +30.8 ps  0        +10.3 ps \         0      4,903     release 1.1
+release-top-2         top   sign-off      +40.7 ps  0        +13.0 ps \         0      3,266     release 1.1
+review-tile-11, -12   tile  DRC           \         \        \        \         0      \         more DRC
+                                                                                                  windows
+review-top-11, -12    top   DRC           \         \        \        \         0      \         more DRC
+                                                                                                  windows
 ===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
 
 signoff-tile-1 is the first whole sign-off run of the tile (``make
@@ -172,3 +194,18 @@ cc66223, on a build folder whose final DEFs equal the clean build's of commit
 figure of the tile's ``clipped_stacks`` run to ``signoff.csv``, which a fresh
 clone's whole run of the tile had failed on (``signoff-tile-6.txt``,
 ``signoff-top-5.txt``).
+
+tile-area-1.0 and tile-area-1.1 are ``make area-table`` on the tile's
+synthesized netlist of release 1.0 and of the 1.1 mapper
+(``tile-area.rst``, with the plan and each change's saving). top-spine-66 and
+top-spine-58 are the top's flow to global routing with the 1.1 tile and a
+spine of 66 and 58 um: 1,899 nets against 1,607 tracks and 1,622 against
+1,198 across a cut through the west slab set, and global routing stops with
+congestion at both (the specification, Floorplan).
+
+signoff-tile-7 and signoff-top-6 are the whole runs of release 1.1's clean
+build, a fresh clone of commit 65b342d with an empty build folder, ``make -j2
+signoff SIGNOFF_ARGS=--record``; release-tile-2 and release-top-2 are
+``signoff run --release`` of both levels on commit fa26d30 and that build.
+review-tile-11 and -12 and review-top-11 and -12 are ``--only drc`` runs
+with seeds 11 and 12 on the same layouts (``release-1.1.rst``).

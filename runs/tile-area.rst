@@ -177,7 +177,8 @@ Release 1.1: the same table, and each change's saving
 ------------------------------------------------------
 
 Run tile-area-1.1: ``make area-table`` on the tile synthesized from the RTL
-of the 1.1 mapper (commit of this record's section), with the rules for the
+of the 1.1 mapper (commit 214d746; the netlist equals byte for byte that of
+release 1.1's clean build of commit 65b342d), with the rules for the
 1.1 mapper's register names in ``flow/report/area_table.py``.
 
 ::
