@@ -388,11 +388,15 @@ flat timing across both levels checks their sum.
 
 Hold is repaired in each level to a margin of 10 ps over the 8 ps hold
 uncertainty, so the tile's timing alone leaves room for hold inside a tile to
-come out worse in flat timing than alone. The tile alone gave +9.8 ps at FF
-(signoff-tile-5), and flat timing across both levels gave +9.9 ps at FF, with
-+19.7 ps on the paths that cross between the levels (check-flat-timing of the
-clean build, commit 10ea185). Flat was 0.1 ps better than alone, so none of
-the 9.8 ps that the tile's budget leaves above its uncertainty was used.
+come out worse in flat timing than alone. The tile's input flops lost 1.3 ps
+between the flow's final timing and sign-off's in release 1.1, so the tile's
+flow repairs them against an input 6 ps earlier than the budget (its
+constraints, flow purpose only). In release 1.1 the tile alone gave +10.3 ps
+at FF (signoff-tile-7), and flat timing across both levels +10.4 ps, with
++36.5 ps on the paths that cross between the levels (check-flat-timing of the
+clean build of commit 65b342d). Release 1.0 gave +9.8 ps alone and +9.9 ps
+flat (+19.7 ps across levels). In both, flat timing used none of the margin
+that the tile's budget leaves above its uncertainty.
 
 The SRAMs have only typical timing views, so they carry a 10% derate and their
 figures are estimates. Their pins are on one edge on M4 and need about 50 ps
