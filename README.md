@@ -95,8 +95,9 @@ design, passed again in this work.
 ## Open items
 
 - The sign-off command's DRC runs the deck on windows it draws: 36 of the
-  tile's 104 and 218 of the top's 1,088 in each whole run, with two further
-  seeds at each level (runs/release-1.1.rst, DRC windows). The other windows
+  tile's 104 and 218 of the top's 1,088 in each whole run; with two further
+  seeds at each level, all passing, the draws reached 75 of the tile's windows
+  and 387 of the top's (runs/release-1.1.rst, DRC windows). The other windows
   were not checked. It leaves out 10 rules in the tile and 15 at the top that
   stock blocks break too.
 - At the tile, two mutants of the 1.1 draw survive the held bench: 26 (a bit
