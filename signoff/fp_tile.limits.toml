@@ -26,7 +26,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
-# outline frozen with the RTL: 74.09 x 135.81 um
+# outline of release 1.1, held through later work: 74.09 x 121.23 um
 [[goal]]
 figure = "die_area_um2"
-max = 10070.0
+max = 8990.0

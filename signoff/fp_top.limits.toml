@@ -69,7 +69,7 @@ output_ns = [0.0, 1.0]
 figure = "bench_updates_per_cycle"
 min = 24.0
 
-# outline frozen with the RTL: 330.43 x 348.84 um
+# outline of release 1.1, held through later work: 330.43 x 319.68 um
 [[goal]]
 figure = "die_area_um2"
-max = 115300.0
+max = 105700.0
