@@ -39,6 +39,12 @@ read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 set gates [get_cells -quiet -hierarchical *u_icg]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# Enables of registers become clock gates where a level asks for them. The
+# gates' test pins are tied low here, and the scan swap joins them to scan_en.
+if {$env(CLOCK_GATE_BITS) > 0} {
+  set_clock_gating -min_bits $env(CLOCK_GATE_BITS)
+}
+
 synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/results.txt
