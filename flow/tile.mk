@@ -5,6 +5,9 @@ tile_RTL = rtl/fp_pkg.sv rtl/lib/fp_clock_gate.sv $(sort $(wildcard rtl/tile/*.s
 tile_SDC = flow/constraints/fp_tile.func.sdc
 tile_KEEP_MODULES = fp_accumulator_port
 
+# Enables of four bits or more become clock gates (runs/power-1.2.rst).
+tile_CLOCK_GATE_BITS = 4
+
 tile_SETTINGS = CORE_SITES CORE_ROWS CORE_MARGIN STRAP_PITCH PIN_LAYER PIN_GROUPS REGION_SLACK \
   FAR_HALF PADDED WIRE_ESTIMATES PLACE_DENSITY SCAN_AVOID_END \
   CTS_BUFFERS CTS_ROOT CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER HOLD_MARGIN SETUP_MARGIN MIN_LAYER MAX_LAYER ACCUMULATOR

@@ -31,3 +31,35 @@ puts "scan: $swapped flops swapped"
 if {[llength $left]} {
   error "scan: [llength $left] sequential cells have no scan twin: [lrange $left 0 9]"
 }
+
+# Clock gates that synthesis added have their test pin tied low. Each joins
+# scan_en, so that shift clocks every flop behind it.
+set joined 0
+foreach inst [[block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq "NULL"} { error "scan: clock gate [$inst getName] has no test pin net" }
+  if {$net eq $scan_enable} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+  }
+  if {$driver eq "" || ![string match TIELO* [$driver getName]]} {
+    error "scan: clock gate [$inst getName] has its test pin on [$net getName], neither scan_en nor a tie"
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr joined
+}
+
+# ties left without a load go
+foreach inst [[block] getInsts] {
+  if {![string match TIELO* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm L] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
+}
+puts "scan: $joined clock gates joined to scan_en"
