@@ -248,6 +248,38 @@ equiv-merge: $(MERGE_EQUIV_DIR)/fp_transaxial_merge_1_0.sv
 	@if $(call merge_equiv,1,$(MERGE_EQUIV_DIR)/bad.log); then echo "equiv-merge: the bad input (miss tied high) proved"; exit 1; \
 	  else grep -m 1 'Of those cells' $(MERGE_EQUIV_DIR)/bad.log; echo "equiv-merge: the bad input failed, as it must"; fi
 
+# The segment queue against release 1.1's, register by register: its entries
+# now load only on a push or a pop. The bad copy moves its entries on single
+# pops only and must fail.
+QUEUE_EQUIV_DIR = $(BUILD)/equiv-queue
+QUEUE_REFERENCE_COMMIT = fa26d30
+
+$(QUEUE_EQUIV_DIR)/fp_segment_queue_1_1.sv: FORCE
+	@mkdir -p $(QUEUE_EQUIV_DIR)
+	@git show $(QUEUE_REFERENCE_COMMIT):rtl/tile/fp_segment_queue.sv \
+	  | sed 's/^module fp_segment_queue #(/module fp_segment_queue_1_1 #(/' > $@.new
+	@grep -q '^module fp_segment_queue_1_1 #(' $@.new || { echo "equiv-queue: no 1.1 queue in $(QUEUE_REFERENCE_COMMIT)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(QUEUE_EQUIV_DIR)/bad/fp_segment_queue.sv: rtl/tile/fp_segment_queue.sv
+	@mkdir -p $(dir $@)
+	@sed "s/else if (pops != 2'd0)/else if (pops == 2'd1)/" $< > $@
+	@! cmp -s $< $@ || { echo "equiv-queue: the bad copy equals the queue"; exit 1; }
+
+# $(call queue_equiv,QUEUE,LOG)
+define queue_equiv
+yosys -q -l $(2) -p 'read_slang $(QUEUE_EQUIV_DIR)/fp_segment_queue_1_1.sv $(1) tests/equiv/queue_wrappers.sv \
+  --top gold_queue --top gate_queue; proc; opt_clean; async2sync; equiv_make gold_queue gate_queue equiv; \
+  hierarchy -top equiv; equiv_simple -seq 5; equiv_induct -seq 5; equiv_status -assert' > /dev/null 2>&1
+endef
+
+.PHONY: equiv-queue
+equiv-queue: $(QUEUE_EQUIV_DIR)/fp_segment_queue_1_1.sv $(QUEUE_EQUIV_DIR)/bad/fp_segment_queue.sv
+	@if $(call queue_equiv,rtl/tile/fp_segment_queue.sv,$(QUEUE_EQUIV_DIR)/proof.log); then grep 'Of those cells' $(QUEUE_EQUIV_DIR)/proof.log; \
+	  else tail -5 $(QUEUE_EQUIV_DIR)/proof.log; echo "equiv-queue: not proved"; exit 1; fi
+	@if $(call queue_equiv,$(QUEUE_EQUIV_DIR)/bad/fp_segment_queue.sv,$(QUEUE_EQUIV_DIR)/bad.log); then echo "equiv-queue: the bad copy proved"; exit 1; \
+	  else grep -m 1 'Of those cells' $(QUEUE_EQUIV_DIR)/bad.log; echo "equiv-queue: the bad copy failed, as it must"; fi
+
 # Worst slack by class of path (the units a path starts and ends in), at SS
 # for setup and FF for hold in the functional mode, on the sign-off netlists
 # and parasitics: the tile alone, the top with the tiles' timing models, and

@@ -92,11 +92,15 @@ module fp_accumulator_file (
     end
   end
 
+  // Only a lead lane's address and total load, so the ports' adders see no
+  // change in empty cycles.
   always_ff @(posedge clk) begin
-    if (advance) begin
-      merge_column <= in_column;
-      merge_row <= in_row;
-      merge_total <= total;
+    for (int l = 0; l < LANES; l++) begin
+      if (advance && lead[l]) begin
+        merge_column[l] <= in_column[l];
+        merge_row[l] <= in_row[l];
+        merge_total[l] <= total[l];
+      end
     end
   end
 

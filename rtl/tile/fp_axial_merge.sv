@@ -305,13 +305,17 @@ module fp_axial_merge #(
     end
   end
 
+  // A lane's operands load only with a product, so an empty lane keeps its
+  // old operands and its multipliers stay still.
   always_ff @(posedge clk) begin
-    if (advance) begin
-      issue_column <= lane_column;
-      issue_row <= lane_row;
-      issue_overlap_u <= lane_overlap_u;
-      issue_overlap_v <= lane_overlap_v;
-      issue_voxel <= lane_voxel;
+    for (int l = 0; l < LANES; l++) begin
+      if (advance && lane_valid[l]) begin
+        issue_column[l] <= lane_column[l];
+        issue_row[l] <= lane_row[l];
+        issue_overlap_u[l] <= lane_overlap_u[l];
+        issue_overlap_v[l] <= lane_overlap_v[l];
+        issue_voxel[l] <= lane_voxel[l];
+      end
     end
   end
 

@@ -49,8 +49,9 @@ module fp_multiply_lane (
     end
   end
 
+  // data registers load only with a product
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && in_valid) begin
       weight_column <= in_column;
       weight_row <= in_row;
       weight <= area[AREA_BITS-1:10];
@@ -70,7 +71,7 @@ module fp_multiply_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance && weight_valid) begin
       out_column <= weight_column;
       out_row <= weight_row;
       out_contribution <= scaled[SCALED_BITS-1:6];

@@ -66,11 +66,12 @@ module fp_segment_queue #(
     end
   end
 
+  // An entry only moves on a push or a pop, so idle cycles clock no entry.
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (load[e]) begin
         entry[e] <= push_entry;
-      end else begin
+      end else if (pops != 2'd0) begin
         entry[e] <= shifted_entry[e];
       end
     end

@@ -78,14 +78,22 @@ module fp_tile (
     end
   end
 
+  // The data flops load only with their valid, whose flop qualifies them.
   always_ff @(posedge clk_core) begin
-    run_data_q <= run_data;
-    run_x_q <= run_x;
-    run_y_q <= run_y;
-    run_z_q <= run_z;
-    run_last_q <= run_last;
-    cfg_address_q <= cfg_address;
-    cfg_data_q <= cfg_data;
+    if (run_valid) begin
+      run_data_q <= run_data;
+      run_x_q <= run_x;
+      run_y_q <= run_y;
+      run_z_q <= run_z;
+      run_last_q <= run_last;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (cfg_valid) begin
+      cfg_address_q <= cfg_address;
+      cfg_data_q <= cfg_data;
+    end
   end
 
   // voxel queue
