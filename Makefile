@@ -145,6 +145,12 @@ $$($(1)_DIR)/views/$$($(1)_DESIGN)_%.lib: $$($(1)_DIR)/6_final.odb flow/common/t
 	$$(call run_logged,$$($(1)_DIR)/logs/7_lib_$$*.log,\
 	  env $$($(1)_ENV) LIBS_TT='$$($(1)_LIBS_TT)' FP_SDC_PURPOSE=views STAGE=7_lib_$$* CORNER=$$* INPUT=$$($(1)_DIR)/6_final.odb OUTPUT=$$@ $$(PNR_RUN) flow/common/timing_model.tcl)
 
+# slack into the clock gates' enables at the placed stage
+$(1)-gate-enables: $$($(1)_DIR)/3_place.odb flow/report/gate_enables.tcl
+	$$(call run_logged,$$($(1)_DIR)/logs/8_gate_enables.log,\
+	  env $$($(1)_ENV) STAGE=8_gate_enables INPUT=$$($(1)_DIR)/3_place.odb $$(PNR_RUN) flow/report/gate_enables.tcl)
+	@grep -A40 '^clock gate enables' $$($(1)_DIR)/logs/8_gate_enables.log
+
 # clock arrival at every sink of the final layout, at SS
 $(1)-clock-tree: $$($(1)_DIR)/6_final.odb flow/report/clock_tree.tcl
 	$$(call run_logged,$$($(1)_DIR)/logs/8_clock_tree.log,\
@@ -238,7 +244,7 @@ runs/$$($(1)_DESIGN).png: $$($(1)_DIR)/6_final.odb flow/common/image.tcl
 	@ls -l $$@
 images: runs/$$($(1)_DESIGN).png
 
-.PHONY: $(1)-clock-tree images $(1)-run $(1)-ci-selftest $(1)-check-selftest $(1)-ci $(1)-ci-place $(1)-equiv $(1)-check $(1)-runs-images $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-views $(1)-images
+.PHONY: $(1)-clock-tree $(1)-gate-enables images $(1)-run $(1)-ci-selftest $(1)-check-selftest $(1)-ci $(1)-ci-place $(1)-equiv $(1)-check $(1)-runs-images $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-finish $(1)-views $(1)-images
 $(1)-synth: $$($(1)_DIR)/1_synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-place: $$($(1)_DIR)/3_place.odb

@@ -5,7 +5,8 @@
 #
 # Inputs from the environment: LIB_FILES, NETLISTS (the top's first), DESIGN,
 # SPEFS (each "INSTANCE=FILE", INSTANCE "" for the top), SDC_FILE, CHECK
-# (max or min), COUNT (paths to read, 20000 by default).
+# (max or min), COUNT (paths to read, 20000 by default). Paths into a clock
+# gate's enable form classes of their own.
 
 proc stop {message} {
   puts "path_classes: $message"
@@ -61,6 +62,10 @@ if {![llength $paths]} { stop "no path found" }
 set worst [dict create]
 foreach path $paths {
   set class "[unit_of [$path startpoint]] -> [unit_of [$path endpoint]]"
+  if {[string first / [get_full_name [$path endpoint]]] >= 0} {
+    set end_cell [get_cells -of_objects [$path endpoint]]
+    if {[string match ICG* [get_property $end_cell ref_name]]} { append class " (gate enable)" }
+  }
   set slack [$path slack]
   if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
     dict set worst $class [list $slack [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
