@@ -68,7 +68,8 @@
       "+test=workload",
       "+test=clipped_stacks",
       "+test=stream_edges",
-      "+test=issue_rate"
+      "+test=issue_rate",
+      "+test=mapper_edges"
     ]
   },
   "spec": "doc/spec.rst",
