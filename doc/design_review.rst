@@ -336,7 +336,12 @@ A5   Stage 8 of 1.0 is merged into the last beat stage (shift, saturation,
      saves 20 um2 of its estimated 85.
 A6   Bench figures: ``test=workload`` 29.56 updates per cycle (1.0: 29.72),
      ``test=clipped_stacks`` 20.41 (20.47), ``make bench-long`` 23.24 on the
-     clipped-stack workload (23.29), 122,415 cycles (122,170).
+     clipped-stack workload (23.29), 122,415 cycles (122,170). The throughput
+     model now steps the mapper as built, with no free-running beat and
+     misses dropped at stage 2. It gives 0.4% more cycles than with the 1.0
+     mapper on ``workload`` and ``clipped_stacks`` and 0.3% on the
+     clipped-stack workload, where the bench gives 0.5%, 0.3% and 0.2%
+     (figures in the specification, Throughput).
 A7   Rows that miss leave from stage 2 in the cycle after they enter it,
      whatever stages 3 to 5 hold. The timed passes took 1,678 cycles against
      1,833 and 2,146 against 2,300, as in 1.0.
@@ -344,7 +349,9 @@ A8   ``make mapper-diff`` compares the mapper with 1.0's on eight runs of
      20,000 random rows, with rows that miss, negative Mz and boundaries
      clamped at both ends; all pass, and ``make mapper-diff-bad`` shows it
      failing on a copy that zero-extends the m and Mz products. This bench is
-     not part of the sign-off command's runs.
+     not part of the sign-off command's runs. The tile's own runs gained
+     ``test=mapper_edges`` (run mut-tile-2), whose rows with nonzero voxels
+     have Mz < 0 in half the tiles; no boundary of it saturates.
 A9   No phase flop exists; the per-stage flags and valid bits have a
      synchronous reset, and every stage's clock gates are forced on in reset
      as in 1.0. ``test=core_reset`` passes, and the four-state reset check runs
@@ -353,7 +360,6 @@ A10  Each stage carries its row's bank: stage 2 reads N0, Nx, Ny, Wn, M0 and Mz
      from ``stage2_bank``, stage 3 reads Mz from ``stage3_bank``.
      ``test=view_change`` and ``make mapper-diff`` (different banks behind
      every token) pass.
-A11  The specification's Tile and Throughput sections describe the 1.1 mapper.
-     The throughput model still describes the 1.0 mapper (one row a cycle,
-     latency 8); its figures are given beside the bench's and not changed.
+A11  The specification's Tile and Throughput sections and the throughput
+     model describe the 1.1 mapper (A6).
 ==== ==========================================================================

@@ -491,12 +491,26 @@ Behind its second stage the mapper takes a row at most every second cycle
 (release 1.1). A row that hits keeps the issue stage busy about 2.5 cycles on
 the sustained workload, and the credits deliver at most a row every 1.5
 cycles, so the lanes and not the mapper pace a tile; rows that miss on depth
-leave the mapper at the credits' rate. The bench gives 29.56 updates per
-cycle on the sustained workload (1.0: 29.72) and 20.41 on the short clipped
-case (1.0: 20.47). The throughput model describes 1.0's mapper (a row a
-cycle, latency 8); a copy of it with the 1.1 pipeline, run from outside the
-model, gives 29.73 and, on the clipped-stack workload below, 24.27 (design
-review, finding A6).
+leave the mapper at the credits' rate.
+
+The throughput model (``model/throughput.py``) steps the 1.1 mapper stage by
+stage: stages 2 to 4 keep a row at least two cycles, and a row that misses
+on depth leaves stage 2 after one cycle. With ``--mapper 1.0`` it runs the
+1.0 mapper instead (a row a cycle, latency 8, room for eight rows). The table
+gives cycles with updates per cycle in parentheses, from ``throughput.py
+workload clipped_stacks`` with each mapper, the tile's run mut-tile-2 for
+the 1.1 bench and release-top-1 for the 1.0 bench:
+
+================== ============== ============== ============== ==============
+case               model, 1.1     bench, 1.1     model, 1.0     bench, 1.0
+================== ============== ============== ============== ==============
+``workload``       22,764 (29.71) 22,882 (29.56) 22,673 (29.83) 22,760 (29.72)
+``clipped_stacks`` 5,576 (21.28)  5,813 (20.41)  5,555 (21.36)  (20.47)
+================== ============== ============== ============== ==============
+
+The model puts the cost of the 1.1 mapper at 0.4% more cycles on both cases,
+and the bench at 0.5% and about 0.3% (the 1.0 run's report holds no cycle
+count for the clipped case).
 
 Stacks clipped by the window are the hard case. With voxels one detector row
 tall, a tile sees A = 1 and 7 (or 3 and 5) on alternate rows, and a 7 fills
@@ -504,7 +518,7 @@ two cycles with one lane to spare. The throughput model of the clipped case
 (``model/throughput.py clipped_stacks``) packs the lanes to 77% on the tiles
 with A = 1 and 7, which is about 24.5 updates per cycle between the pass's
 fill and its drain. That case is a single short pass, so with fill and drain
-counted it gives 21.4 in the model and 20.5 in the bench
+counted it gives 21.3 in the model and 20.4 in the bench
 (``FIGURE clipped_updates_per_cycle``).
 
 A long workload made only of clipped stacks, ``clipped_workload``, has six
@@ -516,7 +530,8 @@ outside CI and sign-off, with every sums word compared with the model's:
 run                      cycles       updates per  note
                                       cycle
 ======================== ============ ============ ==========================
-throughput model         116,915      24.34
+throughput model         116,915      24.34        1.0 mapper
+throughput model         117,244      24.27        1.1 mapper
 bench, RTL (bench-long)  122,170      23.29        bit-exact, BENCH PASS;
                                                    release 1.0
 bench, RTL (bench-long)  122,415      23.24        bit-exact, BENCH PASS;
@@ -526,12 +541,14 @@ bench, RTL (bench-long)  122,415      23.24        bit-exact, BENCH PASS;
 This input class falls short of the target of 24 by 0.71 updates per cycle,
 or 3% (0.76 in release 1.1). The sustained-workload target stays measured on the sustained workload
 (29.72). The model shows the cause: on the tiles that see A = 1 and 7, 23% of
-the lanes stay idle in the cycles where they issue (106,232 of 462,968 lane
-slots), because a row of 7 updates takes two cycles and packing across rows
-fills at most two transaxial segments a cycle. The broadcast serves all tiles
-together, so those tiles pace it through their credits (69,393 cycles in which
-the broadcast waits for credits), while the tiles with A = 3 and 5 starve for
-about 17,500 cycles each. The RTL takes 4.5% more cycles than the model here,
-as on the short clipped case (4.3%), against 0.4% on the sustained workload;
-the stage in which the RTL loses those cycles against the model has not been
-traced.
+the lanes stay idle in the cycles where they issue (106,672 of 463,408 lane
+slots with the 1.1 mapper), because a row of 7 updates takes two cycles and
+packing across rows fills at most two transaxial segments a cycle. The
+broadcast serves all tiles together, so those tiles pace it through their
+credits (69,725 cycles in which the broadcast waits for credits), while the
+tiles with A = 3 and 5 starve for about 14,000 cycles each. The 1.1 RTL takes
+4.4% more cycles than the 1.1 model here, as on the short clipped case
+(4.3%), against 0.5% on the sustained workload. Release 1.0 showed the same
+gaps against its own model (4.5%, 4.3% and 0.4%), so they do not come from
+the change of mapper. The stage in which the RTL loses those cycles has not
+been traced.

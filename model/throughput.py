@@ -19,8 +19,6 @@ TIMING = dict(
     slab_switch=2,          # broadcast start on a closed set, SRAM read included
     send_to_queue=4,        # broadcast, feeder and tile input flops, queue write
     pop_to_credit=2,        # credit flop in the tile and in the top
-    mapper_latency=8,
-    mapper_capacity=8,
     segment_queue=4,
     lane_depth=3,           # multiply lanes and the same-cycle merge ahead of the file
     drain_cycles=fp_model.DRAIN_CYCLES,
@@ -69,7 +67,7 @@ def stream_slabs(beats):
 
 
 def row_work(items, views):
-    """(T, A) of every row for every tile, and a None for each pass end."""
+    """(T, A, miss on depth) of every row for every tile, and a None for each pass end."""
     work = []
     number = 0
     for item in items:
@@ -80,20 +78,119 @@ def row_work(items, views):
         _, x, y, z, _ = item
         entry = []
         for tile in range(TILES):
-            transaxial, axial = fp_model.row_segments(views[number][tile], x, y, z)
-            entry.append((len(transaxial), len(axial)))
+            mapped = fp_model.map_row(views[number][tile], x, y, z)
+            if mapped["miss"]:
+                entry.append((0, 0, True))
+                continue
+            transaxial = fp_model.transaxial_segments(mapped["ulo"], mapped["uhi"])
+            axial = fp_model.axial_segments(mapped["v"])
+            entry.append((len(transaxial), len(axial), False))
         work.append(entry)
     return work
 
 
+class StreamMapper:
+    """Release 1.0's mapper: a row a cycle, eight cycles from the queue's pop
+    to the merge, with room for eight rows. Rows that miss on depth go through
+    to the merge."""
+
+    LATENCY = 8
+    CAPACITY = 8
+
+    def __init__(self, stats):
+        self.rows = collections.deque()
+
+    def busy(self):
+        return bool(self.rows)
+
+    def output(self, now):
+        if self.rows and self.rows[0][0] <= now:
+            return self.rows[0][1]
+        return None
+
+    def take(self):
+        self.rows.popleft()
+
+    def step(self, now, offered):
+        """Moves the rows on by a cycle; returns whether the offered item was taken."""
+        if offered is None or len(self.rows) >= self.CAPACITY:
+            return False
+        self.rows.append((now + self.LATENCY, offered))
+        return True
+
+
+class TwoCycleMapper:
+    """Release 1.1's mapper, five stages of one row each.
+
+    Stage 1 takes a row a cycle. Stages 2 to 4 keep a row at least two cycles
+    and pass it on from its second cycle, when the stage ahead is free or
+    frees in that cycle. A row that misses on depth leaves stage 2 after one
+    cycle. Stage 5 is the output register, which the merge takes from. From
+    the queue's pop to the merge that is eight cycles, as in 1.0.
+    """
+
+    def __init__(self, stats):
+        self.stats = stats
+        self.stage = [None] * 6
+        self.held = [False] * 5
+
+    def busy(self):
+        return any(self.stage)
+
+    def output(self, now):
+        return self.stage[5]
+
+    def take(self):
+        self.stage[5] = None
+
+    def step(self, now, offered):
+        stage, held = self.stage, self.held
+        drop = stage[2] is not None and stage[2][0] == "row" and stage[2][3]
+
+        accept = [False] * 6
+        accept[5] = stage[5] is None
+        accept[4] = stage[4] is None or (held[4] and accept[5])
+        accept[3] = stage[3] is None or (held[3] and accept[4])
+        accept[2] = stage[2] is None or drop or (held[2] and accept[3])
+        accept[1] = stage[1] is None or accept[2]
+
+        load = [False] * 6
+        load[5] = stage[4] is not None and held[4] and accept[5]
+        load[4] = stage[3] is not None and held[3] and accept[4]
+        load[3] = stage[2] is not None and held[2] and not drop and accept[3]
+        load[2] = stage[1] is not None and accept[2]
+        load[1] = offered is not None and accept[1]
+
+        leaves = [False] * 6
+        for number in range(1, 5):
+            leaves[number] = load[number + 1]
+        leaves[2] = leaves[2] or drop
+
+        for number in range(5, 0, -1):
+            if number in (2, 3, 4):
+                held[number] = stage[number] is not None and not load[number] and not leaves[number]
+            if load[number]:
+                stage[number] = stage[number - 1] if number > 1 else offered
+            elif leaves[number]:
+                stage[number] = None
+
+        if drop:
+            self.stats["mapper drops a miss"] += 1
+        return load[1]
+
+
+MAPPERS = {"1.1": TwoCycleMapper, "1.0": StreamMapper}
+
+
 class Tile:
-    def __init__(self, index, timing):
+    def __init__(self, index, timing, mapper):
         self.index = index
         self.timing = timing
         self.credits = QUEUE_CREDITS
         self.returns = collections.deque()
         self.queue = collections.deque()
-        self.mapper = collections.deque()
+        self.stats = collections.Counter()
+        self.mapper = MAPPERS[mapper](self.stats)
         self.current = None
         self.segments = collections.deque()
         self.hold = False
@@ -101,7 +198,6 @@ class Tile:
         self.drain_request = collections.deque()
         self.release_at = None
         self.updates = 0
-        self.stats = collections.Counter()
 
     def credit_ready(self, now):
         while self.returns and self.returns[0] <= now:
@@ -150,7 +246,7 @@ class Tile:
             self.stats["issue four lanes"] += 1
         elif used:
             self.stats["issue partly filled"] += 1
-        elif self.segments or self.current or self.mapper or self.queue:
+        elif self.segments or self.current or self.mapper.busy() or self.queue:
             self.stats["issue starved"] += 1
         else:
             self.stats["issue idle"] += 1
@@ -158,10 +254,10 @@ class Tile:
 
     def merge(self, now):
         if self.current is None:
-            if self.mapper and self.mapper[0][0] <= now:
-                self.current = self.mapper.popleft()[1]
-            else:
+            self.current = self.mapper.output(now)
+            if self.current is None:
                 return
+            self.mapper.take()
         item = self.current
         if item[0] == "end":
             if len(self.segments) < self.timing["segment_queue"]:
@@ -184,10 +280,9 @@ class Tile:
             self.stats["merge blocked"] += 1
 
     def map(self, now):
-        if (self.queue and self.queue[0][0] <= now
-                and len(self.mapper) < self.timing["mapper_capacity"]):
-            item = self.queue.popleft()[1]
-            self.mapper.append((now + self.timing["mapper_latency"], item))
+        offered = self.queue[0][1] if self.queue and self.queue[0][0] <= now else None
+        if self.mapper.step(now, offered):
+            self.queue.popleft()
             self.returns.append(now + self.timing["pop_to_credit"])
 
 
@@ -228,7 +323,7 @@ class Host:
 
 
 class Block:
-    def __init__(self, beats, host, timing=None):
+    def __init__(self, beats, host, timing=None, mapper="1.1"):
         self.timing = dict(TIMING)
         if timing:
             self.timing.update(timing)
@@ -239,7 +334,7 @@ class Block:
         self.passes = sum(1 for entry in self.work if entry is None)
         if len(self.views) < self.passes:
             raise ValueError("%d passes but %d applies" % (self.passes, len(self.views)))
-        self.tiles = [Tile(t, self.timing) for t in range(TILES)]
+        self.tiles = [Tile(t, self.timing, mapper) for t in range(TILES)]
         self.host = Host(host, self.timing)
         self.total_beats = len(beats)
         self.stats = collections.Counter()
@@ -354,8 +449,7 @@ class Block:
         self.work_position += 1
         for tile in self.tiles:
             if kind == "r":
-                transaxial, axial = entry[tile.index]
-                tile.receive(now, ("row", transaxial, axial))
+                tile.receive(now, ("row",) + entry[tile.index])
             else:
                 tile.receive(now, ("end", self.send_pass))
         if kind == "r":
@@ -440,8 +534,8 @@ class Block:
                     config_ready=dict(self.config_ready), drained=dict(self.drained))
 
 
-def estimate(beats, host, timing=None):
-    return Block(beats, host, timing).run()
+def estimate(beats, host, timing=None, mapper="1.1"):
+    return Block(beats, host, timing, mapper).run()
 
 
 def report(name, result, out=sys.stdout):
@@ -466,6 +560,8 @@ def main(argv=None):
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="change a pipeline figure, for example segment_queue=2")
+    parser.add_argument("--mapper", choices=sorted(MAPPERS), default="1.1",
+                        help="the mapper of release 1.1 or of release 1.0")
     arguments = parser.parse_args(argv)
     timing = {}
     for entry in arguments.set:
@@ -477,7 +573,7 @@ def main(argv=None):
         folder = os.path.join(arguments.root, name)
         beats = load_hex(os.path.join(folder, "stream.hex"))
         host = load_hex(os.path.join(folder, "host.hex"))
-        report(name, estimate(beats, host, timing))
+        report(name, estimate(beats, host, timing, arguments.mapper))
     return 0
 
 

@@ -104,6 +104,9 @@ review-tile-11, -12   tile  DRC           \         \        \        \         
                                                                                                   windows
 review-top-11, -12    top   DRC           \         \        \        \         0      \         more DRC
                                                                                                   windows
+mut-tile-2            tile  bench         \         \        \        \         \      \         mutants 26
+                                                                                                  and 109
+                                                                                                  caught
 ===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
 
 signoff-tile-1 is the first whole sign-off run of the tile (``make
@@ -209,3 +212,8 @@ signoff SIGNOFF_ARGS=--record``; release-tile-2 and release-top-2 are
 ``signoff run --release`` of both levels on commit fa26d30 and that build.
 review-tile-11 and -12 and review-top-11 and -12 are ``--only drc`` runs
 with seeds 11 and 12 on the same layouts (``release-1.1.rst``).
+
+mut-tile-2 is ``--only design,bench,coverage,mutants`` of the tile with the
+new case ``mapper_edges`` as the fifth run of its list. It catches mutants
+26 and 109, which release 1.1 left alive, and leaves 24 and 99: 29 of 30 and
+19 of 20 (``mutant-tests.rst``, Release 1.1).

@@ -38,11 +38,12 @@ the tile and then the top on commit cc66223 gave SIGNOFF PASS
 commit that changes what a run measures lands only after a whole run of each
 level that it touches.
 
-The held bench (`tb/*.sv` and `tests/cases`, equal to commit f154bbd's)
-passes unchanged on 1.1 in every run. Two checks of our own stand beside it:
-`make mapper-diff` compares the mapper with 1.0's on random rows, and `make
-equiv-merge` proves the transaxial merge equal to 1.0's. What stays open is
-listed below.
+The held bench (`tb/*.sv` and the case folders of commit f154bbd) passes
+unchanged on 1.1 in every run. After the release the tile's list of runs
+gained a new case, `mapper_edges` (run mut-tile-2). Two checks of our own
+stand beside the bench: `make mapper-diff` compares the mapper with 1.0's on
+random rows, and `make equiv-merge` proves the transaxial merge equal to
+1.0's. What stays open is listed below.
 
 ## Targets and measured figures
 
@@ -57,7 +58,7 @@ release runs on commit 89868f3 (layouts of the clean build of commit
 | core clock, top | the same; fabric clock 2.0 ns | setup +40.7 ps, hold +13.0 ps | signoff-top-6, release-top-2 | setup +64.3 ps, hold +10.4 ps | release-top-1 |
 | flat timing across both levels | no negative slack | func setup +30.7 ps at SS, hold +10.4 ps at FF (+36.5 ps across levels), shift met | check-flat-timing, clean build 1.1 | setup +27.1 ps, hold +9.9 ps (+19.7 ps across levels) | check-flat-timing, clean build 1.0 |
 | sustained workload | at least 24 updates per cycle, bit-exact | 29.56 | signoff-top-6, `test=workload` | 29.72 | release-top-1 |
-| workload of clipped stacks only | (no target of its own) | 23.24 (model 24.34) | bench-long, the specification's Throughput | 23.29 | bench-long |
+| workload of clipped stacks only | (no target of its own) | 23.24 (model 24.27) | bench-long, the specification's Throughput | 23.29 | bench-long |
 | tile size | requirements' estimate about 28,000 cells; corrected plan about 32,000 at W = 6 (35,000 in 1.0); size limit 56,000 | 31,629 cells (31,794 synthesized) | signoff-tile-7 | 34,678 (34,849) | release-tile-1 |
 | top size | about 14,000 cells of its own; size limit 28,000 | 15,680 cells (15,690 synthesized) | signoff-top-6 | 15,568 (15,578) | release-top-1 |
 | outline | tile and top from the tile's placed area at 58% | 8,981.7 um2 (74.09 x 121.23 um), 105,630.6 um2 (330.43 x 319.68 um) | signoff-tile-7, signoff-top-6 | 10,061.9 um2 (74.09 x 135.81), 115,265.8 um2 (330.43 x 348.84) | release-tile-1, release-top-1 |
@@ -100,21 +101,20 @@ design, passed again in this work.
   and 387 of the top's (runs/release-1.1.rst, DRC windows). The other windows
   were not checked. It leaves out 10 rules in the tile and 15 at the top that
   stock blocks break too.
-- At the tile, two mutants of the 1.1 draw survive the held bench: 26 (a bit
-  of the Mz product's upper part) and 109 (the sign of d left out of the miss
-  flag). No held case reaches either, and the bench is held in this release;
-  `make mapper-diff` catches both. `signoff/pending` can't list them, since
-  the mutants check passes (28 of 30 and 18 of 20) and the command refuses a
-  row under which nothing fails. Control at the tile is thus one below 1.0's
-  19 of 20. Mutants 24 (a clock gate's reset term) and 99 (a flop without its
-  reset) change nothing at the ports under a reset of the specification's
-  length, by the argument of `tb/README.rst`; not proved.
+- Release 1.1's tile runs left mutants 26 (a bit of the Mz product's upper
+  part) and 109 (the sign of d left out of the miss flag) alive, since no
+  case of the tile's list reached either. The new case `mapper_edges`
+  catches both, and the tile's mutants check gives 29 of 30 and 19 of 20
+  with it (run mut-tile-2, `runs/mutant-tests.rst`); the table above keeps
+  the release's figures. Mutants 24 (a clock gate's reset term) and 99 (a
+  flop without its reset) change nothing at the ports under a reset of the
+  specification's length, by the argument of `tb/README.rst`; not proved.
 - The tile takes 12.4 mW on the workload against 11.5 mW in 1.0, though it is
   10% smaller; the shared units switch in both cycles of a row. Not traced.
 - A workload made only of stacks clipped by the window gives 23.24 updates per
   cycle (1.0: 23.29), under the target of 24, which the sustained workload
   meets; the cause is lane packing (the specification, Throughput), and where
-  the RTL loses 4.6% of cycles against the model has not been traced.
+  the RTL loses 4.4% of cycles against the model has not been traced.
 - The tile is 14% over the requirements' estimate of 28,000 cells (24% in
   1.0); the mapper's eleven products remain most of it (runs/tile-area.rst).
 - The top's setup slack is +40.7 ps against +64.3 ps in 1.0, at the voxel
@@ -128,8 +128,6 @@ design, passed again in this work.
   an estimate with a 10% derate.
 - VSS drop at the top leaves 0.31 points to its 2.0% share and VDD 0.60, at
   the result SRAMs, on a 7 x 6 bump map (`doc/integration.rst`).
-- The throughput model still describes 1.0's mapper; its 1.1 figures come
-  from a copy run outside the model folder (design review, A6).
 
 ## Using the repository
 
