@@ -304,3 +304,40 @@ path-classes:
 	@$(call path_classes,fp_top,$(FLAT_TOP_NETLIST),=$(call signoff_spef,fp_top,FF),flow/constraints/fp_top.func.sdc,FF,min,$(call TILE_VIEWS_LIB,FF),$(PATH_CLASSES_DIR)/top_hold.log)
 	@$(call path_classes,fp_top,$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST),=$(call signoff_spef,fp_top,SS) $(foreach t,0 1 2 3 4 5 6 7,u_tile_$(t)=$(call signoff_spef,fp_tile,SS)),flow/constraints/fp_top.func.sdc,SS,max,,$(PATH_CLASSES_DIR)/flat_setup.log)
 	@$(call path_classes,fp_top,$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST),=$(call signoff_spef,fp_top,FF) $(foreach t,0 1 2 3 4 5 6 7,u_tile_$(t)=$(call signoff_spef,fp_tile,FF)),flow/constraints/fp_top.func.sdc,FF,min,,$(PATH_CLASSES_DIR)/flat_hold.log)
+
+# Power of a sign-off run by unit and by kind of cell, and the flops clocked
+# without new data, for the tile; by part for the top. OpenROAD gives the
+# flops' clock-pin power from the tile's layout, parasitics and activity with
+# every pin off the clock nets held still. POWER_BASE names a tile run to
+# compare with, POWER_LABELS the two runs' names in the tables. The bad input
+# is the tile's power table cut short.
+POWER_RUN ?= $(SIGNOFF_OUT)/fp_tile
+POWER_TILE_RUN ?= $(SIGNOFF_OUT)/fp_tile
+POWER_BASE ?=
+POWER_LABELS ?= base run
+POWER_DIR = $(CHECKS_DIR)/power/$(notdir $(POWER_RUN))
+POWER_LIBS = $(call corner_libs,LVT RVT,TT)
+POWER_TABLE = $(CHECKS_PYTHON) flow/report/power_table.py --lef $(call cell_lefs,$(CHECKS_VTS)) \
+  --tile-run $(POWER_TILE_RUN) --limits signoff/fp_top.limits.toml
+
+.PHONY: power-table power-table-bad
+power-table: THREADS = 4
+power-table:
+	@mkdir -p $(POWER_DIR)
+	@if grep -q '"top": "fp_tile"' $(POWER_RUN)/report.json; then \
+	  env LIB_FILES='$(POWER_LIBS)' RUN_DIR=$(POWER_RUN) OUT_DIR=$(POWER_DIR) \
+	    $(OPENROAD_RUN) flow/report/power_clock.tcl > $(POWER_DIR)/clock.log 2>&1 || { tail -3 $(POWER_DIR)/clock.log; exit 1; }; \
+	  grep '^all pins\|^clock nets\|^pins held' $(POWER_DIR)/clock.log; \
+	fi
+	@$(POWER_TABLE) $(POWER_RUN) --liberty $(wildcard $(POWER_RUN)/power/macro*.lib) --clock-only $(POWER_DIR) \
+	  $(if $(POWER_BASE),--base $(POWER_BASE) --labels $(POWER_LABELS)) | tee $(POWER_DIR)/tables.txt
+
+power-table-bad:
+	@rm -rf $(POWER_DIR)/bad && mkdir -p $(POWER_DIR)/bad/power
+	@for item in report.json layout activity; do ln -s $(abspath $(POWER_RUN))/$$item $(POWER_DIR)/bad/$$item; done
+	@head -c 3000000 $(POWER_RUN)/power/instances.tsv > $(POWER_DIR)/bad/power/instances.tsv
+	@if $(POWER_TABLE) $(POWER_DIR)/bad --clock-only $(POWER_DIR) > $(POWER_DIR)/bad.log 2>&1; then \
+	  echo "power-table-bad: the cut power table passed"; exit 1; \
+	elif grep -q '^power_table: .*\(instances.tsv\|power table\)' $(POWER_DIR)/bad.log; then \
+	  grep -m 1 '^power_table:' $(POWER_DIR)/bad.log; echo "power-table-bad: the cut power table failed, as it must"; \
+	else tail -3 $(POWER_DIR)/bad.log; echo "power-table-bad: failed on something else than the cut table"; exit 1; fi

@@ -110,7 +110,11 @@ design, passed again in this work.
   flop without its reset) change nothing at the ports under a reset of the
   specification's length, by the argument of `tb/README.rst`; not proved.
 - The tile takes 12.4 mW on the workload against 11.5 mW in 1.0, though it is
-  10% smaller; the shared units switch in both cycles of a row. Not traced.
+  10% smaller. The mapper accounts for +0.85 mW of the +0.86 mW: its shared
+  multipliers and shifters take operands that change in both cycles of a
+  row, and its held registers are clocked every cycle (run power-1.1, in
+  "Power by unit and kind (1.1)" in runs/). Glitch power is not in either
+  figure.
 - A workload made only of stacks clipped by the window gives 23.24 updates per
   cycle (1.0: 23.29), under the target of 24, which the sustained workload
   meets; the cause is lane packing (the specification, Throughput), and where
@@ -140,6 +144,7 @@ design, passed again in this work.
 | `make bench-long` | the bench's long cases, outside CI and sign-off |
 | `make mapper-diff`, `make equiv-merge` | the mapper against release 1.0's on random rows, and the transaxial merge proved equal to 1.0's; each with its bad input (`make mapper-diff-bad`) |
 | `make area-table`, `make path-classes` | the tile's area by unit and function at synthesis; the worst slack by class of path on the sign-off netlists |
+| `make power-table` | a sign-off run's power by unit, function and kind, and the flops clocked without new data (`POWER_RUN`, `POWER_BASE`); with its bad input (`make power-table-bad`) |
 | `make tile-clock-tree`, `make top-clock-tree` | clock arrival at every sink of the final layout |
 | `make tile-route`, `make top-place`, ... | single stages; see `flow/README.rst` |
 
