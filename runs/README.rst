@@ -107,6 +107,9 @@ review-top-11, -12    top   DRC           \         \        \        \         
 mut-tile-2            tile  bench         \         \        \        \         \      \         mutants 26
                                                                                                   and 109
                                                                                                   caught
+power-1.1             both  sign-off      \         \        \        \         \      \         shared
+                                                                                                  units cost
+                                                                                                  +0.85 mW
 ===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
 
 signoff-tile-1 is the first whole sign-off run of the tile (``make
