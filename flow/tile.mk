@@ -38,7 +38,9 @@ tile_CTS_ROOT = BUFx12_ASAP7_75t_L
 tile_CTS_MAX_SKEW = 30
 tile_CTS_MAX_SLEW = 50
 tile_CTS_CLUSTER = 24 20
-tile_HOLD_MARGIN = 10
+# The scan path between two flops behind clock gates is the tile's shortest;
+# at a margin of 10 ps sign-off read +9.0 ps on it, at 13 ps +10.7 ps.
+tile_HOLD_MARGIN = 13
 tile_SETUP_MARGIN = 5
 
 # equivalence of the placed netlist with the RTL
