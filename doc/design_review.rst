@@ -363,3 +363,170 @@ A10  Each stage carries its row's bank: stage 2 reads N0, Nx, Ny, Wn, M0 and Mz
 A11  The specification's Tile and Throughput sections and the throughput
      model describe the 1.1 mapper (A6).
 ==== ==========================================================================
+
+Review of the power plan (1.2)
+------------------------------
+
+The plan in the run record Tile power recovery (1.2) (changes P1 to P5) and
+its four commits were checked against the specification, the interface, the
+earlier findings of this review and the 1.1 sign-off timing, on the trial
+layout of commit cec5e0e (try12). The trial's netlist has 153 clock gates
+from synthesis beside the 31 of the RTL, and its power run gives 9.84 mW
+against 12.41 mW in 1.1 (signoff-tile-7). In the runs and the reading below
+no output of the tile differs from 1.1 and no check of the gates misses
+timing. The findings are rules of the specification and the interface that
+the netlist no longer follows, costs and figures that the plan leaves out,
+and what its tests can show.
+
+===== ===================================== ======== ============================================= ==========================================
+id    failing case                          severity fix                                           covered by
+===== ===================================== ======== ============================================= ==========================================
+P-R1  In the trial netlist 142 of the 153   moderate Write the rule as the netlist has it. Gates   each gate's enable evaluated on the routed
+      gates that synthesis added sit over            over registers with a synchronous reset are   trial netlist with ``reset_n`` low, 4,096
+      registers without a reset, and 140 of          forced on in reset, gates over registers      random samples a gate (the 18
+      them stay shut through a reset in              without one may stay shut. Name the added     view-register gates are flagged, as they
+      which nothing is loaded. For example           gates, their cells and units in the           must be); check-reset on the trial's
+      ``u_axial/u_queue/clockgate$_13``              specification. Otherwise have synthesis add   netlists; gate-level bench runs from
+      (segment queue entry 0, bits 0 to 14)          the reset to every enable it makes, which     random and all-ones starts (below)
+      opens only on a push into entry 0 or           costs nothing outside reset.
+      a pop. The specification (Clocks,
+      resets and modes) forces every gate
+      on in reset, with the view banks'
+      gates as the only exception, and
+      names only ICGx1 gates behind
+      ``fp_clock_gate``, in three units. No
+      register misses its reset: the 11
+      added gates over registers with one
+      (the voxel queue's ``occupied``, the
+      mapper's ``held3_upper``) are open in
+      reset.
+P-R2  ``run_valid`` and ``cfg_valid`` now   moderate State in the interface that the two valids    report_checks to the gates' ENA pins on
+      drive the enables of ``clockgate$_3``          also enable clock gates, and give their       the routed trial with the flow's
+      to ``$_8`` and ``clockgate$_1`` and            budget after the tree in the specification.   constraints; flat timing of both levels on
+      ``$_2`` beside their flops. The                Otherwise leave the input data flops ungated. the flow's parasitics, where paths across
+      interface (Tile ports) says every              P4 saves about 0.10 mW in the trial's power   the tile boundary keep +39.4 ps of hold
+      tile input goes straight to a flop,            run (0.188 to 0.054 mW in the 124 flops,      and +98.2 ps of setup (release 1.1 the
+      and the specification (Timing                  +0.018 mW in their 8 gates, +0.013 mW in the  same way: +38.0 and +88.9 ps)
+      budgets) splits the 40% between the            extra hold buffers of P-R4).
+      top's feeder flop and the tile's port
+      flop. After the tree a gate's clock
+      pin leads its flops. At SS
+      ``clockgate$_4/CLK`` is reached at
+      153.9 ps and the budget's reference
+      flop at 224.0 ps, so the gate's check
+      loses 70 ps that a flop's keeps. The
+      trial still meets, +155.6 ps for
+      setup at SS and +17.5 ps for hold at
+      FF with the flow's input 6 ps early.
+P-R3  The plan gives the enables' slack at  minor    Give the enables' slack after the tree, with  report_checks -to the 184 ENA pins at SS
+      the placed stage, where the clock is           propagated clocks and extracted parasitics,   (setup) and FF (hold) on 3_place and on
+      ideal at every pin. After the tree             and keep the placed figures only as an early  6_final with its SPEF, flow constraints
+      each gate's clock pin lies upstream            look.
+      of its flops, and the checks lose 57
+      to 68 ps. ``run_valid`` to its gates:
+      +223.0 ps placed, +155.6 ps routed.
+      Worst added gate: +176.6 ps placed
+      (``u_axial/clockgate$_11``, from the
+      segment queue through the packing
+      logic), +119.2 ps routed
+      (``u_axial/clockgate$_10``). Hold at
+      FF: +11.1 ps placed (``cfg_valid`` to
+      ``clockgate$_1``), +17.5 ps routed
+      (``run_valid`` to ``clockgate$_6``).
+      All meet in the trial.
+P-R4  The input data flops now take their   minor    Record the buffers and the setup lost in the  buffer count on the input paths of both
+      clock through a gate, later than the           plan's area and timing, or drop P4 for the    routed tiles; report_checks from the data
+      ports' reference flop                          port flops (P-R2).                            ports at SS and FF
+      (``run_data_q[11]`` 22 ps after it at
+      FF, against 16 ps for ``run_x_q[2]``
+      in 1.1), and the routed trial has 400
+      hold buffers on the paths of its run
+      and cfg inputs against 222 in 1.1
+      (``run_x`` and ``run_y`` 9 to 30
+      each, ``cfg_data`` 45 to 98,
+      ``run_data`` 128 to 192). The worst
+      port-to-flop setup falls from +127.0
+      to +98.9 ps (``cfg_address[0]``,
+      through five buffers). The plan
+      counts none of this.
+P-R5  The plan holds P3 and P4 with the     minor    Hold P3 and P4 against 1.1 at the tile's      the lockstep comparison, run from outside
+      held bench, which compares only the            ports. A copy of the 1.1 tile bound beside    the repository; an output equivalence with
+      words that reach the result buffer. A          each tile and compared in every cycle over    1.1 would, but did not finish (below)
+      tile output that changes while its             the bench runs does it. On the 1.2 RTL it
+      valid is low never gets there. A 1.1           found no difference in any cycle of thirteen
+      accumulator file that loads                    runs.
+      ``drain_column`` and ``drain_data``
+      in every cycle, as a slip in a load
+      enable of P3 could, passes
+      ``test=workload`` (BENCH PASS), while
+      a comparison of every output with the
+      1.1 tile fails in 23,172 of the run's
+      23,213 cycles, in each tile.
+P-R6  The plan and the RTL change notes     minor    Add the 1.1 breakdown as a run record and     not covered
+      take their flop counts and estimates           cite it by title.
+      (the axial merge's 1,041 flops and
+      1.64 mW, 88% of its clocked cycles
+      idle, and the others) from a power
+      breakdown of release 1.1 that is not
+      among the run records, so they can't
+      be checked. Both cite records by file
+      name.
+P-R7  Bit-exactness of P2 to P4. Every read none                                                   reading of the RTL; the lockstep
+      of a register that P3 or P4 can leave found                                                  comparison over the thirteen bench runs
+      stale was checked: the file's                                                                named below (no differing cycle); the
+      same-address merge (``lead`` and                                                             proof log of ``make equiv-queue`` on the
+      ``term`` use both lanes'                                                                     trial
+      ``in_valid``), the ports' sums and
+      entry writes (``port_write``),
+      ``saturated`` and ``dirty``, the
+      lanes' products, the issue packing
+      and the voxel queue's writes. No
+      output differs from 1.1 in any cycle,
+      also after a reset before the data
+      flops first load, in stalls, drains,
+      bank switches and core resets.
+P-R8  Reset and scan of the gates. In the   none                                                   netlist traces of the routed trial;
+      routed trial the SE pin of each of    found                                                  check-scan and check-reset on the trial's
+      the 184 gates traces through buffers                                                         netlists; report_checks in shift mode at
+      to ``scan_en``, and each of the 4,402                                                        FF; gate-level bench runs (below)
+      flops is clocked through buffers and
+      at most one gate, with no other logic
+      in the tree. The 11 added gates over
+      registers with a reset open in every
+      reset sample. All nine chains shift,
+      and shift-mode hold at FF is +9.7 ps
+      (1.1 sign-off: +10.3 ps).
+===== ===================================== ======== ============================================= ==========================================
+
+The plan, the four commits, the specification, the interface, the earlier
+sections of this review, the 1.1 sign-off timing reports and the trial's
+netlists, reports and power figures were read. The held bench passed on the
+1.2 RTL (design and bench checks, 29.56 updates per cycle as in 1.1). A copy
+of the 1.1 tile was bound beside each tile of the bench and every output
+compared in every cycle, in the simulator, over ``test=workload``,
+``clipped_stacks``, ``stream_edges``, ``issue_rate``, ``full_drain``,
+``pass_end_miss``, ``view_change``, ``saturate``, ``core_reset``,
+``fabric_reset``, ``ahb_protocol`` and both ``backpressure`` runs, and was
+seen to fail on the bad 1.1 copy of P-R5. The trial's routed netlist ran in
+the bench at gate level: ``test=small`` from two random starts and from all
+ones, ``test=core_reset`` from a random start and from all ones, and
+``test=pass_end_miss`` and ``test=view_change`` from random starts, all with
+BENCH PASS. ``test=workload`` at gate level had not finished after 28 minutes
+and was stopped, so the long runs were not made at gate level.
+``make check-reset`` and ``make check-scan`` ran on the trial's netlists, and
+``make check-flat-timing`` on the flow's parasitics, because the trial has no
+sign-off extraction. The gates' enables were timed with the flow's
+constraints on the trial's placed and routed databases.
+
+An output equivalence of the trial netlist with the 1.1 RTL, registers
+unpaired and from a reset of two cycles, was tried and gave no proof. With
+``scan_en`` free the equivalence checker reports a difference at
+``run_credit`` after eight cycles, in a trace that holds ``scan_en`` high
+through most of the reset. Replayed in the simulator from the trace's own
+start state, the netlist behaved as the 1.1 RTL, so the trace was not
+confirmed. With ``scan_en`` held low the search ran out of its budget after
+913 s without an answer. P3 and P4 therefore rest on the reading of the RTL
+and the lockstep runs. Not done: sign-off checks other than design and bench
+(its gate-level, power and timing checks among them), the top's timing beyond
+its flow figures for the trial (setup +37.9 ps, hold +11.6 ps at the final
+stage), a power run of our own, and any change to the RTL or the bench.
