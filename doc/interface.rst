@@ -49,7 +49,9 @@ Tile ports
 ----------
 
 All tile pins are on the edge that faces the spine. Every input goes straight
-to a flop and every output comes straight from one.
+to a flop and every output comes straight from one. From release 1.2,
+``run_valid`` and ``cfg_valid`` also drive the enables of the clock gates
+over the input data flops, so that those flops load only with a valid.
 
 =================== ===== ======= ============================================================
 port                dir   width   function

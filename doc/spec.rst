@@ -352,7 +352,10 @@ Every functional flop has a synchronous reset or none. In the core domain the
 reset comes from ``fp_reset_sync``, and each tile registers it at its input.
 In the fabric domain ``rst_fabric_n`` is used directly, because AHB-Lite
 releases it synchronously, so the first transfer after its release is taken.
-A clock gate's enable is forced on while its domain is in reset.
+A clock gate over registers with a reset is forced on while its domain is in
+reset, so every such register sees its reset. Gates over registers without a
+reset may stay shut in reset, since those registers are read only behind a
+valid flag that has one.
 ``vox_in_ready`` and ``sum_out_valid`` are forced low directly by the
 asynchronously asserted ``rst_core_n``, and ``ahb_hreadyout`` is forced high
 directly by ``rst_fabric_n``, as AHB-Lite expects of a slave in reset.
@@ -367,9 +370,12 @@ The modes are ``func`` and ``shift``. In shift, ``scan_en`` and ``scan_mode``
 are 1 and both clocks run at 100 MHz. ``scan_mode`` bypasses the reset
 synchroniser. Every flop is scanned and chains never mix clock domains. Each
 tile has one chain. At the top, chain t (0 to 7) is tile t's chain followed by
-a share of the top's core flops, and chain 8 holds the fabric flops. Clock
-gates are the ICGx1 cell behind ``fp_clock_gate``, with SE on ``scan_en``.
-They gate accumulator columns, mapper stages and configuration registers.
+a share of the top's core flops, and chain 8 holds the fabric flops. The RTL's
+clock gates are the ICGx1 cell behind ``fp_clock_gate``. They gate accumulator
+columns, mapper stages and configuration registers. From release 1.2,
+synthesis also turns every register enable of four bits or more in the tile
+into a clock gate (153 gates over 2,232 bits, ICGx4 to ICGx8 cells after
+sizing). Every gate has SE on ``scan_en``, so shift clocks every flop.
 
 Timing budgets
 --------------
@@ -384,7 +390,11 @@ buffer. Sums out leave 488 ps of the period inside the block and AHB-Lite
 
 Each tile pin gets 60% of the period as outside delay, in and out. The top's
 feeder flop and the tile's port flop then share the remaining 40% each, and
-flat timing across both levels checks their sum.
+flat timing across both levels checks their sum. ``run_valid`` and
+``cfg_valid`` also enable the clock gates of the input data flops. A gate's
+clock pin sits ahead of its flops in the tree, so its check starts about
+70 ps earlier than a port flop's, which the 40% covers (see the release
+record of 1.2 for the slack).
 
 Hold is repaired in each level to a margin of 10 ps over the 8 ps hold
 uncertainty, so the tile's timing alone leaves room for hold inside a tile to
