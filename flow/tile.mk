@@ -5,7 +5,8 @@ tile_RTL = rtl/fp_pkg.sv rtl/lib/fp_clock_gate.sv $(sort $(wildcard rtl/tile/*.s
 tile_SDC = flow/constraints/fp_tile.func.sdc
 tile_KEEP_MODULES = fp_accumulator_port
 
-# Enables of four bits or more become clock gates (runs/power-1.2.rst).
+# Enables of four bits or more become clock gates (run record Tile power
+# recovery (1.2)).
 tile_CLOCK_GATE_BITS = 4
 
 tile_SETTINGS = CORE_SITES CORE_ROWS CORE_MARGIN STRAP_PITCH PIN_LAYER PIN_GROUPS REGION_SLACK \
