@@ -165,7 +165,7 @@ LONG_CASES = clipped_workload
 .PHONY: bench-long
 bench-long: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(LONG_CASES)))
 
-$(BENCH_DIR)/%.log: $(BENCH_FILES) $$(wildcard tests/cases/%/*.hex)
+$(BENCH_DIR)/%.log: $$(BENCH_FILES) $$(wildcard tests/cases/%/*.hex)
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/$*.f
 	@echo "run: bench +test=$*"
@@ -215,7 +215,8 @@ mapper-diff-bad: $(MAPPER_DIR)/fp_boundary_mapper_1_0.sv
 	@! cmp -s rtl/tile/fp_boundary_mapper.sv $(MAPPER_DIR)/bad/fp_boundary_mapper.sv || { echo "mapper-diff-bad: the bad copy equals the mapper"; exit 1; }
 	@if ( $(call mapper_diff,$(MAPPER_DIR)/bad/fp_boundary_mapper.sv,$(MAPPER_DIR)/bad) ) > $(MAPPER_DIR)/bad.log 2>&1; then \
 	  cat $(MAPPER_DIR)/bad.log; echo "mapper-diff-bad: the bad copy passed"; exit 1; \
-	else grep -m 3 'differs\|FAIL' $(MAPPER_DIR)/bad.log; echo "mapper-diff-bad: the bad copy failed, as it must"; fi
+	elif grep -q 'differs' $(MAPPER_DIR)/bad.log; then grep -m 3 'differs' $(MAPPER_DIR)/bad.log; echo "mapper-diff-bad: the bad copy failed, as it must"; \
+	else tail -3 $(MAPPER_DIR)/bad.log; echo "mapper-diff-bad: the bad copy failed on something else than a difference"; exit 1; fi
 
 # Equivalence of the transaxial merge with release 1.0's, whose miss input the
 # 1.1 mapper no longer drives: 1.0's merge with the input tied low is proved
@@ -279,6 +280,80 @@ equiv-queue: $(QUEUE_EQUIV_DIR)/fp_segment_queue_1_1.sv $(QUEUE_EQUIV_DIR)/bad/f
 	  else tail -5 $(QUEUE_EQUIV_DIR)/proof.log; echo "equiv-queue: not proved"; exit 1; fi
 	@if $(call queue_equiv,$(QUEUE_EQUIV_DIR)/bad/fp_segment_queue.sv,$(QUEUE_EQUIV_DIR)/bad.log); then echo "equiv-queue: the bad copy proved"; exit 1; \
 	  else grep -m 1 'Of those cells' $(QUEUE_EQUIV_DIR)/bad.log; echo "equiv-queue: the bad copy failed, as it must"; fi
+
+# Lockstep bench of the tile against release 1.1's (review finding P-R5).
+# That release's tile folder is taken from git with every module renamed, and
+# tests/tile_diff binds a copy beside each of the top's tiles that compares
+# every output port in every cycle, valid or not, over every distinct run of
+# both levels' bench lists. The bad copy of the accumulator file loads
+# drain_column and drain_data in every cycle and must fail.
+TILE_REFERENCE_COMMIT = fa26d30
+TILE_DIFF_DIR = $(BUILD)/tile-diff
+TILE_DIFF_TILES = 8
+TILE_DIFF_DESIGNS = designs/fp_top.json designs/fp_tile.json
+TILE_DIFF_FILES = $(BENCH_FILES) $(TILE_DIFF_DIR)/fp_tile_1_1.sv tests/tile_diff/tile_shadow.sv
+TILE_DIFF_BAD_FILES = $(subst rtl/tile/fp_accumulator_file.sv,$(TILE_DIFF_DIR)/bad/fp_accumulator_file.sv,$(TILE_DIFF_FILES))
+TILE_DIFF_RUNS = $(CHECKS_PYTHON) -c 'import json, sys; \
+  runs = [run for name in sys.argv[1:] for run in json.load(open(name))["bench"]["plusargs"]]; \
+  print(*dict.fromkeys(runs), sep="\n")' $(TILE_DIFF_DESIGNS)
+
+# The suffix goes on every module of the folder, at its declaration and at
+# each instance, so the 1.1 tile shares only the package and rtl/lib.
+$(TILE_DIFF_DIR)/fp_tile_1_1.sv: FORCE
+	@mkdir -p $(TILE_DIFF_DIR)
+	@for file in $$(git ls-tree --name-only $(TILE_REFERENCE_COMMIT) rtl/tile/ | grep '\.sv$$'); do \
+	  git show $(TILE_REFERENCE_COMMIT):$$file; done > $@.source
+	@modules=$$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' $@.source | paste -sd '|'); \
+	  sed -E "s/\<($$modules)\>/\1_1_1/g" $@.source > $@.new; rm $@.source
+	@grep -q '^module fp_tile_1_1 (' $@.new && ! grep '^module ' $@.new | grep -v '^module [a-z0-9_]*_1_1\>' \
+	  || { echo "tile-diff: no 1.1 tile in $(TILE_REFERENCE_COMMIT)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TILE_DIFF_DIR)/bad/fp_accumulator_file.sv: rtl/tile/fp_accumulator_file.sv
+	@mkdir -p $(dir $@)
+	@sed 's/^    if (drain_read) begin$$/    if (1) begin/' $< > $@
+	@! cmp -s $< $@ || { echo "tile-diff-bad: the bad copy equals the accumulator file"; exit 1; }
+
+# $(call tile_diff,FILES,DIR): one line a run, then the verdict. A run
+# passes on the bench's BENCH PASS with every tile compared in some cycle and
+# none differing.
+define tile_diff
+mkdir -p $(2); status=0; \
+printf '%s\n' $(1) > $(2)/files.f; \
+$(TILE_DIFF_RUNS) > $(2)/runs.txt && [ -s $(2)/runs.txt ] || { echo "tile-diff: no runs in $(TILE_DIFF_DESIGNS)"; exit 1; }; \
+while read -r run; do \
+  log=$(2)/$$(echo "$$run" | tr -d + | tr ' =' '_-').log; start=$$SECONDS; code=0; \
+  $(CHECKS_TIMEOUT) $(CHECKS_SIM_RUN) -f $(2)/files.f --top fp_tb $$run +cases=tests/cases < /dev/null > $$log 2>&1 || code=$$?; \
+  bench=$$(grep '^BENCH ' $$log | tail -1) || bench="no verdict"; \
+  read tiles cycles differing < <(awk '/^tile diff /{if (!tiles || $$4 < least) least = $$4; tiles++; differing += $$7} \
+    END{print tiles + 0, least + 0, differing + 0}' $$log); \
+  [ $$code -eq 0 ] && [ "$$bench" = "BENCH PASS" ] && [ $$tiles -eq $(TILE_DIFF_TILES) ] && [ $$cycles -gt 0 ] \
+    && [ $$differing -eq 0 ] || status=1; \
+  echo "$$run: $$bench, $$tiles tiles, $$cycles cycles each, $$differing tile-cycles differ, exit $$code$$([ $$code -ne 124 ] || echo ' (time-out)'), $$((SECONDS - start)) s"; \
+  grep -m 5 '^differs:' $$log || true; \
+done < $(2)/runs.txt; \
+if [ $$status -eq 0 ]; then echo "TILE DIFF PASS"; else echo "TILE DIFF FAIL, logs in $(2)"; fi; \
+exit $$status
+endef
+
+.PHONY: tile-diff tile-diff-bad
+tile-diff tile-diff-bad: CHECKS_THREADS = 4
+
+# The file lists name the RTL of flow/tile.mk and flow/top.mk, which are read
+# after this file, so they are expanded a second time as prerequisites.
+tile-diff: $$(TILE_DIFF_FILES) $(TILE_DIFF_DESIGNS)
+	@$(call tile_diff,$(TILE_DIFF_FILES),$(TILE_DIFF_DIR)/current)
+
+# The bad copy must fail on differing cycles alone, with the bench passing
+# and every tile reporting in each run.
+tile-diff-bad: $$(TILE_DIFF_BAD_FILES) $(TILE_DIFF_DESIGNS)
+	@if ( $(call tile_diff,$(TILE_DIFF_BAD_FILES),$(TILE_DIFF_DIR)/bad) ) > $(TILE_DIFF_DIR)/bad.log 2>&1; then \
+	  cat $(TILE_DIFF_DIR)/bad.log; echo "tile-diff-bad: the bad copy passed"; exit 1; \
+	elif grep -q '^differs:' $(TILE_DIFF_DIR)/bad.log && awk '/^\+/ && !/: BENCH PASS, $(TILE_DIFF_TILES) tiles, .*, exit 0,/ {other++} \
+	  END {exit other > 0}' $(TILE_DIFF_DIR)/bad.log; then \
+	  grep '^+\|^TILE DIFF' $(TILE_DIFF_DIR)/bad.log; grep -m 4 '^differs:' $(TILE_DIFF_DIR)/bad.log; \
+	  echo "tile-diff-bad: the bad copy failed on differing cycles, as it must"; \
+	else cat $(TILE_DIFF_DIR)/bad.log; echo "tile-diff-bad: the bad copy failed on something else than differing cycles"; exit 1; fi
 
 # Worst slack by class of path (the units a path starts and ends in), at SS
 # for setup and FF for hold in the functional mode, on the sign-off netlists

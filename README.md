@@ -143,6 +143,7 @@ design, passed again in this work.
 | `make checks` | the project's own checks: flat timing, scan shift, four-state reset, layout targets, accumulator report |
 | `make bench-long` | the bench's long cases, outside CI and sign-off |
 | `make mapper-diff`, `make equiv-merge` | the mapper against release 1.0's on random rows, and the transaxial merge proved equal to 1.0's; each with its bad input (`make mapper-diff-bad`) |
+| `make tile-diff` | the tile beside release 1.1's in every distinct bench run, all outputs compared in every cycle, valid or not; with its bad input (`make tile-diff-bad`) |
 | `make area-table`, `make path-classes` | the tile's area by unit and function at synthesis; the worst slack by class of path on the sign-off netlists |
 | `make power-table` | a sign-off run's power by unit, function and kind, and the flops clocked without new data (`POWER_RUN`, `POWER_BASE`); with its bad input (`make power-table-bad`) |
 | `make tile-clock-tree`, `make top-clock-tree` | clock arrival at every sink of the final layout |
