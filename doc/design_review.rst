@@ -530,3 +530,34 @@ and the lockstep runs. Not done: sign-off checks other than design and bench
 (its gate-level, power and timing checks among them), the top's timing beyond
 its flow figures for the trial (setup +37.9 ps, hold +11.6 ps at the final
 stage), a power run of our own, and any change to the RTL or the bench.
+
+Outcome in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each finding's answer, on the clean build of commit 014580f (signoff-tile-8,
+signoff-top-7). No finding changed the RTL.
+
+===== ===================================================================================
+id    outcome
+===== ===================================================================================
+P-R1  The specification (Clocks, resets and modes) now states the rule as the netlist
+      has it: a gate over registers with a reset opens in reset, a gate over
+      registers without one may stay shut. It names the gates that synthesis adds
+      (153 over 2,232 bits). ``make check-reset`` passes on the sign-off netlists
+      (0 X among 45 control outputs), and so does the gate-level bench at sign-off.
+P-R2  Kept, and written down. The interface (Tile ports) and the specification
+      (Timing budgets) say that ``run_valid`` and ``cfg_valid`` also enable the
+      input flops' gates. On the sign-off netlist and parasitics their checks have
+      +122.6 ps of setup (``cfg_valid``) and +25.4 ps of hold (``run_valid``), and
+      flat timing across both levels is met (make path-classes).
+P-R3  The release record gives the enables' slack after routing beside the placed
+      figures (Tile power recovery (1.2), Results).
+P-R4  Recorded as a cost of the change in the release record. The worst port-to-flop
+      setup at the tile is +76.1 ps (``cfg_data[1]``), every class is met.
+P-R5  ``make tile-diff`` now runs the 1.1 tile beside each tile over the fourteen
+      distinct bench runs and compares every output in every cycle: no difference
+      on the 1.2 RTL, and ``make tile-diff-bad`` shows it fails on the bad file.
+      It stands beside the held bench and is not part of the sign-off.
+P-R6  The 1.1 breakdown is the run record Power by unit and kind (1.1), and the
+      plan, the change log and the tile's settings cite records by title.
+===== ===================================================================================
