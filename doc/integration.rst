@@ -4,11 +4,11 @@ Integration notes
 Chip integration takes ``fp_top`` as a hard block. Its eight ``fp_tile``
 instances are hardened once and placed as copies (the south row mirrored in
 y), and the tile's views are handed off too, since the top's views hold the
-tile as a macro. Figures here are those of release 1.1 (commit fa26d30),
-from the layouts of its clean build (a fresh clone of commit 65b342d built
+tile as a macro. Figures here are those of release 1.2 (commit 53eb014),
+from the layouts of its clean build (a fresh clone of commit 014580f built
 from an empty build folder) and the runs named beside them; the runs table
-is in ``runs/README.rst``, and release 1.0's figures are in
-``runs/release-1.0.rst``.
+is in ``runs/README.rst``, and the figures of releases 1.1 and 1.0 are in
+``runs/release-1.1.rst`` and ``runs/release-1.0.rst``.
 
 Hand-off views
 --------------
@@ -92,19 +92,19 @@ tile-clock-tree`` and ``make top-clock-tree`` (run clock-trees):
 =================================== ======= ================ =========
 sinks, from the level's clock port  count   arrival ps       spread ps
 =================================== ======= ================ =========
-tile flops, from the tile's pin     4,402   196.1 to 222.5   26.3
-top clk_core flops                  2,726   428.4 to 448.3   19.9
-tile clock pins at the top          8       235.7 to 252.9   17.2
-SRAM clock pins                     10      441.9 to 461.2   19.3
-top clk_fabric flops                1,790   256.5 to 262.8   6.3
+tile flops, from the tile's pin     4,402   211.6 to 236.9   25.2
+top clk_core flops                  2,726   454.2 to 473.1   18.9
+tile clock pins at the top          8       224.7 to 254.7   30.0
+SRAM clock pins                     10      473.4 to 500.9   27.5
+top clk_fabric flops                1,790   292.3 to 313.3   21.0
 =================================== ======= ================ =========
 
-A tile's flops are clocked 431.8 to 475.4 ps after the top's ``clk_core``
+A tile's flops are clocked 436.3 to 491.6 ps after the top's ``clk_core``
 port. The chip's tree must deliver each clock to the top's port pin with the
 skew that its own constraints allow between that pin and the chip's logic
 that talks to the block; the block's port budgets count from the mean arrival
-at its registers (402 ps for ``clk_core`` and 239 ps for ``clk_fabric``
-at SS, as the sign-off run signoff-top-6 computes it), so the chip should balance its registers that face
+at its registers (431 ps for ``clk_core`` and 276 ps for ``clk_fabric``
+at SS, as the sign-off run signoff-top-7 computes it), so the chip should balance its registers that face
 the block to that insertion delay. The timing models carry these latencies.
 
 Resets
@@ -148,17 +148,33 @@ only lower the drop.
 ================ ====================== =========================================
 level            share of the 3% drop   static drop at TT on the workload
 ================ ====================== =========================================
-fp_tile          1.0%                   0.14% (1.0 mV), run signoff-tile-7
-fp_top           2.0%                   1.40% on VDD and 1.69% on VSS, each at a
-                                        result SRAM, run signoff-top-6
+fp_tile          1.0%                   0.18% (1.25 mV), run signoff-tile-8
+fp_top           2.0%                   1.37% on VDD and 1.67% on VSS, each at a
+                                        result SRAM, run signoff-top-7
 ================ ====================== =========================================
 
-Power on the sustained workload at TT (20.6 us, ``+test=workload``): 12.4 mW a
-tile (run signoff-tile-7) and 168 mW for the top, of which 161 mW is in its
-macros (the eight tiles, each counted with its own run's power, and the ten
-SRAMs at 3 mW each) (run signoff-top-6). Release 1.0 took 11.5 mW a tile and
-161 mW; the 1.1 tile is smaller but its shared units switch in both cycles of
-a row.
+Power on the sustained workload at TT (20.6 us, ``+test=workload``) is
+9.86 mW a tile (run signoff-tile-8) and 147.5 mW for the top (run
+signoff-top-7). The top's figure counts each tile at its own run's power and
+each SRAM twice over: once by its Liberty, which charges 3.03 mW for the
+clock edges whatever the chip select, and once more by the 3 mW that the
+limits add to each SRAM for the drop.
+
+==================================== ========== ==========
+part of the top                      1.2 mW     1.1 mW
+==================================== ========== ==========
+eight tiles at their own run's power 78.9       99.3
+ten SRAMs by their Liberty           31.6       31.6
+ten SRAMs by the limits, 3 mW each   30.0       30.0
+the top's own logic and clock tree   7.0        7.2
+total                                147.5      168.1
+==================================== ========== ==========
+
+Release 1.1 took 12.4 mW a tile and 168.1 mW (runs signoff-tile-7,
+signoff-top-6), release 1.0 11.5 mW and 161 mW. From 1.2 the tile gates the
+clock of every register with an enable of four bits or more, so its power
+follows its load more closely than before: an idle tile clocks only the
+registers without an enable and the gates themselves.
 
 Scan
 ----

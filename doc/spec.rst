@@ -396,9 +396,11 @@ clock pin sits ahead of its flops in the tree, so its check starts about
 70 ps earlier than a port flop's, which the 40% covers (see the release
 record of 1.2 for the slack).
 
-Hold is repaired in each level to a margin of 10 ps over the 8 ps hold
-uncertainty, so the tile's timing alone leaves room for hold inside a tile to
-come out worse in flat timing than alone. The tile's input flops lost 1.3 ps
+Hold is repaired to a margin of 10 ps over the 8 ps hold uncertainty at the
+top and 13 ps in the tile, so the tile's timing alone leaves room for hold
+inside a tile to come out worse in flat timing than alone. The tile's margin
+rose from 10 ps in release 1.2, because with its clock gates sign-off read
++9.0 ps at 10 ps on a scan path between two gated flops. The tile's input flops lost 1.3 ps
 between the flow's final timing and sign-off's in release 1.1, so the tile's
 flow repairs them against an input 6 ps earlier than the budget (its
 constraints, flow purpose only). In release 1.1 the tile alone gave +10.3 ps
@@ -406,7 +408,9 @@ at FF (signoff-tile-7), and flat timing across both levels +10.4 ps, with
 +36.5 ps on the paths that cross between the levels (check-flat-timing of the
 clean build of commit 65b342d). Release 1.0 gave +9.8 ps alone and +9.9 ps
 flat (+19.7 ps across levels). In both, flat timing used none of the margin
-that the tile's budget leaves above its uncertainty.
+that the tile's budget leaves above its uncertainty. Release 1.2 gives
++10.7 ps alone (signoff-tile-8) and +10.7 ps flat, with +40.9 ps across
+levels (check-flat-timing of the clean build of commit 014580f).
 
 The SRAMs have only typical timing views, so they carry a 10% derate and their
 figures are estimates. Their pins are on one edge on M4 and need about 50 ps
@@ -447,7 +451,9 @@ where 1.0 was 24% over. The corrected plan is now about 32,000 cells a tile at
 W = 6. At 58% the placed and routed tile needs a core of 71.93 x 119.07 um,
 441 rows, in a die of 74.09 x 121.23 um (8,981.7 um2, against 10,061.9 um2 in
 1.0); the width and the pin edge stay as they were, so only the height
-changes.
+changes. Release 1.2 keeps that outline. With clock gates in place of the
+hold multiplexers the tile synthesizes to 30,003 cells and 4,119.6 um2, 7%
+over the estimate, and its routed utilization is 55.5%.
 
 Four tiles with channels of 11.35 um make the die 330.43 um wide. The plan's
 spine of about 55 um could not carry the top's horizontal wiring: about 2,000
