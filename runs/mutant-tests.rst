@@ -120,3 +120,16 @@ read only behind ``valid[1]``, which has its own, so nothing at the ports
 changes. Neither is proved. Not run: gate-level simulation of the new case,
 and the whole sign-off of the tile. During the bench step a full
 regeneration of the case files wrote them again with the same bytes.
+
+Release 1.2
+-----------
+
+The 1.2 RTL moves the draw's numbers, since the text of five files changed.
+The whole run signoff-tile-8 drew the same survivors under new numbers:
+23 is 1.1's 24 (the reset term of stage 1's clock-gate enable) and 106 is
+1.1's 99 (``row_valid`` of the transaxial merge without its reset). The
+tile's mutants check gives 29 of 30 and 19 of 20, the top's 30 of 30 and
+19 of 20 (signoff-top-7). Both survivors stand on the argument above and in
+tb/README.rst, and neither is proved. One control mutant of the draw falls
+on an enable that 1.2 added, 97 (``run_valid`` inverted as the input flops'
+load condition), and ``test=clipped_stacks`` catches it.
