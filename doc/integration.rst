@@ -203,11 +203,11 @@ Estimates and what was not checked
   and the SRAMs' share of power, are estimates.
 - The sign-off command's DRC ran the kit's deck on 218 of the top's 1,088
   windows of at most 10 um, which it draws itself, and on 36 of the tile's
-  104, in each whole run; two more seeds at each level drew others
-  (``runs/release-1.1.rst``, DRC windows). The other windows were not
-  checked. In the whole runs it leaves out 15 rules at the top and 10 in
-  the tile that stock blocks break too (counted as stock markers, not
-  judged).
+  104, in each whole run. Two more seeds at each level drew others, and
+  together the three draws reached 401 of the top's windows and 73 of the
+  tile's (``runs/release-1.2.rst``, DRC windows). The other windows were not
+  checked. In the whole runs it leaves out 15 rules at the top and 12 in the
+  tile that stock blocks break too (counted as stock markers, not judged).
 - The kit has no LVS deck; the sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device.
 - The kit's SRAMs have no layout, so the GDS holds them as empty cells.

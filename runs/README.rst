@@ -110,6 +110,22 @@ mut-tile-2            tile  bench         \         \        \        \         
 power-1.1             both  sign-off      \         \        \        \         \      \         shared
                                                                                                   units cost
                                                                                                   +0.85 mW
+try-1.2               tile  GDS           +35.3 ps  0        +9.0 ps  \         0      4,701     hold margin
+                                                                                                  13 ps
+signoff-tile-8        tile  sign-off      +35.4 ps  0        +10.7 ps \         0      4,718     SIGNOFF
+                                                                                                  PASS, 1.2
+                                                                                                  recorded
+signoff-top-7         top   sign-off      +29.5 ps  0        +13.2 ps \         0      3,368     SIGNOFF
+                                                                                                  PASS, 1.2
+                                                                                                  recorded
+power-1.2             tile  sign-off      \         \        \        \         \      \         9.86 mW,
+                                                                                                  -2.55 mW
+release-tile-3        tile  sign-off      +35.4 ps  0        +10.7 ps \         0      4,718     release 1.2
+release-top-3         top   sign-off      +29.5 ps  0        +13.2 ps \         0      3,368     release 1.2
+review-tile-13, -14   tile  DRC           \         \        \        \         0      \         more DRC
+                                                                                                  windows
+review-top-13, -14    top   DRC           \         \        \        \         0      \         more DRC
+                                                                                                  windows
 ===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
 
 signoff-tile-1 is the first whole sign-off run of the tile (``make
@@ -215,6 +231,23 @@ signoff SIGNOFF_ARGS=--record``; release-tile-2 and release-top-2 are
 ``signoff run --release`` of both levels on commit fa26d30 and that build.
 review-tile-11 and -12 and review-top-11 and -12 are ``--only drc`` runs
 with seeds 11 and 12 on the same layouts (``release-1.1.rst``).
+
+try-1.2 is the trial of the power changes (commit cec5e0e) in a build
+folder of its own, with a whole sign-off run of the tile: 27 checks passed
+and the record failed, as the figures moved (power 9.84 mW). Its hold of
++9.0 ps, under 1.1's +10.3 ps, raised the tile's hold margin to 13 ps, which
+``--only slack`` then read as +10.7 ps. The same build's top with a setup
+margin of 40 ps gave +33.9 ps of setup and +10.7 ps of hold at sign-off
+(``--only slack``) and was not taken (``power-1.2.rst``, The top).
+
+signoff-tile-8 and signoff-top-7 are the whole runs of release 1.2's clean
+build, a fresh clone of commit 014580f with an empty build folder, ``make -j2
+signoff SIGNOFF_ARGS=--record``; release-tile-3 and release-top-3 are
+``signoff run --release`` of both levels on commit 53eb014 and that build.
+review-tile-13 and -14 and review-top-13 and -14 are ``--only drc`` runs
+with seeds 13 and 14 on the same layouts. power-1.2 is ``make power-table``
+on signoff-tile-8 against signoff-tile-7 (``power-1.2.rst``, with the plan
+and each change against its estimate; ``release-1.2.rst``).
 
 mut-tile-2 is ``--only design,bench,coverage,mutants`` of the tile with the
 new case ``mapper_edges`` as the fifth run of its list. It catches mutants
