@@ -223,6 +223,14 @@ file                            bytes        what it holds
 ``fp_top/fp_top.shift.sdc``     140,597      them, each mode
 =============================== ============ ===============================
 
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 2f2ccd1 with an empty home folder,
+alone on the machine: exit 0 in 12 minutes 55 seconds. An earlier run on a
+fresh clone of commit 9ca9561, beside the release and DRC runs, passed in
+24 minutes 31 seconds.
+
 Still open
 ----------
 
