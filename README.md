@@ -124,9 +124,9 @@ design, passed again in this work.
   read only behind `valid[1]`, which has its own, and `row_valid` is cleared
   by the reset of the specification's length through its own input.
 - The mapper's numerator products take 1.35 mW of the tile's 9.86 mW: the
-  shared multipliers' operands change in both cycles of a row (runs/
-  power-1.1.rst, Release 1.1 against 1.0). Glitch power is in no figure,
-  since the activity comes from a run without cell delays.
+  shared multipliers' operands change in both cycles of a row
+  (`runs/power-1.1.rst`, Release 1.1 against 1.0). Glitch power is in no
+  figure, since the activity comes from a run without cell delays.
 - The workload's activity gives each SRAM 3.03 mW by its Liberty, which
   charges every clock edge whatever the chip select, and the limits add 3 mW
   each on top, so the SRAMs count 61.6 mW of the top's 147.5 mW.
