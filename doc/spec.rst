@@ -568,3 +568,149 @@ tiles with A = 3 and 5 starve for about 14,000 cycles each. The 1.1 RTL takes
 gaps against its own model (4.5%, 4.3% and 0.4%), so they do not come from
 the change of mapper. The stage in which the RTL loses those cycles has not
 been traced.
+
+Identification
+--------------
+
+From release 1.3 the register ``ID`` at 0x010 tells software which release of
+the block it talks to (interface, Registers). Bits 31:16 hold the block's code
+0x4650, bits 15:8 the major release, bits 7:4 the minor release and bits 3:0
+the metal revision; release 1.3 reads 0x4650_0130.
+
+Each bit of bits 15:0 comes from a module of its own, ``fp_id_tie``, which
+holds one constant. Synthesis keeps that module with the ports of its text,
+so nothing crosses its border: each bit is one tie cell
+(``u_config_registers/g_id_bit[N].u_tie``) that no other logic shares, and
+the read path reads it as a signal, not as a constant folded into its gates.
+Layout places beside each such tie cell a spare tie cell of the other value
+(``spare_id_N``, Spare cells). A change of the metal layers alone then sets
+bit N to the other value: the pin that reads the bit is taken off its tie
+cell's net and joined to the spare's output. Bits 31:16 are ordinary logic.
+
+The RTL states the metal revision as the define ``FP_METAL_REVISION``
+(default 0), so that the RTL, a resynthesis and the changed layout agree; the
+design description of a metal revision gives the define, and the ID case of
+that revision expects its value.
+
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare cells, so that a fix after tape-out
+can be made in the metal layers alone.
+
+Kinds. A cluster holds the kinds that the levels' control logic uses most,
+in the flavour of the level's own flops (RVT):
+
+=========================== ====== ==============================================
+cell                        count  use
+=========================== ====== ==============================================
+``SDFHx1_ASAP7_75t_R``      2      flop; the levels' only flop
+``NAND2x1_ASAP7_75t_R``     2      two-input NAND
+``NOR2x1_ASAP7_75t_R``      2      two-input NOR
+``INVx1_ASAP7_75t_R``       2      inverter, or an inverter pair as a delay
+``AO21x1_ASAP7_75t_R``      1      AND-OR
+``OA21x2_ASAP7_75t_R``      1      OR-AND
+``XOR2x1_ASAP7_75t_R``      1      XOR, compare and parity
+``BUFx2_ASAP7_75t_R``       1      buffer, a repair on a long or loaded net
+``TIEHIx1_ASAP7_75t_R``     1      spare 1
+``TIELOx1_ASAP7_75t_R``     1      spare 0
+``TIELOx1_ASAP7_75t_R``     1      ties every input of the cluster's spares
+=========================== ====== ==============================================
+
+That is 15 cells a cluster. Every input of a spare, the flops' clock, data,
+scan input and scan enable too, is on the net of the cluster's own tie cell,
+and every output is open, so the spares neither switch nor load a
+functional net. They are placed, their inputs are routed, and nothing in
+the flow may remove, resize or move them: the layout scripts create them
+and nothing later touches cells of their prefix.
+
+Spare flops. A spare flop's clock pin is tied low and is hooked up in metal
+only when the flop is used, to the nearest leaf net of the tree. Clocking the
+spares from leaves would add sinks to the tree (its skew, its power, and a
+changed tree at the top, where the tree is held by the ECO). A flop so hooked
+adds one sink to a leaf net; its insertion and the leaf's slew must then be
+timed, as in any metal-only change. Spares stay off the scan chains: in shift
+a used spare flop is neither loaded nor observed, so the faults in its fan-in
+and fan-out cone can no longer be tested by the chains, unless the same
+metal change also stitches it into a chain (its scan pins are there: SI from
+a neighbour's output, SE on ``scan_en``, its output to the next flop's SI).
+The scan check skips cells of the spare prefix.
+
+Count and place. About 1% of each level's cells:
+
+- Tile: 21 clusters, 315 cells, against 30,003 synthesized cells (1.05%).
+  Clusters are seeded at the centres of the control that a fix is most likely
+  to touch: the mapper's sequencing (its stage valids, busy and phase flops),
+  the axial and transaxial merges' handshakes, and the file's write and drain
+  control. The others go where they cover most: each next cluster is put at
+  the flop that is then farthest from every cluster. The target is a largest
+  distance of about 20 um or less from any flop to its nearest cluster.
+- Top: 10 clusters, 150 cells, and the 16 spare ties beside the ID bits, 166
+  cells against the top's own 15,971 synthesized cells (1.04%). Clusters are
+  seeded at the AHB slave, the configuration registers, the sequencer, the
+  configuration bridge, the voxel ingress, the sum egress and the broadcast,
+  and the rest go farthest first, over the top's own flops, which all lie in
+  the spine. The target is a largest distance of about 40 um or less.
+
+Distances are straight-line, between a flop's centre and the centre of the
+nearest cluster, measured on the layout; the layout script reports the
+largest and the Manhattan figure beside it. A cluster is placed around its
+centre by the legal placer with every other cell held where it stands.
+
+Names. Every spare has the prefix ``spare_``: ``spare_c<cluster>_<kind><n>``
+for cluster cells, ``spare_c<cluster>_tie`` for the tie of their inputs, and
+``spare_id_<bit>`` for the ties beside the ID bits. Reports and the held-cell
+lists of an ECO name them by that prefix.
+
+Flow. The full flow's placement stage calls the same spare script after
+global placement (with the scan chain stitched), so that a later full build
+carries the same plan. Release 1.3's own layouts come from the ECO below,
+which calls the same script on release 1.2's placement.
+
+Engineering changes
+-------------------
+
+Release 1.3 is made by an ECO on release 1.2's routed layouts, with the
+placement of every 1.2 cell held. The base is release 1.2 rebuilt from its
+own commit in the build folder; its GDS files and final netlists are compared
+with the checksums of 1.2's hand-off manifest (kept in the run record of
+release 1.2) before any ECO stage reads them.
+
+Stages, each saving its database:
+
+1. Tile spares, on the 1.2 tile: fill and decap cells are taken out; every
+   1.2 cell is held (locked); the clusters are created and placed by the legal
+   placer, which moves only them; their tie nets are routed incrementally
+   (global route of the changed nets, then detailed route); fill goes back in.
+   Fill cells are named by their row and site, so fill that returns to a
+   free stretch returns under its old name and place; the fill cells of the
+   stretches that the spares take are the ones that change, and the stage
+   lists them. The tile's views and GDS are then made from this database.
+2. Top functional change and spares, on the 1.2 top: the new top RTL is
+   synthesized alone. No tool computes a functional patch, so the stage
+   finds the registers whose next state changed and copies their fan-in
+   cones from the new netlist into the 1.2 database. A cone is copied only up
+   to nets that the 1.2 database already has: both netlists are simulated on
+   the same random values of every register, port and macro output (with
+   the addresses biased toward the decoded ones), and a net of the new
+   netlist whose values equal those of a 1.2 net is taken from the 1.2
+   database instead of being copied. The copied cells get new names; the
+   changed registers' data pins move to the copied cones; gates that then
+   drive nothing are swept, repeatedly, and listed. The result is proved
+   equal to the new synthesis by the equivalence check, which also proves
+   the random matching that chose the cuts. New cells are placed with every
+   1.2 cell held, the spares are added as in the tile, and routing and fill
+   are as in stage 1.
+3. Timing is read on the changed database at both corners; hold or setup
+   misses on the new cells are mended by buffers on the new nets only.
+
+Sign-off's frozen check judges each level against 1.2's final layout: the
+tile keeps its ports, pins, pin order, outline, placement and logic, with
+only the spares and the fill cells that they displace excepted; the top
+keeps its ports, pins, pin order, outline, placement and clock tree, with
+the removed cells of the old decode, the spares and the displaced fill
+excepted.
+
+A metal-only change on 1.3 (a trial, not part of the release) uses the
+spares alone: the same cells in the same places, only wires and vias
+change, judged by the frozen check's base layers.

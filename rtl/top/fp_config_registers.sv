@@ -40,7 +40,19 @@ module fp_config_registers
   // word addresses
   localparam logic [9:0] CTRL_WORD = 10'h000;
   localparam logic [9:0] STATUS_WORD = 10'h001;
+  localparam logic [9:0] ID_WORD = 10'h004;
   localparam logic [9:0] VIEW_BASE_WORD = 10'h040;
+
+  // ID: the block's code, then the release. The metal revision is 0 unless a
+  // metal-only change sets it (doc/spec.rst, Identification).
+`ifndef FP_METAL_REVISION
+`define FP_METAL_REVISION 0
+`endif
+  localparam logic [15:0] ID_CODE = 16'h4650;
+  localparam logic [7:0] ID_MAJOR = 8'd1;
+  localparam logic [3:0] ID_MINOR = 4'd3;
+  localparam logic [3:0] ID_METAL = 4'(`FP_METAL_REVISION);
+  localparam logic [15:0] ID_RELEASE = {ID_MAJOR, ID_MINOR, ID_METAL};
 
   // STATUS bits
   localparam int APPLY_PENDING_BIT = 0;
@@ -52,6 +64,7 @@ module fp_config_registers
   logic                 request_ctrl;
   logic                 request_status;
   logic                 request_view;
+  logic                 request_id;
   logic [9:0]           request_offset;
   logic [TILE_BITS-1:0] request_tile;
   logic [3:0]           request_param;
@@ -73,6 +86,7 @@ module fp_config_registers
 
   logic [PARAM_BITS-1:0] view_read;
   logic [31:0]           status_read;
+  logic [15:0]           id_release;
 
   // address phase decode
   assign request_offset = request_address - VIEW_BASE_WORD;
@@ -80,6 +94,7 @@ module fp_config_registers
   assign request_param = request_offset[3:0];
   assign request_ctrl = request_address == CTRL_WORD;
   assign request_status = request_address == STATUS_WORD;
+  assign request_id = request_address == ID_WORD;
   assign request_view = request_address >= VIEW_BASE_WORD
                      && request_offset[9:4] < 6'(TILES)
                      && request_param < 4'(PARAMS);
@@ -97,8 +112,10 @@ module fp_config_registers
   assign apply_outstanding = apply_pending || apply_request || (write_ctrl && write_data[0]);
 
   // Refusals are decided in the address phase, before the write data is
-  // known, so every CTRL write is refused while an APPLY would be.
-  assign request_error = !(request_ctrl || request_status || request_view)
+  // known, so every CTRL write is refused while an APPLY would be. ID is
+  // read-only.
+  assign request_error = !(request_ctrl || request_status || request_view || request_id)
+                      || (request_write && request_id)
                       || (request_write && request_view && apply_outstanding)
                       || (request_write && request_ctrl && (apply_outstanding || core_in_reset));
 
@@ -155,6 +172,14 @@ module fp_config_registers
     assign view_table[tile] = parameters;
   end
 
+  // ID's release bits, each from a tie cell of its own, kept through every
+  // stage, so that a change of the metal layers alone can set any of them
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_id_bit
+    fp_id_tie #(.VALUE(ID_RELEASE[bit_index])) u_tie (
+      .value (id_release[bit_index])
+    );
+  end
+
   // read data, with the write of the data phase passed through, and the
   // sticky bits as they stand after this cycle's clear and events
   always_comb begin
@@ -179,6 +204,8 @@ module fp_config_registers
       request_read_data = 32'(view_read);
     end else if (request_status) begin
       request_read_data = status_read;
+    end else if (request_id) begin
+      request_read_data = {ID_CODE, id_release};
     end else begin
       request_read_data = '0;
     end
@@ -209,5 +236,19 @@ module fp_config_registers
     @(posedge clk_fabric) disable iff (!rst_fabric_n || !reset_seen)
     saturated_seen |=> saturated_sticky
   );
+
+endmodule
+
+// One constant bit of the ID register. Synthesis keeps the module, so that
+// the bit comes from a tie cell of its own that nothing else shares and that
+// no logic folds; a change of the metal layers alone can then give the bit
+// the other value (doc/spec.rst, Identification).
+module fp_id_tie #(
+  parameter bit VALUE = 1'b0
+) (
+  output logic value
+);
+
+  assign value = VALUE;
 
 endmodule
