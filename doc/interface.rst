@@ -92,10 +92,27 @@ address                      name    access function
 ============================ ======= ====== ====================================================
 0x000                        CTRL    W      bit 0 APPLY: 1 starts an apply of the view table
 0x004                        STATUS  R/W1C  see below
+0x010                        ID      R      identification, see below (from release 1.3)
 0x100 + 0x40 t + 4 p         VIEW    R/W    tile t (0 to 7), parameter p (0 to 8) in bits 23:0
 ============================ ======= ====== ====================================================
 
-``CTRL`` reads 0.
+``CTRL`` reads 0. 0x008 and 0x00C are not decoded.
+
+ID bits (release 1.3 reads 0x4650_0130):
+
+===== ============== ==========================================================
+bits  name           value
+===== ============== ==========================================================
+31:16 CODE           0x4650, the block's code
+15:8  MAJOR          major release, 1
+7:4   MINOR          minor release, 3
+3:0   METAL          metal revision, 0; a change of the metal layers alone
+                     raises it (specification, Identification)
+===== ============== ==========================================================
+
+A read of ID gets OKAY with zero wait states and its data from the read-data
+flop, as every register's. A write to ID gets the two-cycle ERROR response and
+changes nothing.
 
 STATUS bits:
 
@@ -122,6 +139,7 @@ which get the two-cycle ERROR response and change nothing:
 
 - ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` other than 0;
 - an address that no register decodes;
+- any write to ``ID``;
 - a write to a VIEW register while an apply is outstanding;
 - any write to ``CTRL`` while an apply is outstanding or while the core
   domain is in reset (the response must start before the write data arrives,
