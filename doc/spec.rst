@@ -687,20 +687,18 @@ Stages, each saving its database:
    stretches that the spares take are the ones that change, and the stage
    lists them. The tile's views and GDS are then made from this database.
 2. Top functional change and spares, on the 1.2 top: the new top RTL is
-   synthesized alone. No tool computes a functional patch, so the stage
-   finds the registers whose next state changed and copies their fan-in
-   cones from the new netlist into the 1.2 database. A cone is copied only up
-   to nets that the 1.2 database already has: both netlists are simulated on
-   the same random values of every register, port and macro output (with
-   the addresses biased toward the decoded ones), and a net of the new
-   netlist whose values equal those of a 1.2 net is taken from the 1.2
-   database instead of being copied. The copied cells get new names; the
-   changed registers' data pins move to the copied cones; gates that then
-   drive nothing are swept, repeatedly, and listed. The result is proved
-   equal to the new synthesis by the equivalence check, which also proves
-   the random matching that chose the cuts. New cells are placed with every
-   1.2 cell held, the spares are added as in the tile, and routing and fill
-   are as in stage 1.
+   synthesized alone. No tool designs the patch as a person would; the
+   router's netlist update does the mechanical part: it changes the 1.2
+   database until every register, block and port gets the signals of the
+   new netlist, keeping every cell that still serves. In effect it copies
+   the changed registers' fan-in cones from the new netlist, up to nets that
+   the database already has, and the gates that then drive nothing are
+   swept. The stage lists the cells added and removed, and holds every 1.2
+   cell where it stands (locked) while the new cells are placed, so that
+   nothing of 1.2 moves or changes size. The result is proved equal to the
+   new synthesis and to the RTL by the equivalence checks of sign-off. The
+   spares are added as in the tile, and the ID bits' spare ties beside their
+   tie cells; routing and fill are as in stage 1.
 3. Timing is read on the changed database at both corners; hold or setup
    misses on the new cells are mended by buffers on the new nets only.
 
