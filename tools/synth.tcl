@@ -22,6 +22,11 @@ read_rtl -top $env(DESIGN) -ignore_assertions {*}$boxes {*}$env(RTL_FILES)
 # whose ports are reported on their own.
 set_keep_hierarchy -all -across
 foreach module $env(KEEP_MODULES) { set_keep_hierarchy $module }
+# Modules kept with the ports of their text, so that nothing crosses their
+# border: each ID bit stays a tie cell of its own that no logic folds.
+if {[info exists env(KEEP_PORT_MODULES)]} {
+  foreach module $env(KEEP_PORT_MODULES) { set_keep_hierarchy -ports $module }
+}
 
 # Sign-off pairs registers with the RTL by name and value, so nothing is
 # merged, dropped as constant or stored inverted.
