@@ -78,6 +78,7 @@ define level_flow
 $(1)_DIR = $$(BUILD)/$$($(1)_DESIGN)
 $(1)_VTS ?= $$(VTS)
 $(1)_KEEP_MODULES ?=
+$(1)_KEEP_PORT_MODULES ?=
 $(1)_SYNTH_EFFORT ?= medium
 $(1)_CLOCK_GATE_BITS ?= 0
 $(1)_LIBS_SS = $$(call corner_libs,$$($(1)_VTS),SS)
@@ -108,14 +109,14 @@ $(1)-ci-place $(1)-equiv $(1)-check $(1)-ci $(1)-ci-selftest $(1)-check-selftest
 
 # synthesis
 $$($(1)_DIR)/1_synth.stamp: $$$$($(1)_INPUTS) FORCE
-	$$(call stamp,$$@,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $$($(1)_INPUTS),$$($(1)_VTS) $$(DONT_USE) $$($(1)_KEEP_MODULES) $$($(1)_SYNTH_EFFORT) $$($(1)_CLOCK_GATE_BITS))
+	$$(call stamp,$$@,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $$($(1)_INPUTS),$$($(1)_VTS) $$(DONT_USE) $$($(1)_KEEP_MODULES) $$($(1)_KEEP_PORT_MODULES) $$($(1)_SYNTH_EFFORT) $$($(1)_CLOCK_GATE_BITS))
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
 	@rm -rf $$($(1)_DIR)/synth && mkdir -p $$($(1)_DIR)/synth
 	$$(call run_logged,$$($(1)_DIR)/logs/1_synth.log,\
 	  env DESIGN=$$($(1)_DESIGN) SYNTH_DIR=$$($(1)_DIR)/synth THREADS=$$(THREADS) \
 	  PLATFORM_DIR=$$(PLATFORM_DIR) RTL_FILES='$$($(1)_RTL)' SDC_FILE=$$($(1)_SDC) \
 	  FP_SDC_PURPOSE=flow LIB_FILES='$$($(1)_LIBS_SS)' LEF_FILES='$$($(1)_LEFS)' \
-	  DONT_USE='$$(DONT_USE)' KEEP_MODULES='$$($(1)_KEEP_MODULES)' \
+	  DONT_USE='$$(DONT_USE)' KEEP_MODULES='$$($(1)_KEEP_MODULES)' KEEP_PORT_MODULES='$$($(1)_KEEP_PORT_MODULES)' \
 	  SYNTH_EFFORT=$$($(1)_SYNTH_EFFORT) CLOCK_GATE_BITS=$$($(1)_CLOCK_GATE_BITS) $$(SYNTH_RUN))
 	@cp $$($(1)_DIR)/synth/synth.v $$@
 	@grep -h "^Cells\|^Area\|^WNS\|^Registers" $$($(1)_DIR)/synth/results.txt || true

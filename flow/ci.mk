@@ -24,7 +24,7 @@ $(CI_TOP_DIR)/1_synth.v: $(top_RTL) rtl/tile/fp_tile.sv $(top_SDC) tools/synth.t
 	  SDC_FILE=$(top_SDC) FP_SDC_PURPOSE=flow \
 	  LIB_FILES='$(call corner_libs,$(VTS),SS) $(TOP_SRAM_LIBS)' \
 	  LEF_FILES='$(TECH_LEF) $(call cell_lefs,$(VTS)) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef' \
-	  DONT_USE='$(DONT_USE)' KEEP_MODULES='' SYNTH_EFFORT=medium CLOCK_GATE_BITS=$(top_CLOCK_GATE_BITS) $(SYNTH_RUN))
+	  DONT_USE='$(DONT_USE)' KEEP_MODULES='' KEEP_PORT_MODULES='$(top_KEEP_PORT_MODULES)' SYNTH_EFFORT=medium CLOCK_GATE_BITS=$(top_CLOCK_GATE_BITS) $(SYNTH_RUN))
 	@cp $(CI_TOP_DIR)/synth/synth.v $@
 
 # The tile is judged on its placed layout, the top on its synthesized netlist.

@@ -4,6 +4,8 @@ top_DESIGN = fp_top
 top_THREADS = 4
 top_RTL = rtl/fp_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 top_SDC = flow/constraints/fp_top.func.sdc
+# each ID bit a tie cell of its own (specification, Identification)
+top_KEEP_PORT_MODULES = fp_id_tie
 
 # hardened tile and kit SRAMs
 TOP_TILE_VIEWS ?= $(BUILD)/fp_tile/views
