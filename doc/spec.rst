@@ -617,24 +617,27 @@ cell                        count  use
 ``TIELOx1_ASAP7_75t_R``     1      ties every input of the cluster's spares
 =========================== ====== ==============================================
 
-That is 15 cells a cluster. Every input of a spare, the flops' clock, data,
-scan input and scan enable too, is on the net of the cluster's own tie cell,
-and every output is open, so the spares neither switch nor load a
-functional net. They are placed, their inputs are routed, and nothing in
-the flow may remove, resize or move them: the layout scripts create them
-and nothing later touches cells of their prefix.
+That is 15 cells a cluster. Every input of a spare but a flop's clock is
+on the net of the cluster's own tie cell: data, scan input and scan enable of
+the flops too. Every output is open, so the spares neither switch nor load a
+functional net. They are placed, their inputs are routed, and nothing in the
+flow may remove, resize or move them: the layout scripts create them and
+mark the gates and tie nets so that no later step touches them.
 
-Spare flops. A spare flop's clock pin is tied low and is hooked up in metal
-only when the flop is used, to the nearest leaf net of the tree. Clocking the
-spares from leaves would add sinks to the tree (its skew, its power, and a
-changed tree at the top, where the tree is held by the ECO). A flop so hooked
-adds one sink to a leaf net; its insertion and the leaf's slew must then be
-timed, as in any metal-only change. Spares stay off the scan chains: in shift
-a used spare flop is neither loaded nor observed, so the faults in its fan-in
+Spare flops. Sign-off wants every register clocked (a flop with its clock
+tied low is an unclocked register to the timer), so a spare flop takes its
+clock from the leaf net of the nearest flop whose clock runs free there:
+driven by the clock port or by a buffer of the tree, not by a clock gate. At
+the top that is clk_core or clk_fabric, as the nearest flop has it. Each
+spare flop adds one sink to a leaf net, about 0.8 uW of clock-pin power on
+the workload (42 in the tile, 20 at the top), and its data input is tied
+low, so it starts no path. A leaf net gains a sink in the ECO, so its skew
+and slew are timed again there. Spares stay off the scan chains: in shift a
+used spare flop is neither loaded nor observed, so the faults in its fan-in
 and fan-out cone can no longer be tested by the chains, unless the same
 metal change also stitches it into a chain (its scan pins are there: SI from
 a neighbour's output, SE on ``scan_en``, its output to the next flop's SI).
-The scan check skips cells of the spare prefix.
+The scan checks skip cells of the spare prefix.
 
 Count and place. About 1% of each level's cells:
 

@@ -25,12 +25,19 @@ file rename -force $::stage_dir/reports/$::stage.figures $::stage_dir/reports/$:
 source $::flow_dir/scan/stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# spare cells (specification, Spare cells), off the chain
+source $::flow_dir/common/spares.tcl
+place_spares
+protect_spares
+global_connect
+
 # repair on ideal clocks; the tree and hold come in the next stage
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
+report_spares
 
 report_stage
 save_stage

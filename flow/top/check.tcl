@@ -252,10 +252,14 @@ proc next_stage {net} {
 }
 set flops {}
 set plain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  # spare flops stay off the chains (specification, Spare cells)
+  if {[string match spare_* [$inst getName]]} { if {[is_scan $inst]} { incr spare_flops }; continue }
   if {[is_scan $inst]} { lappend flops $inst } elseif {[regexp {^(DFF|DH|DL)} $name]} { incr plain }
 }
+puts "spare flops, off the chains: $spare_flops"
 verdict [expr {$plain == 0}] scan "[llength $flops] scan flops, $plain plain flops or latches"
 
 set visited [dict create]

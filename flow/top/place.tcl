@@ -17,6 +17,14 @@ file rename -force $::stage_dir/reports/$::stage.figures $::stage_dir/reports/$:
 source $::flow_dir/scan/stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# spare cells (specification, Spare cells), off the chains, and the spare
+# ties beside the ID bits
+source $::flow_dir/common/spares.tcl
+place_spares
+place_id_spares
+protect_spares
+global_connect
+
 # design rules, then setup
 estimate_parasitics -placement
 repair_design
@@ -26,6 +34,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 keep_port_buffers
 detailed_placement
 check_placement
+report_spares
 
 report_stage
 save_stage

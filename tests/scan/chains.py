@@ -10,6 +10,7 @@ from netlist import Design, NetlistError, read_modules
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
 FLOP = re.compile(r"^(SDF|DFF|DHL|DLL)\w*_ASAP7_75t_\w+$")
+SPARE = re.compile(r"(^|/)spare_")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 SIM_LINE = re.compile(r"SCAN chain (\d+) length (?P<length>\d+) parity (?P<parity>-?\d+) "
@@ -121,10 +122,14 @@ def main():
         })
 
     flops = {name for name, (cell, _) in design.cells.items() if FLOP.match(cell)}
+    # Spare flops stay off the chains (specification, Spare cells).
+    spares = {name for name in flops if SPARE.search(name)}
+    flops -= spares
     scan_flops = {name for name in flops if SCAN_FLOP.match(design.cells[name][0])}
     summary = {
         "chains": chains,
         "flops": len(flops),
+        "spare_flops": len(spares),
         "scan_flops": len(scan_flops),
         "off_chain": sorted(flops - chained)[:20],
         "off_chain_count": len(flops - chained),
@@ -140,7 +145,7 @@ def main():
               f"{'inverting' if chain['parity'] else 'non-inverting'}, "
               f"tiles {tiles}, {state} {chain['scan_out']}")
     print(f"flops {summary['flops']}, scan flops {summary['scan_flops']}, "
-          f"off every chain {summary['off_chain_count']}")
+          f"off every chain {summary['off_chain_count']}, spare flops {summary['spare_flops']}")
     if args.json:
         with open(args.json, "w") as handle:
             json.dump(summary, handle, indent=1)
