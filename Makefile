@@ -40,7 +40,7 @@ DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 
 # procedures that the layout stages source
 FLOW_COMMON = flow/common/stage.tcl flow/common/pdn.tcl flow/common/clock_roots.tcl \
-  flow/scan/swap.tcl flow/scan/stitch.tcl
+  flow/scan/swap.tcl flow/scan/stitch.tcl flow/common/spares.tcl
 
 # $(call stamp,FILE,INPUTS,VALUES) rewrites FILE only when the content of the
 # inputs or the values change, so that a stage reruns on content, not dates.
@@ -91,6 +91,9 @@ $(1)_INPUTS ?=
 $(1)_CHECK_SCRIPT ?= flow/check/check.tcl
 $(1)_MUTATE_SCRIPT ?= flow/check/mutate.tcl
 $(1)_THREADS ?= $(THREADS)
+# the database that the finish stage takes: the full flow's routing, or an
+# ECO stage's (flow/eco.mk)
+$(1)_FINAL_FROM ?= 5_route.odb
 $(1)_IMAGE_PIXELS ?= 800
 
 # The stamps hold the settings but not the threads or the hooks' folder,
@@ -126,7 +129,7 @@ $$(eval $$(call pnr_stage,$(1),2_floorplan,1_synth.v,flow/$(1)/floorplan.tcl))
 $$(eval $$(call pnr_stage,$(1),3_place,2_floorplan.odb,flow/$(1)/place.tcl))
 $$(eval $$(call pnr_stage,$(1),4_cts,3_place.odb,flow/$(1)/cts.tcl))
 $$(eval $$(call pnr_stage,$(1),5_route,4_cts.odb,flow/$(1)/route.tcl))
-$$(eval $$(call pnr_stage,$(1),6_final,5_route.odb,flow/$(1)/finish.tcl))
+$$(eval $$(call pnr_stage,$(1),6_final,$$($(1)_FINAL_FROM),flow/$(1)/finish.tcl))
 
 # GDS: the kit's cells, then the level's own (LEVEL_GDS), merged into the
 # final DEF by KLayout; cells named in LEVEL_EMPTY_CELLS may stay empty

@@ -11,7 +11,8 @@ tile_CLOCK_GATE_BITS = 4
 
 tile_SETTINGS = CORE_SITES CORE_ROWS CORE_MARGIN STRAP_PITCH PIN_LAYER PIN_GROUPS REGION_SLACK \
   FAR_HALF PADDED WIRE_ESTIMATES PLACE_DENSITY SCAN_AVOID_END \
-  CTS_BUFFERS CTS_ROOT CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER HOLD_MARGIN SETUP_MARGIN MIN_LAYER MAX_LAYER ACCUMULATOR
+  CTS_BUFFERS CTS_ROOT CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER HOLD_MARGIN SETUP_MARGIN MIN_LAYER MAX_LAYER ACCUMULATOR \
+  SPARE_CLUSTERS SPARE_SEEDS
 
 # floorplan
 tile_CORE_SITES = 1332
@@ -32,6 +33,17 @@ tile_WIRE_ESTIMATES = platform
 # placement
 tile_PLACE_DENSITY = 0.62
 tile_SCAN_AVOID_END = *first_stage*
+
+# spare cells (specification, Spare cells): 21 clusters of 15, the first
+# at the mapper's sequencing, the merges' handshakes and the file's write and
+# drain control
+tile_SPARE_CLUSTERS = 21
+tile_SPARE_SEEDS = \
+  u_mapper/valid*,u_mapper/held?_SDFF*,u_mapper/bank*,u_mapper/stage?_last*,u_mapper/stage?_bank*,u_mapper/stage2_miss* \
+  u_axial/issue_valid*,u_axial/issued*,u_axial/u_queue/valid*,u_axial/list_count* \
+  u_transaxial/*valid*,u_transaxial/*_last* \
+  u_file/merge_valid*,u_file/merge_last*,u_file/saturated* \
+  u_file/drain_*
 
 # clock tree
 tile_CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -61,7 +73,11 @@ tile_MAX_LAYER = M6
 # the unit whose ports' slack the finish reports
 tile_ACCUMULATOR = u_file
 
+# Release 1.3's tile is release 1.2's with spare cells, by ECO (flow/eco.mk)
+tile_FINAL_FROM = 5_eco.odb
+
 $(eval $(call level_flow,tile))
+$(eval $(call eco_stage,tile,flow/eco/tile.tcl,flow/eco/record.tcl,))
 
 # cells and cell area of the synthesized tile by unit, and of its three
 # largest units by function (runs/tile-area.rst)

@@ -20,7 +20,7 @@ top_EMPTY_CELLS = fakeram*
 
 top_SETTINGS = TILE_CHANNEL SPINE_HEIGHT SRAM_CHANNEL ROOT_WIDTH MACRO_HALO \
   PLACE_DENSITY CTS_BUFFERS CTS_ROOT HOLD_MARGIN SETUP_MARGIN \
-  ROUTING_ADJUSTMENT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER
+  ROUTING_ADJUSTMENT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER SPARE_CLUSTERS SPARE_SEEDS
 
 # floorplan
 top_TILE_CHANNEL = 12
@@ -31,6 +31,12 @@ top_MACRO_HALO = 1
 
 # placement
 top_PLACE_DENSITY = 0.55
+
+# spare cells (specification, Spare cells): 10 clusters of 15 in the spine,
+# the first at the units that a fix is most likely to touch
+top_SPARE_CLUSTERS = 10
+top_SPARE_SEEDS = u_ahb_slave/* u_config_registers/* u_sequencer/* u_config_bridge/* \
+  u_voxel_ingress/* u_sum_egress/* u_broadcast/*
 
 # clock tree
 top_CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
@@ -56,7 +62,12 @@ top_MUTATE_SCRIPT = flow/top/mutate.tcl
 top_CHECK_FAULTS = pin_side::pins chain_break::scan under_tile::keep-outs far_ingress::ingress \
   none:MAX_LAYER=M8:settings
 
+# Release 1.3's top is release 1.2's with the ID register and spare cells,
+# by ECO on the synthesis of the new RTL (flow/eco.mk)
+top_FINAL_FROM = 5_eco.odb
+
 $(eval $(call level_flow,top))
+$(eval $(call eco_stage,top,flow/eco/top.tcl,flow/eco/record.tcl $(top_DIR)/1_synth.v,ECO_NETLIST=$(top_DIR)/1_synth.v))
 
 top_LEFS += $(TOP_MACRO_LEFS)
 top_LIBS_SS += $(TOP_TILE_VIEWS)/fp_tile_ss.lib $(TOP_SRAM_LIBS)

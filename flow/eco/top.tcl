@@ -1,0 +1,37 @@
+# Top ECO of release 1.3: the ID register and spare cells on release 1.2's
+# routed top, with every 1.2 cell held where it stands (specification,
+# Engineering changes). ECO_NETLIST is the synthesis of the new RTL.
+
+source [file join [file dirname [info script]] .. common stage.tcl]
+source $::flow_dir/common/spares.tcl
+source $::flow_dir/eco/record.tcl
+
+load_kit
+read_db $::env(INPUT)
+read_flow_sdc_after_tree
+set_wire_values
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
+set before [cell_record]
+# routes of the edits are updated at the end of this session
+global_route -start_incremental
+
+remove_fill
+
+# the new netlist's registers, blocks and ports, with the cells that still
+# serve kept
+flow_hook eco_netlist
+
+place_spares
+place_id_spares
+protect_spares
+global_connect
+legalise_spares
+report_spares
+
+global_route -end_incremental -congestion_report_file $::stage_dir/reports/$::stage.congestion.rpt
+detailed_route -output_drc $::stage_dir/reports/$::stage.drc.rpt \
+  -bottom_routing_layer $::env(MIN_LAYER) -top_routing_layer $::env(MAX_LAYER)
+if {[report_changes $before]} { error "eco: cells of the base moved or changed size" }
+extract_for_timing
+report_stage none
+save_stage
