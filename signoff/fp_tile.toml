@@ -1,10 +1,10 @@
-include = "signoff/fp_tile.limits.toml"
+# The layout judged and its [frozen] settings come from the variant's file:
+# release (release 1.3 against 1.2) or trial (a metal-only change on 1.3).
+include = ["signoff/fp_tile.limits.toml", "signoff/fp_tile.$variant.toml"]
 design = "designs/fp_tile.json"
 
-[files]
-synth = "build/fp_tile/1_synth.v"
-def = "build/fp_tile/6_final.def"
-gds = "build/fp_tile/6_final.gds"
+[vars]
+variant = "release"
 
 [[mode]]
 name = "func"

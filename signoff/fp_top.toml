@@ -1,14 +1,12 @@
-include = "signoff/fp_top.limits.toml"
-design = "designs/fp_top.json"
+# The design description, the layout judged and its [frozen] settings come
+# from the variant's file: release (release 1.3 against 1.2) or trial (a
+# metal-only change on 1.3, with its own metal revision).
+include = ["signoff/fp_top.limits.toml", "signoff/fp_top.$variant.toml"]
 patience = 4
 
 [vars]
 tile_views = "build/fp_tile/views"
-
-[files]
-synth = "build/fp_top/1_synth.v"
-def = "build/fp_top/6_final.def"
-gds = "build/fp_top/6_final.gds"
+variant = "release"
 
 [[mode]]
 name = "func"
