@@ -15,7 +15,12 @@ set boxes {}
 if {[info exists env(BLACKBOXES)]} {
   foreach module $env(BLACKBOXES) { lappend boxes -blackbox $module }
 }
-read_rtl -top $env(DESIGN) -ignore_assertions {*}$boxes {*}$env(RTL_FILES)
+# defines of a variant, such as the metal revision of a metal-only trial
+set defines {}
+if {[info exists env(RTL_DEFINES)]} {
+  foreach define $env(RTL_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $env(DESIGN) -ignore_assertions {*}$boxes {*}$defines {*}$env(RTL_FILES)
 
 # Units stay as modules, so that layout finds their cells by name; logic is
 # still optimised across their borders, but for the modules kept by name,
