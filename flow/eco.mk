@@ -45,11 +45,13 @@ base-bad: $(BASE_DIR)/built
 	@grep FAILED $(BASE_DIR)/bad/check.log; echo "base-bad: the check failed, as it must"
 
 # $(call eco_stage,LEVEL,SCRIPT,MORE_INPUTS,MORE_ENV): the stage 5_eco of a
-# level, on the base's final database
+# level, on the base's final database. The top's bump points come from the
+# base's floorplan, which the ECO keeps.
 define eco_stage
 $$($(1)_DIR)/5_eco.stamp: $$(BASE_DIR)/checked $(3) $$$$($(1)_INPUTS) FORCE
 	$$(call stamp,$$@,$$(BASE_BUILD)/$$($(1)_DESIGN)/6_final.odb $(2) $(3) $$(FLOW_COMMON) $$($(1)_SDC) $$(patsubst $$(CURDIR)/%,%,$$(wildcard $$(PNR_HOOKS)/*.tcl)) $$($(1)_INPUTS),$$($(1)_STAMPED_ENV) $(4))
 $$($(1)_DIR)/5_eco.odb: $$($(1)_DIR)/5_eco.stamp
+	@for file in $$(wildcard $$(BASE_BUILD)/$$($(1)_DESIGN)/power_sources*); do cp $$$$file $$($(1)_DIR)/; done
 	$$(call run_logged,$$($(1)_DIR)/logs/5_eco.log,\
 	  env $$($(1)_ENV) $(4) INPUT=$$(BASE_BUILD)/$$($(1)_DESIGN)/6_final.odb STAGE=5_eco $$(PNR_RUN) $(2))
 	@grep -h "^eco:\|^spares:" $$($(1)_DIR)/logs/5_eco.log
@@ -66,3 +68,67 @@ frozen-configs: $(tile_DIR)/6_final.odb $(top_DIR)/6_final.odb
 	  signoff/fp_top.release.toml --start-path build/base-$(BASE_RELEASE)/build/fp_top/6_final.def \
 	  --design designs/fp_top.json \
 	  --files synth=build/fp_top/1_synth.v def=build/fp_top/6_final.def gds=build/fp_top/6_final.gds
+
+# Metal-only trials on release 1.3, which the release does not take: the top
+# with its metal revision set to 1 through the ID's tie cells, and the tile
+# with a spare buffer on a net of its worst path (specification, Spare cells).
+TRIAL_DIR = $(BUILD)/trial
+TRIAL_BIT = 0
+TRIAL_DEFINES = FP_METAL_REVISION=1
+
+# $(call trial_level,LEVEL,SCRIPT,MORE_ENV)
+define trial_level
+$(1)_TRIAL_DIR = $$(TRIAL_DIR)/$$($(1)_DESIGN)
+$$($(1)_TRIAL_DIR)/5_trial.odb: $$($(1)_DIR)/6_final.odb $(2) flow/eco/record.tcl flow/common/spares.tcl
+	@mkdir -p $$($(1)_TRIAL_DIR)
+	@for file in $$(wildcard $$($(1)_DIR)/power_sources*); do cp $$$$file $$($(1)_TRIAL_DIR)/; done
+	$$(call run_logged,$$($(1)_TRIAL_DIR)/logs/5_trial.log,\
+	  env $$($(1)_ENV) LEVEL_DIR=$$($(1)_TRIAL_DIR) $(3) INPUT=$$($(1)_DIR)/6_final.odb \
+	  SPEF=$$($(1)_DIR)/6_final.spef STAGE=5_trial $$(PNR_RUN) $(2))
+	@grep -h "^trial:" $$($(1)_TRIAL_DIR)/logs/5_trial.log
+$$($(1)_TRIAL_DIR)/6_final.odb: $$($(1)_TRIAL_DIR)/5_trial.odb flow/$(1)/finish.tcl
+	$$(call run_logged,$$($(1)_TRIAL_DIR)/logs/6_final.log,\
+	  env $$($(1)_ENV) LEVEL_DIR=$$($(1)_TRIAL_DIR) INPUT=$$($(1)_TRIAL_DIR)/5_trial.odb STAGE=6_final \
+	  $$(PNR_RUN) flow/$(1)/finish.tcl)
+$$($(1)_TRIAL_DIR)/6_final.gds: $$($(1)_TRIAL_DIR)/6_final.odb flow/common/merge_gds.py $$$$($(1)_GDS)
+	$$(call run_logged,$$($(1)_TRIAL_DIR)/logs/6_gds.log,\
+	  $$(KLAYOUT) -zz -r flow/common/merge_gds.py -rd design=$$($(1)_DESIGN) \
+	  -rd def_file=$$(abspath $$($(1)_TRIAL_DIR)/6_final.def) -rd out=$$(abspath $$@) \
+	  -rd lefs='$$(abspath $$($(1)_LEFS))' -rd gds='$$(call cell_gds,$$($(1)_VTS)) $$(abspath $$($(1)_GDS))' \
+	  -rd empty='$$($(1)_EMPTY_CELLS)' -rd layers=$$(PLATFORM_DIR)/KLayout/asap7.lyt)
+	@grep "^gds:" $$($(1)_TRIAL_DIR)/logs/6_gds.log
+.PHONY: $(1)-trial
+$(1)-trial: $$($(1)_TRIAL_DIR)/6_final.gds
+endef
+
+# the top's RTL at the trial's metal revision, synthesized alone
+$(TRIAL_DIR)/fp_top/1_synth.v: $(top_RTL) $(top_SDC) tools/synth.tcl $(top_INPUTS)
+	@rm -rf $(TRIAL_DIR)/fp_top/synth && mkdir -p $(TRIAL_DIR)/fp_top/synth
+	$(call run_logged,$(TRIAL_DIR)/fp_top/logs/1_synth.log,\
+	  env DESIGN=fp_top SYNTH_DIR=$(TRIAL_DIR)/fp_top/synth THREADS=$(THREADS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES='$(top_RTL)' RTL_DEFINES='$(TRIAL_DEFINES)' SDC_FILE=$(top_SDC) \
+	  FP_SDC_PURPOSE=flow LIB_FILES='$(top_LIBS_SS)' LEF_FILES='$(top_LEFS)' \
+	  DONT_USE='$(DONT_USE)' KEEP_MODULES='$(top_KEEP_MODULES)' KEEP_PORT_MODULES='$(top_KEEP_PORT_MODULES)' \
+	  SYNTH_EFFORT=$(top_SYNTH_EFFORT) CLOCK_GATE_BITS=$(top_CLOCK_GATE_BITS) $(SYNTH_RUN))
+	@cp $(TRIAL_DIR)/fp_top/synth/synth.v $@
+
+# the trials' sign-off variants: the trial's layout against release 1.3's
+.PHONY: trial-configs
+trial-configs: $(TRIAL_DIR)/fp_tile/6_final.gds $(TRIAL_DIR)/fp_top/6_final.gds $(TRIAL_DIR)/fp_top/1_synth.v
+	python3 flow/eco/frozen_except.py tile $(tile_DIR)/6_final.def $(TRIAL_DIR)/fp_tile/6_final.def \
+	  signoff/fp_tile.trial.toml --metal-only --what "the metal-only trial on release 1.3" \
+	  --start-path build/fp_tile/6_final.def --keep base_layers pins pin_order outline ports logic \
+	  --files synth=build/fp_tile/1_synth.v def=build/trial/fp_tile/6_final.def gds=build/trial/fp_tile/6_final.gds
+	python3 flow/eco/frozen_except.py top $(top_DIR)/6_final.def $(TRIAL_DIR)/fp_top/6_final.def \
+	  signoff/fp_top.trial.toml --metal-only --what "the metal-only trial on release 1.3" \
+	  --start-path build/fp_top/6_final.def --keep base_layers pins pin_order outline ports \
+	  --design designs/fp_top.rev1.json \
+	  --files synth=build/trial/fp_top/1_synth.v def=build/trial/fp_top/6_final.def gds=build/trial/fp_top/6_final.gds
+
+# the trials judged by sign-off, each in its own folder
+TRIAL_CHECKS_tile = frozen,routing,lvs,drc,equiv,rtl,slack
+TRIAL_CHECKS_top = frozen,routing,lvs,drc,equiv,rtl,slack,bench,gatesim
+.PHONY: trial-signoff
+trial-signoff:
+	$(SIGNOFF) run signoff/fp_tile.toml -D variant=trial --only $(TRIAL_CHECKS_tile) --out $(TRIAL_DIR)/signoff/fp_tile
+	$(SIGNOFF) run signoff/fp_top.toml -D variant=trial --only $(TRIAL_CHECKS_top) --out $(TRIAL_DIR)/signoff/fp_top

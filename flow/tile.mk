@@ -78,6 +78,7 @@ tile_FINAL_FROM = 5_eco.odb
 
 $(eval $(call level_flow,tile))
 $(eval $(call eco_stage,tile,flow/eco/tile.tcl,flow/eco/record.tcl,))
+$(eval $(call trial_level,tile,flow/eco/trial_tile.tcl,))
 
 # cells and cell area of the synthesized tile by unit, and of its three
 # largest units by function (runs/tile-area.rst)

@@ -68,6 +68,7 @@ top_FINAL_FROM = 5_eco.odb
 
 $(eval $(call level_flow,top))
 $(eval $(call eco_stage,top,flow/eco/top.tcl,flow/eco/record.tcl $(top_DIR)/1_synth.v,ECO_NETLIST=$(top_DIR)/1_synth.v))
+$(eval $(call trial_level,top,flow/eco/trial_top.tcl,TRIAL_BIT=$(TRIAL_BIT)))
 
 top_LEFS += $(TOP_MACRO_LEFS)
 top_LIBS_SS += $(TOP_TILE_VIEWS)/fp_tile_ss.lib $(TOP_SRAM_LIBS)

@@ -50,3 +50,10 @@ proc report_changes {before} {
   close $out
   return [expr {[llength $resized] + [llength $moved]}]
 }
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "eco: [$inst getName] has no output"
+}
