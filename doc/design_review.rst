@@ -561,3 +561,230 @@ P-R5  ``make tile-diff`` now runs the 1.1 tile beside each tile over the fourtee
 P-R6  The 1.1 breakdown is the run record Power by unit and kind (1.1), and the
       plan, the change log and the tile's settings cite records by title.
 ===== ===================================================================================
+
+
+
+Release 1.3: ID register, spare cells and ECO
+----------------------------------------------
+
+The plan of release 1.3 (specification, Identification, Spare cells and
+Engineering changes, and interface, Registers) was read against the RTL change
+since commit 53eb014, the flow that the ECO builds on, the ECO's own scripts
+as they stand (the spare script, the two ECO stages, the base check and the
+frozen settings), the 1.2 layouts and logs of the signed-off build and a
+synthesis of the new top RTL with the ID tie modules kept. The RTL itself
+behaves as the interface says. A short testbench of the slave and the
+registers (not committed) read 0x4650_0130 with OKAY and no wait state, got
+the two-cycle ERROR for a write to 0x010, for a byte read at 0x010, for 0x012,
+0x00C and 0x014, and read 0x4650_0131 with ``FP_METAL_REVISION`` set to 1. The
+faults are in how the ECO would carry that RTL into the 1.2 layouts, and in
+what the flow and its checks do to the tie and spare cells. No place-and-route
+or ECO stage was run, and no sign-off check. Figures below come from the 1.2
+final DEF, netlists and logs, from the synthesis, and from the short
+simulations named in each row.
+
+====== ====================================================== ========= ============================================ =========
+id     finding and failing case                               severity  test or run                                  outcome
+====== ====================================================== ========= ============================================ =========
+E-R1   The netlist update keeps every 1.2 cell that still     serious   Have the update take the 16 tie outputs as
+       serves, and for 13 of the 16 tie-driven read-data                cut points (or copy the 16 read-data cones
+       flops the 1.2 cone still serves. A bit whose ID value            by name), so that every ``ahb_hrdata[15:0]``
+       is 0 reads 0 at 0x010 in 1.2 (not decoded) and in 1.3.           is rebuilt. A structural check on the
+       The 1.2 and 1.3 register blocks were simulated side by           patched database: for each N in 15:0 the
+       side on 20,000 random address phases, a quarter of               cone of ``ahb_hrdata[N]`` reaches exactly
+       them at 0x010, and only read-data bits 30, 26, 25, 22,           one tie cell, the one under
+       20, 8, 5 and 4 ever differed, exactly the ones of                ``g_id_bit[N].u_tie``, and that cell drives
+       0x4650_0130. So ``u_ahb_slave/ahb_hrdata[N]`` for N in           nothing else. It must fail on a patch that
+       3:0, 7:6 and 15:9 may keep their 1.2 cones, and their            leaves bit 0 on its 1.2 cone.
+       ``g_id_bit[N].u_tie`` then either never enters the
+       database or enters driving nothing. The spare script's
+       count of 16 ID ties passes in the second case. The
+       whole METAL field then has no tie cell in its read
+       path and can't be raised in metal. The equivalence
+       checks pass, because the new netlist's ties are
+       constants.
+E-R2   The netlist update can take an ID bit's constant from  serious   Keep tie-driven and constant nets out of the
+       a 1.2 tie. The 1.2 top has 8 TIELO cells, such as                update's reuse and always place the
+       ``u_result_collector/write_data[28]$_DFF_P__4467`` on            ``u_tie`` cells. Covered by the structural
+       ``net4467``, a result-collector data flop. The new tie           check of E-R1 and by a count of loads on
+       output of a 0 bit has the same function as that net,             every tie cell that reaches a read-data
+       so a cell that still serves may be found there. The ID           cone.
+       bit then reads a tie of the collector in the core
+       domain, the spare ``spare_id_N`` has no ``u_tie`` to
+       stand beside, and a metal flip would have to cut the
+       collector's net. The proof can't tell, since both are
+       0.
+E-R3   The layout tool's own repair rewrites tie nets. At 1.2 serious   Mark the ID ties and their nets as the
+       placement its design repair reported tie cells with              spares are marked, and legalise each ID tie
+       too many pins or too much wire, and added 7 ties and             before its spare is placed next to it. After
+       moved 1 at the top (3 and 1 in the tile). The 1.2 top            every stage a script lists every tie cell
+       netlist shows such added ties named after their load             with its loads and the distance from each
+       (``write_data[28]$_DFF_P__4467``). A cluster tie                 ``u_tie`` to its ``spare_id_N``, and fails
+       carries 25 input pins (flops 6, NAND2 and NOR2 8, INV            on a tie outside the plan's names or a pair
+       2, AO21 3, OA21 3, XOR2 2, BUF 1), well above what               more than 2 um apart.
+       that repair split in 1.2, and sign-off's electrical
+       check on such a net is untried. The spare script now
+       marks the spare gates and tie nets dont_touch, but not
+       the ID ties or their nets, so a later repair may still
+       move or split a ``u_tie``. The script also creates
+       ``spare_id_N`` at the ID tie's location before either
+       is legalised, and the legaliser then places both on
+       its own, so nothing keeps them side by side and the
+       spare report gives no distance for the pairs.
+E-R4   Spare flops break the project's own scan checks and    serious   Both checks on the ECO DEF pass with the
+       the self-test of one of them. The tile's floorplan and           prefix skipped. ``chain_break`` picks a flop
+       scan check and the top's check count every SDF cell as           on a chain, and the check still fails on it.
+       a scan flop and demand each on a chain. With 42 spare            A new mutation that puts one spare flop on a
+       flops in the tile and 20 at the top both fail (the               chain must fail as well.
+       tile's chain holds 4,402 of 4,444). The specification
+       says the check skips the spare prefix, which neither
+       script does yet. Once they skip it, the top's
+       ``chain_break`` mutation, which cuts SI of the first
+       SDFH cell that has one, picks a spare if one comes
+       first in the instance order, and a spare's SI is on
+       its tie. The chain stays whole and the check no longer
+       fails on its bad input.
+E-R5   Where the spare script runs in a full build is         moderate  Call the spare script after the incremental
+       undefined. The top's placement runs global placement,            placement, with the spares locked. The
+       the stitch, incremental global placement, design                 placement scripts don't call it yet. A full
+       repair and two legalisations, and later stages repair            tile build with spares, comparing name,
+       and legalise again. Spares made "after global                    master and origin of every spare after
+       placement (with the scan chain stitched)" are moved by           placement and at the end.
+       the incremental placement and legalisations unless
+       locked, and the flops may be resized by repair. The
+       spare flops are left unmarked, because a mark stops
+       the clock tree builder, so only their placement status
+       holds them. A later full build would then not carry
+       the same plan.
+E-R6   Spare flops now hang on leaf nets of the held trees    moderate  Before the ECO, add one cluster to a copy of
+       with their data tied low, and meet sign-off's checks             the 1.2 tile DEF and run sign-off's
+       untried. The equivalence and rtl checks see 42                   constrained, electrical, equiv, rtl and
+       registers in the tile and 20 at the top that the RTL             frozen checks on it, and note each entry
+       lacks, with constant data on a live clock, and the               that it needs. Report the skew of every leaf
+       tile's frozen logic keeps register names. Each spare             net that gained a spare.
+       adds a sink and its wire to a routed leaf net, so the
+       leaf's skew and slew change at both levels with no
+       timing step in stage 1 (E-R11). The plan gives no
+       sign-off entry for them and no trial.
+E-R7   The top's distance target can't be met with 10         moderate  Plan 16 clusters at the top (256 cells with
+       clusters. On the 1.2 top's 4,516 flops (final DEF,               the ID spares, 1.5% of 16,582 synthesized
+       cell origins), seeds at the centroid of the flops of             cells) or give the target as 50 um. The
+       each of the seven named units and farthest-first for             spare script reports the largest distance
+       the rest give a largest distance of 50.1 um at 10                and fails the stage above the target, shown
+       clusters, 41.0 um at 14 and 36.3 um at 16. Without               once on a cluster list with one cluster left
+       seeds, 10 give 49.8 um. The top's flops span 328 x 75            out.
+       um of the spine. The tile's 21 clusters, farthest-
+       first from the flops' centroid, give 18.3 um against
+       20 um, but the seeded placement of the plan was not
+       tried.
+E-R8   The ID tie modules are not kept by the repository's    moderate  Add ``fp_id_tie`` to the top's keep list in
+       flow. The top's settings give no keep list (only the             the flow and in CI, and name the cell as it
+       tile keeps ``fp_accumulator_port``), and the CI's top            is written. A check after synthesis counts
+       synthesis passes an empty one. A synthesis of the new            16 ``fp_id_tie`` instances with one tie cell
+       RTL from the flow as committed has no ``fp_id_tie``              each of the expected value, and fails on the
+       and folds all 16 bits into the read mux. The tie cell            netlist without the keep.
+       is also not called ``g_id_bit[N].u_tie``: in the kept
+       netlist that is the module instance, and the cell is
+       ``g_id_bit[N].u_tie/_1_`` under
+       ``u_config_registers``, so a script that looks for the
+       specification's name finds nothing.
+E-R9   The netlist update may reuse a port's own net or a net moderate  Among equal nets take the one behind the
+       ahead of a hold chain. A port's net equals its input             port buffer and nearest the old loads, and
+       buffer's output, and every net along a chain of hold             run the port-buffer fix after the copy.
+       buffers or an inverter pair equals the others. Reuse             Sign-off's electrical check on the ECO
+       of ``ahb_haddr[N]`` itself hangs new gates beside the            layout, and hold at FF from ``ahb_haddr*``
+       port buffer, which sign-off's port-buffer item fails             to ``u_ahb_slave/ahb_hrdata*`` before and
+       (as ``sum_out_ready`` once did at placement, before              after.
+       the flow moved such loads behind the buffer). Reuse
+       ahead of a hold chain drops the delay that hold at FF
+       may need on the path from ``ahb_haddr`` to the read-
+       data flops.
+E-R10  New cells get their first place from the netlist       moderate  Check, before legalising, that every new
+       update ("a place nearby"), which is not specified or             cell stands within a few um of the cells on
+       checked. A cell left at the origin lies under tile 4,            its nets. Report each new cell's distance to
+       where the rows were removed, and the legaliser would             its loads, and setup at SS on the AHB paths
+       take it to the west end of the spine, about 300 um               of the new cone.
+       from the AHB slave at its east end.
+E-R11  The router moves neighbours and clock trunks. Sign-    moderate  Route the changed nets with every other net
+       off's notes on ECOs say that an incremental detailed             held as special wiring and splice them back,
+       route also moves nearby wires and the clock trunks,              or allow repair on any net after a timing
+       and that fixed wires or dont_touch don't stop it.                step in each stage. Sign-off's slack on the
+       Stage 1 reports timing but repairs nothing, although             tile after stage 1, the frozen figure
+       the tile's hold at sign-off is +10.7 ps at FF                    nets_rerouted with the nets named for both
+       (signoff-tile-8). Stage 3 mends only misses on new               levels, the top's clock skew before and
+       cells with buffers on new nets, so a miss on an old              after, and flat timing across both levels on
+       path from a moved wire or trunk (top hold +13.2 ps)              the ECO layouts with the new tile views.
+       has no remedy. The frozen check's clock tree item
+       compares the tree's cells, places and sinks, not its
+       wires, and base_layers compares cells, so neither sees
+       a rerouted neighbour. A moved trunk in the tile also
+       changes the tile's insertion delay in its new timing
+       models, against which the held top tree was balanced,
+       and the plan does not say which tile views stages 2
+       and 3 read.
+E-R12  The ID ties are looked up by a pattern that the        moderate  Match the escaped name, or compare with the
+       database's names don't match. The spare script looks             brackets taken out. Run the lookup alone on
+       for ``g_id_bit\[(\d+)\]\.u_tie/``, but names in the              the new synthesis read into a database, and
+       database keep their escaped brackets. Read from the              see 16 ties found.
+       1.2 top DEF, a clock gate of the view table is
+       ``u_config_registers/g_tile\[0\].u_clock_gate/u_icg``,
+       and the same kind of pattern
+       (``g_tile\[(\d+)\]\.u_clock_gate/``) matched none of
+       them. Stage 2 would find 0 ID ties and stop with its
+       own error.
+E-R13  Refilled stretches keep names with other masters. Fill minor     Refill each level with its own list. Compare
+       is named by row and site, so a stretch partly taken by           every fill cell of the ECO DEF with 1.2's by
+       a spare keeps the name of its first site with a                  name, master and origin. All that differs
+       smaller cell (a DECAPx10 at ``FILLER_r_k`` becomes a             must lie in a stretch that a spare touches
+       DECAPx4 at the same origin). The placement item sees             and be listed, and the decap area lost is
+       it neither moved nor removed, and a list of the fill             reported.
+       names that vanished misses it, with its decap, unless
+       the list compares masters too. The tile fills with its
+       FILLER, FILLERxp5 and DECAP list and the top with
+       DECAP then FILLER. A refill with another list or order
+       changes every stretch.
+E-R14  The base can't be compared as written. The base check  moderate  Commit the manifest's SHA-256 lines, compare
+       compares the rebuild with a list of 1.2's checksums              the rebuilt final DEF (which the ECO reads
+       that is not in the repository yet. The release record            through the database) and SPEF as well, and
+       of 1.2 (Hand-off views) gives file sizes only and says           record the tool versions in the stamps. The
+       the manifest is not committed, and the specification             base check's own bad-input target must be
+       names only the GDS and final netlists for the                    seen to fail once.
+       comparison. The GDS and netlist also don't cover what
+       the ECO reads: the database with its placement status,
+       guides and chain record. The rebuild's tool versions
+       and thread counts are not pinned by the plan, and a
+       rebuild that differs has no fallback.
+E-R15  Spare kinds and counts against the specification's own minor     Correct the table's words, and decide
+       words. "SDFHx1_ASAP7_75t_R, the levels' only flop" is            whether the tile's clusters near LVT flops
+       not so. The 1.2 tile has 4,016 SDFHx1 RVT, 357 SDFHx1            carry LVT flops. The spare script prints
+       LVT and 29 SDFHx2 LVT flops, and the top 4,512 SDFHx1            kinds, counts and the share of cells per
+       RVT, 3 SDFHx1 LVT and one SDFHx2 RVT. An RVT spare               level.
+       used in a fix on one of the tile's LVT paths is
+       slower. The top's 1% is counted against 15,971
+       synthesized cells, while the release record of 1.2
+       gives 15,783 and the synthesis of the new RTL with the
+       keep 16,582.
+E-R16  The metal revision has no path through synthesis or    minor     Pass the define to synthesis, the bench and
+       sign-off. ``FP_METAL_REVISION`` is a define, but the             sign-off from the design description, or
+       synthesis script, the make flow and the sign-off                 state that a metal revision edits the
+       configurations pass none. A metal revision that flips            default. An elaboration assertion that the
+       bit 0 to a TIEHI spare fails the rtl check against the           revision is below 16.
+       RTL's default of 0, unless the RTL is edited. The
+       define also wraps above 15 without a warning
+       (``4'(16)`` is 0).
+E-R17  The tests that the change log names are missing. The   moderate  Add both tests and run them at gate level on
+       change log of 1.3 names the case ``id_register`` and a           the ECO netlist too. Add mutants of the new
+       test of the write's ERROR, sizes and alignment at                code (the write refusal dropped, ``ID_WORD``
+       0x010. Neither exists in the bench or the test cases,            at 0x005, one tie of the other value) that
+       and the top's mutants (run mutant-tests) predate the             the bench must kill.
+       new code, so nothing checks that a lost ``request_id``
+       in the error term or a wrong ID word is caught.
+====== ====================================================== ========= ============================================ =========
+
+Not run: any ECO or layout stage, sign-off on any database, the equivalence
+checker, and the seeded cluster placement of the tile. E-R1, E-R2, E-R3, E-R5,
+E-R6, E-R10 and E-R11 rest on the 1.2 logs, the scripts and sign-off's notes
+on ECOs, and want the trials named in their rows. E-R12 was seen with the open
+layout tool reading the 1.2 DEF, not with the layout tool that runs the ECO.
+The distances of E-R7 use cell origins rather than centres, which moves them
+by less than 1 um.
