@@ -13,6 +13,7 @@ BUILD ?= build
 comma := ,
 include tools/tools.mk
 include tools/checks.mk
+include tools/id_test.mk
 
 # open tools for pictures, checks and the GDS merge
 OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
