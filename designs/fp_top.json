@@ -84,7 +84,7 @@
       "+test=fabric_reset",
       "+test=ahb_protocol",
       "+test=stream_edges",
-      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=1 +case=id_register",
       "+test=backpressure +seed=2 +case=workload"
     ]
   },

@@ -20,6 +20,17 @@ ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "
 # the held cases were written. The bench takes only its time limit from it.
 META_MAPPER = "1.0"
 
+# ID register of release 1.3
+ID_ADDRESS = 0x010
+ID_CODE = 0x4650
+ID_MAJOR = 1
+ID_MINOR = 3
+
+
+def release_id(metal_revision):
+    assert 0 <= metal_revision < 16, "metal revision %d does not fit bits 3:0" % metal_revision
+    return ID_CODE << 16 | ID_MAJOR << 8 | ID_MINOR << 4 | metal_revision
+
 
 def code(value):
     result = int(round(value * 4096))
@@ -457,8 +468,10 @@ def pass_end_miss():
     return case
 
 
-def view_change():
-    case = Case("view_change", "back-to-back short passes, tables applied early and late")
+def view_change(case=None, identity=None):
+    """With identity, the host program also reads ID and expects that value."""
+    if case is None:
+        case = Case("view_change", "back-to-back short passes, tables applied early and late")
     generator = random.Random(505)
     pitch = 4096
     geometry = [
@@ -487,6 +500,14 @@ def view_change():
         spans = shadow_spans(views, box, helical_line_z(z_source))
         case.add_pass(views, fill_voxels(spans, generator))
 
+    def read_id():
+        if identity is not None:
+            case.read(ID_ADDRESS, identity)
+
+    # ID reads: the first entry, one behind each APPLY write while that
+    # apply is still outstanding, and the last entry
+    read_id()
+
     # pass 0 is applied only after its slab is in, so its first row waits
     late = {0, 3, 5}
     for number, views in enumerate(case.views):
@@ -503,10 +524,25 @@ def view_change():
         case.table(views, sign_extend=number % 2 == 1,
                    read_back=[(t, (t + number) % 9) for t in range(0, TILES, 3)])
         case.apply()
+        read_id()
     case.read(fp_model.CTRL_ADDRESS, 0)
     case.wait_apply()
+    read_id()
     case.end()
     return case
+
+
+def id_register():
+    value = release_id(0)
+    return view_change(Case("id_register", "view_change with reads of ID expecting 0x%08x" % value),
+                       value)
+
+
+def id_register_rev1():
+    """The ID case of metal revision 1, for a trial on RTL built with that revision."""
+    value = release_id(1)
+    return view_change(Case("id_register_rev1", "view_change with reads of ID expecting 0x%08x"
+                            % value), value)
 
 
 def clipped_stacks():
@@ -778,8 +814,8 @@ def mapper_edges():
     return case
 
 
-BUILDERS = [small, full_drain, pass_end_miss, view_change, clipped_stacks, saturate,
-            stream_edges, mapper_edges, workload, clipped_workload]
+BUILDERS = [small, full_drain, pass_end_miss, view_change, id_register, id_register_rev1,
+            clipped_stacks, saturate, stream_edges, mapper_edges, workload, clipped_workload]
 
 
 def check_case(case):
@@ -797,6 +833,22 @@ def check_case(case):
         assert kept == fp_model.SLAB_WORDS - 2, "overrun pass keeps %d rows" % kept
         assert case.beats[case.beats_through(3) - 1] >> 64 == case.filler, \
             "pass 2 does not end on word 0"
+    if case.name in ("id_register", "id_register_rev1"):
+        plain = view_change().build()
+        reads = [index for index, entry in enumerate(case.host)
+                 if fp_model.decode_host(entry)[:2] == (fp_model.HOST_READ, ID_ADDRESS)]
+        others = [entry for index, entry in enumerate(case.host) if index not in reads]
+        assert others == plain.host, "%s: host program without its ID reads is not view_change's" \
+            % case.name
+        assert case.beats == plain.beats and case.expect == plain.expect, \
+            "%s: stream or sums differ from view_change" % case.name
+        applies = [index for index, entry in enumerate(case.host)
+                   if entry == fp_model.encode_host(fp_model.HOST_WRITE, fp_model.CTRL_ADDRESS, 1)]
+        assert reads[0] < applies[0], "%s: no ID read before the first apply" % case.name
+        assert all(any(a < r < b for r in reads) for a, b in zip(applies, applies[1:])), \
+            "%s: no ID read between two applies" % case.name
+        assert reads[-1] == len(case.host) - 2, "%s: the program does not end with an ID read" \
+            % case.name
     if case.name == "saturate":
         assert any(case.results[0]["saturated"]), "saturate does not saturate"
         assert not any(case.results[1]["saturated"]), "second pass saturates"

@@ -44,7 +44,7 @@ module fp_config_registers
   localparam logic [9:0] VIEW_BASE_WORD = 10'h040;
 
   // ID: the block's code, then the release. The metal revision is 0 unless a
-  // metal-only change sets it (doc/spec.rst, Identification).
+  // metal-only change sets it (specification, Identification).
 `ifndef FP_METAL_REVISION
 `define FP_METAL_REVISION 0
 `endif
@@ -242,7 +242,7 @@ endmodule
 // One constant bit of the ID register. Synthesis keeps the module, so that
 // the bit comes from a tie cell of its own that nothing else shares and that
 // no logic folds; a change of the metal layers alone can then give the bit
-// the other value (doc/spec.rst, Identification).
+// the other value (specification, Identification).
 module fp_id_tie #(
   parameter bit VALUE = 1'b0
 ) (
