@@ -12,7 +12,7 @@ tile_CLOCK_GATE_BITS = 4
 tile_SETTINGS = CORE_SITES CORE_ROWS CORE_MARGIN STRAP_PITCH PIN_LAYER PIN_GROUPS REGION_SLACK \
   FAR_HALF PADDED WIRE_ESTIMATES PLACE_DENSITY SCAN_AVOID_END \
   CTS_BUFFERS CTS_ROOT CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER HOLD_MARGIN SETUP_MARGIN MIN_LAYER MAX_LAYER ACCUMULATOR \
-  SPARE_CLUSTERS SPARE_SEEDS
+  SPARE_CLUSTERS SPARE_SEEDS SPARE_DOUBLE
 
 # floorplan
 tile_CORE_SITES = 1332
@@ -38,6 +38,7 @@ tile_SCAN_AVOID_END = *first_stage*
 # at the mapper's sequencing, the merges' handshakes and the file's write and
 # drain control
 tile_SPARE_CLUSTERS = 21
+tile_SPARE_DOUBLE = flop nand nor inv
 tile_SPARE_SEEDS = \
   u_mapper/valid*,u_mapper/held?_SDFF*,u_mapper/bank*,u_mapper/stage?_last*,u_mapper/stage?_bank*,u_mapper/stage2_miss* \
   u_axial/issue_valid*,u_axial/issued*,u_axial/u_queue/valid*,u_axial/list_count* \

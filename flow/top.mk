@@ -20,7 +20,7 @@ top_EMPTY_CELLS = fakeram*
 
 top_SETTINGS = TILE_CHANNEL SPINE_HEIGHT SRAM_CHANNEL ROOT_WIDTH MACRO_HALO \
   PLACE_DENSITY CTS_BUFFERS CTS_ROOT HOLD_MARGIN SETUP_MARGIN \
-  ROUTING_ADJUSTMENT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER SPARE_CLUSTERS SPARE_SEEDS
+  ROUTING_ADJUSTMENT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER SPARE_CLUSTERS SPARE_SEEDS SPARE_DOUBLE
 
 # floorplan
 top_TILE_CHANNEL = 12
@@ -32,9 +32,11 @@ top_MACRO_HALO = 1
 # placement
 top_PLACE_DENSITY = 0.55
 
-# spare cells (specification, Spare cells): 10 clusters of 15 in the spine,
-# the first at the units that a fix is most likely to touch
-top_SPARE_CLUSTERS = 10
+# spare cells (specification, Spare cells): 16 clusters of 11 in the spine,
+# one cell of each kind, the first at the units that a fix is most likely to
+# touch; 10 clusters of 15 left flops 50 um from the nearest (review E-R7)
+top_SPARE_CLUSTERS = 16
+top_SPARE_DOUBLE =
 top_SPARE_SEEDS = u_ahb_slave/* u_config_registers/* u_sequencer/* u_config_bridge/* \
   u_voxel_ingress/* u_sum_egress/* u_broadcast/*
 

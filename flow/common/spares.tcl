@@ -10,18 +10,19 @@
 
 set ::spare_prefix spare_
 
-# kind, count, name in the cluster; inputs all on the cluster's tie
+# kind and name in the cluster, one of each; the kinds that the level names
+# in SPARE_DOUBLE come twice. Inputs all on the cluster's tie.
 set ::spare_kinds {
-  SDFHx1_ASAP7_75t_R  2 flop
-  NAND2x1_ASAP7_75t_R 2 nand
-  NOR2x1_ASAP7_75t_R  2 nor
-  INVx1_ASAP7_75t_R   2 inv
-  AO21x1_ASAP7_75t_R  1 ao
-  OA21x2_ASAP7_75t_R  1 oa
-  XOR2x1_ASAP7_75t_R  1 xor
-  BUFx2_ASAP7_75t_R   1 buf
-  TIEHIx1_ASAP7_75t_R 1 one
-  TIELOx1_ASAP7_75t_R 1 zero
+  SDFHx1_ASAP7_75t_R  flop
+  NAND2x1_ASAP7_75t_R nand
+  NOR2x1_ASAP7_75t_R  nor
+  INVx1_ASAP7_75t_R   inv
+  AO21x1_ASAP7_75t_R  ao
+  OA21x2_ASAP7_75t_R  oa
+  XOR2x1_ASAP7_75t_R  xor
+  BUFx2_ASAP7_75t_R   buf
+  TIEHIx1_ASAP7_75t_R one
+  TIELOx1_ASAP7_75t_R zero
 }
 set ::spare_tie TIELOx1_ASAP7_75t_R
 
@@ -159,12 +160,13 @@ proc clock_spare {inst candidates} {
   return $best
 }
 
-# Every cell that is not a spare is held (locked) while the spares are
-# legalised, and gets its status back afterwards.
-proc hold_cells {} {
+# The cells named (a dict keyed by name), or every cell that is not a spare,
+# are held (locked) while the others are legalised, and get their status
+# back afterwards.
+proc hold_cells {{names ""}} {
   set held {}
   foreach inst [[block] getInsts] {
-    if {[is_spare $inst]} continue
+    if {$names eq "" ? [is_spare $inst] : ![dict exists $names [$inst getName]]} continue
     set status [$inst getPlacementStatus]
     if {$status in {PLACED FIRM}} {
       lappend held [list $inst $status]
@@ -192,7 +194,8 @@ proc place_spares {} {
     set tie [create_spare $tie_name $::spare_tie $cx $cy]
     set net [odb::dbNet_create [block] "${tie_name}_net"]
     [$tie findITerm L] connect $net
-    foreach {master n kind} $::spare_kinds {
+    foreach {master kind} $::spare_kinds {
+      set n [expr {$kind in $::env(SPARE_DOUBLE) ? 2 : 1}]
       for {set i 0} {$i < $n} {incr i} {
         set inst [create_spare "$::spare_prefix[format c%02d $cluster]_$kind$i" $master $cx $cy]
         if {[is_flop $inst]} { clock_spare $inst $clocks }
@@ -204,11 +207,19 @@ proc place_spares {} {
   puts "spares: [llength $centres] clusters"
 }
 
-# Beside each ID bit's tie cell, a spare tie of the other value
+# The ID bit that a cell ties, by its name, which the database may write
+# with escaped brackets
+proc id_tie_bit {inst var} {
+  upvar $var bit
+  regexp {g_id_bit\\?\[(\d+)\\?\]\.u_tie/} [$inst getName] -> bit
+}
+
+# Beside each ID bit's tie cell, a spare tie of the other value, placed
+# where the tie cell stands; legalising puts it next to it.
 proc place_id_spares {} {
   set n 0
   foreach inst [[block] getInsts] {
-    if {![regexp {g_id_bit\[(\d+)\]\.u_tie/} [$inst getName] -> bit]} continue
+    if {![id_tie_bit $inst bit]} continue
     set master [[$inst getMaster] getName]
     if {[string match TIEHI* $master]} {
       set other TIELOx1_ASAP7_75t_R
@@ -225,10 +236,10 @@ proc place_id_spares {} {
   puts "spares: $n spare ties beside the ID bits"
 }
 
-# Legal places for the spares (and any other cell left unplaced or new),
-# with every other cell held
-proc legalise_spares {} {
-  set held [hold_cells]
+# Legal places for the spares, or for every cell not named in NAMES, with
+# the others held
+proc legalise_spares {{names ""}} {
+  set held [hold_cells $names]
   detailed_placement
   release_cells $held
   check_placement -verbose
@@ -282,19 +293,73 @@ proc report_spares {} {
   close $out
 }
 
-# Nothing later may remove, resize or buffer a spare or its tie net. Spare
-# flops stay free of the mark, which stops the tree builder; nothing else
-# touches a cell with no load.
+# Nothing later may remove, resize or buffer a spare, its tie net, or an ID
+# bit's tie cell and net. Spare flops stay free of the mark, which stops the
+# tree builder; nothing else touches a cell with no load.
 proc protect_spares {} {
   set cells {}
   set nets {}
   foreach inst [[block] getInsts] {
-    if {![is_spare $inst]} continue
-    if {![is_flop $inst]} { lappend cells [$inst getName] }
+    if {[id_tie_bit $inst bit]} {
+      $inst setDoNotTouch 1
+      [[output_of $inst] getNet] setDoNotTouch 1
+      continue
+    }
+    if {![is_spare $inst] || [is_flop $inst]} continue
+    $inst setDoNotTouch 1
   }
   foreach net [[block] getNets] {
-    if {[string match "$::spare_prefix*" [$net getName]]} { lappend nets [$net getName] }
+    if {[string match "$::spare_prefix*" [$net getName]]} { $net setDoNotTouch 1 }
   }
-  if {[llength $cells]} { set_dont_touch [get_cells $cells] }
-  if {[llength $nets]} { set_dont_touch [get_nets $nets] }
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  error "spares: [$inst getName] has no output"
+}
+
+# Each ID bit must be read from its own tie cell: the cone in front of the
+# read-data flop of bit N holds the tie cell of bit N and no other tie cell.
+# A netlist update that kept the old logic for a bit whose value it did not
+# change, or that reused another tie, would leave that bit unchangeable in
+# metal alone.
+proc check_id_ties {} {
+  set faults {}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set flop ""
+    foreach inst [[block] getInsts] {
+      if {[regexp "^u_ahb_slave/ahb_hrdata\\\\?\\\[$bit\\\\?\\\]" [$inst getName]] && [is_flop $inst]} { set flop $inst }
+    }
+    if {$flop eq ""} { lappend faults "bit $bit: no read-data flop"; continue }
+    set ties {}
+    set seen [dict create]
+    set queue [list [[$flop findITerm D] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match TIE* $master]} { lappend ties [$inst getName]; continue }
+        if {[is_flop $inst] || [[$inst getMaster] isBlock]} continue
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} { lappend queue [$input getNet] }
+        }
+      }
+    }
+    set own 0
+    foreach tie $ties {
+      set inst [[block] findInst $tie]
+      if {[id_tie_bit $inst tie_bit] && $tie_bit == $bit} { incr own } else { lappend faults "bit $bit: read through $tie" }
+    }
+    if {$own != 1} { lappend faults "bit $bit: $own tie cells of its own in front of [$flop getName]" }
+  }
+  foreach fault $faults { puts "spares: ID tie FAIL $fault" }
+  if {[llength $faults]} { error "spares: [llength $faults] ID bits not read from a tie cell of their own" }
+  puts "spares: each of the 16 ID bits is read from a tie cell of its own"
 }

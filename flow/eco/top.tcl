@@ -18,11 +18,17 @@ global_route -start_incremental
 remove_fill
 
 # the new netlist's registers, blocks and ports, with the cells that still
-# serve kept
+# serve kept; loads that it hangs on a port's own net go behind the port's
+# buffer, and each ID bit must be read from its own tie cell
 flow_hook eco_netlist
+keep_port_buffers
+check_id_ties
 
-place_spares
+# the new cells legal, with every 1.2 cell held; then the spare ties beside
+# the ID bits' tie cells and the clusters, legal with every other cell held
+legalise_spares $before
 place_id_spares
+place_spares
 protect_spares
 global_connect
 legalise_spares
