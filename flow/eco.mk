@@ -57,18 +57,6 @@ $$($(1)_DIR)/5_eco.odb: $$($(1)_DIR)/5_eco.stamp
 	@grep -h "^eco:\|^spares:" $$($(1)_DIR)/logs/5_eco.log
 endef
 
-# The [frozen] settings of sign-off for both levels, from the base's final
-# layouts and the ECO's: commit the two files after an ECO that changes them.
-.PHONY: frozen-configs
-frozen-configs: $(tile_DIR)/6_final.odb $(top_DIR)/6_final.odb
-	python3 flow/eco/frozen_except.py tile $(BASE_BUILD)/fp_tile/6_final.def $(tile_DIR)/6_final.def \
-	  signoff/fp_tile.release.toml --start-path build/base-$(BASE_RELEASE)/build/fp_tile/6_final.def \
-	  --files synth=build/fp_tile/1_synth.v def=build/fp_tile/6_final.def gds=build/fp_tile/6_final.gds
-	python3 flow/eco/frozen_except.py top $(BASE_BUILD)/fp_top/6_final.def $(top_DIR)/6_final.def \
-	  signoff/fp_top.release.toml --start-path build/base-$(BASE_RELEASE)/build/fp_top/6_final.def \
-	  --design designs/fp_top.json \
-	  --files synth=build/fp_top/1_synth.v def=build/fp_top/6_final.def gds=build/fp_top/6_final.gds
-
 # Metal-only trials on release 1.3, which the release does not take: the top
 # with its metal revision set to 1 through the ID's tie cells, and the tile
 # with a spare buffer on a net of its worst path (specification, Spare cells).
@@ -101,25 +89,55 @@ $$($(1)_TRIAL_DIR)/6_final.gds: $$($(1)_TRIAL_DIR)/6_final.odb flow/common/merge
 $(1)-trial: $$($(1)_TRIAL_DIR)/6_final.gds
 endef
 
+
+# Rules that read both levels' settings, made once top.mk has set them
+define eco_rules
+# The [frozen] settings of sign-off for both levels, from the base's final
+# layouts and the ECO's: commit the two files after an ECO that changes them.
+.PHONY: frozen-configs
+frozen-configs: $$(tile_DIR)/6_final.odb $$(top_DIR)/6_final.odb
+	python3 flow/eco/frozen_except.py tile $$(BASE_BUILD)/fp_tile/6_final.def $$(tile_DIR)/6_final.def \
+	  signoff/fp_tile.release.toml --start-path build/base-$$(BASE_RELEASE)/build/fp_tile/6_final.def \
+	  --files synth=build/fp_tile/1_synth.v def=build/fp_tile/6_final.def gds=build/fp_tile/6_final.gds
+	python3 flow/eco/frozen_except.py top $$(BASE_BUILD)/fp_top/6_final.def $$(top_DIR)/6_final.def \
+	  signoff/fp_top.release.toml --start-path build/base-$$(BASE_RELEASE)/build/fp_top/6_final.def \
+	  --design designs/fp_top.json \
+	  --files synth=build/fp_top/1_synth.v def=build/fp_top/6_final.def gds=build/fp_top/6_final.gds
+
+# The top's functional patch: the new synthesis flattened with the names of
+# its layout, then the changed registers' cones against the base's final
+# netlist. The ID bits' read-data flops are patched whatever their function,
+# so that each bit is read from its own tie cell.
+ECO_FORCE = 'u_ahb_slave/ahb_hrdata\[([0-9]|1[0-5])\]'
+$$(top_DIR)/eco/new.v: $$(top_DIR)/1_synth.v flow/eco/flat_netlist.tcl
+	@mkdir -p $$(dir $$@)
+	$$(call run_logged,$$(top_DIR)/logs/5_eco_flat.log,\
+	  env $$(top_ENV) INPUT=$$< OUTPUT=$$@ $$(PNR_RUN) flow/eco/flat_netlist.tcl)
+$$(top_DIR)/eco/patch.tcl: $$(top_DIR)/eco/new.v $$(BASE_DIR)/checked flow/eco/cone_patch.py
+	$$(call run_logged,$$(top_DIR)/logs/5_eco_patch.log,\
+	  python3 flow/eco/cone_patch.py --db $$(BASE_BUILD)/fp_top/6_final.v --new $$< \
+	  --lib $$(top_LIBS_SS) --force $$(ECO_FORCE) --out $$@ --report $$(top_DIR)/eco/patch.rpt)
+	@grep -h "^cone_patch:" $$(top_DIR)/logs/5_eco_patch.log
+
 # the top's RTL at the trial's metal revision, synthesized alone
-$(TRIAL_DIR)/fp_top/1_synth.v: $(top_RTL) $(top_SDC) tools/synth.tcl $(top_INPUTS)
-	@rm -rf $(TRIAL_DIR)/fp_top/synth && mkdir -p $(TRIAL_DIR)/fp_top/synth
-	$(call run_logged,$(TRIAL_DIR)/fp_top/logs/1_synth.log,\
-	  env DESIGN=fp_top SYNTH_DIR=$(TRIAL_DIR)/fp_top/synth THREADS=$(THREADS) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES='$(top_RTL)' RTL_DEFINES='$(TRIAL_DEFINES)' SDC_FILE=$(top_SDC) \
-	  FP_SDC_PURPOSE=flow LIB_FILES='$(top_LIBS_SS)' LEF_FILES='$(top_LEFS)' \
-	  DONT_USE='$(DONT_USE)' KEEP_MODULES='$(top_KEEP_MODULES)' KEEP_PORT_MODULES='$(top_KEEP_PORT_MODULES)' \
-	  SYNTH_EFFORT=$(top_SYNTH_EFFORT) CLOCK_GATE_BITS=$(top_CLOCK_GATE_BITS) $(SYNTH_RUN))
-	@cp $(TRIAL_DIR)/fp_top/synth/synth.v $@
+$$(TRIAL_DIR)/fp_top/1_synth.v: $$(top_RTL) $$(top_SDC) tools/synth.tcl $$(top_INPUTS)
+	@rm -rf $$(TRIAL_DIR)/fp_top/synth && mkdir -p $$(TRIAL_DIR)/fp_top/synth
+	$$(call run_logged,$$(TRIAL_DIR)/fp_top/logs/1_synth.log,\
+	  env DESIGN=fp_top SYNTH_DIR=$$(TRIAL_DIR)/fp_top/synth THREADS=$$(THREADS) \
+	  PLATFORM_DIR=$$(PLATFORM_DIR) RTL_FILES='$$(top_RTL)' RTL_DEFINES='$$(TRIAL_DEFINES)' SDC_FILE=$$(top_SDC) \
+	  FP_SDC_PURPOSE=flow LIB_FILES='$$(top_LIBS_SS)' LEF_FILES='$$(top_LEFS)' \
+	  DONT_USE='$$(DONT_USE)' KEEP_MODULES='$$(top_KEEP_MODULES)' KEEP_PORT_MODULES='$$(top_KEEP_PORT_MODULES)' \
+	  SYNTH_EFFORT=$$(top_SYNTH_EFFORT) CLOCK_GATE_BITS=$$(top_CLOCK_GATE_BITS) $$(SYNTH_RUN))
+	@cp $$(TRIAL_DIR)/fp_top/synth/synth.v $$@
 
 # the trials' sign-off variants: the trial's layout against release 1.3's
 .PHONY: trial-configs
-trial-configs: $(TRIAL_DIR)/fp_tile/6_final.gds $(TRIAL_DIR)/fp_top/6_final.gds $(TRIAL_DIR)/fp_top/1_synth.v
-	python3 flow/eco/frozen_except.py tile $(tile_DIR)/6_final.def $(TRIAL_DIR)/fp_tile/6_final.def \
+trial-configs: $$(TRIAL_DIR)/fp_tile/6_final.gds $$(TRIAL_DIR)/fp_top/6_final.gds $$(TRIAL_DIR)/fp_top/1_synth.v
+	python3 flow/eco/frozen_except.py tile $$(tile_DIR)/6_final.def $$(TRIAL_DIR)/fp_tile/6_final.def \
 	  signoff/fp_tile.trial.toml --metal-only --what "the metal-only trial on release 1.3" \
 	  --start-path build/fp_tile/6_final.def --keep base_layers pins pin_order outline ports logic \
 	  --files synth=build/fp_tile/1_synth.v def=build/trial/fp_tile/6_final.def gds=build/trial/fp_tile/6_final.gds
-	python3 flow/eco/frozen_except.py top $(top_DIR)/6_final.def $(TRIAL_DIR)/fp_top/6_final.def \
+	python3 flow/eco/frozen_except.py top $$(top_DIR)/6_final.def $$(TRIAL_DIR)/fp_top/6_final.def \
 	  signoff/fp_top.trial.toml --metal-only --what "the metal-only trial on release 1.3" \
 	  --start-path build/fp_top/6_final.def --keep base_layers pins pin_order outline ports \
 	  --design designs/fp_top.rev1.json \
@@ -130,5 +148,6 @@ TRIAL_CHECKS_tile = frozen,routing,lvs,drc,equiv,rtl,slack
 TRIAL_CHECKS_top = frozen,routing,lvs,drc,equiv,rtl,slack,bench,gatesim
 .PHONY: trial-signoff
 trial-signoff:
-	$(SIGNOFF) run signoff/fp_tile.toml -D variant=trial --only $(TRIAL_CHECKS_tile) --out $(TRIAL_DIR)/signoff/fp_tile
-	$(SIGNOFF) run signoff/fp_top.toml -D variant=trial --only $(TRIAL_CHECKS_top) --out $(TRIAL_DIR)/signoff/fp_top
+	$$(SIGNOFF) run signoff/fp_tile.toml -D variant=trial --only $$(TRIAL_CHECKS_tile) --out $$(TRIAL_DIR)/signoff/fp_tile
+	$$(SIGNOFF) run signoff/fp_top.toml -D variant=trial --only $$(TRIAL_CHECKS_top) --out $$(TRIAL_DIR)/signoff/fp_top
+endef

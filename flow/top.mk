@@ -65,11 +65,11 @@ top_CHECK_FAULTS = pin_side::pins chain_break::scan under_tile::keep-outs far_in
   none:MAX_LAYER=M8:settings
 
 # Release 1.3's top is release 1.2's with the ID register and spare cells,
-# by ECO on the synthesis of the new RTL (flow/eco.mk)
+# by ECO from the synthesis of the new RTL (flow/eco.mk)
 top_FINAL_FROM = 5_eco.odb
 
 $(eval $(call level_flow,top))
-$(eval $(call eco_stage,top,flow/eco/top.tcl,flow/eco/record.tcl $(top_DIR)/1_synth.v,ECO_NETLIST=$(top_DIR)/1_synth.v))
+$(eval $(call eco_stage,top,flow/eco/top.tcl,flow/eco/record.tcl flow/eco/patch.tcl $(top_DIR)/eco/patch.tcl,ECO_PATCH=$(top_DIR)/eco/patch.tcl))
 $(eval $(call trial_level,top,flow/eco/trial_top.tcl,TRIAL_BIT=$(TRIAL_BIT)))
 
 top_LEFS += $(TOP_MACRO_LEFS)
@@ -80,3 +80,5 @@ top_LIBS_FF += $(TOP_TILE_VIEWS)/fp_tile_ff.lib $(TOP_SRAM_LIBS)
 .PHONY: top-power-sources
 top-power-sources: $(BUILD)/fp_top/2_floorplan.odb
 	python3 flow/top/power_sources.py $(BUILD)/fp_top/power_sources.txt signoff/fp_top.toml
+
+$(eval $(eco_rules))

@@ -1,10 +1,12 @@
 # Top ECO of release 1.3: the ID register and spare cells on release 1.2's
 # routed top, with every 1.2 cell held where it stands (specification,
-# Engineering changes). ECO_NETLIST is the synthesis of the new RTL.
+# Engineering changes). ECO_PATCH is the functional patch that
+# cone_patch.py wrote from the synthesis of the new RTL.
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 source $::flow_dir/common/spares.tcl
 source $::flow_dir/eco/record.tcl
+source $::flow_dir/eco/patch.tcl
 
 load_kit
 read_db $::env(INPUT)
@@ -17,15 +19,16 @@ global_route -start_incremental
 
 remove_fill
 
-# the new netlist's registers, blocks and ports, with the cells that still
-# serve kept; loads that it hangs on a port's own net go behind the port's
-# buffer, and each ID bit must be read from its own tie cell
-flow_hook eco_netlist
-keep_port_buffers
+# the functional patch: the changed registers' cones copied from the new
+# netlist, the gates that then drive nothing swept; each ID bit must then be
+# read from its own tie cell
+source $::env(ECO_PATCH)
+eco_report_patch [eco_sweep]
 check_id_ties
 
 # the new cells legal, with every 1.2 cell held; then the spare ties beside
 # the ID bits' tie cells and the clusters, legal with every other cell held
+eco_first_places
 legalise_spares $before
 place_id_spares
 place_spares

@@ -1,0 +1,133 @@
+# Procedures that the functional patch of an ECO (flow/eco/cone_patch.py)
+# calls, and the sweep and first places of what it adds
+
+set ::eco_added {}
+set ::eco_patched {}
+set ::eco_origin [dict create]
+
+proc eco_find_net {name} {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} { error "eco: no net $name in the database" }
+  return $net
+}
+
+proc eco_net {name} {
+  if {[[block] findNet $name] ne "NULL"} { error "eco: net $name exists already" }
+  odb::dbNet_create [block] $name
+}
+
+proc eco_cell {name master origin connections} {
+  set lib_master [[ord::get_db] findMaster $master]
+  if {$lib_master eq "NULL"} { error "eco: no cell $master" }
+  set inst [odb::dbInst_create [block] $lib_master $name]
+  if {$inst eq "NULL"} { error "eco: could not create $name" }
+  foreach {pin net} $connections {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco: $master has no pin $pin" }
+    $iterm connect [eco_find_net $net]
+  }
+  lappend ::eco_added $name
+  dict set ::eco_origin $name $origin
+}
+
+# the patched register's data pin moves to the copied cone
+proc eco_data {register net why} {
+  set inst [[block] findInst $register]
+  if {$inst eq "NULL"} { error "eco: no register $register in the database" }
+  set pin [$inst findITerm D]
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect [eco_find_net $net]
+  lappend ::eco_patched [list $register [expr {$old eq "NULL" ? "-" : [$old getName]}] $net $why]
+}
+
+# Cells that drive nothing any more go, from the nets that the patched
+# registers left, back through their fan-in, but for registers, macros and
+# cells under dont_touch.
+proc eco_sweep {} {
+  set removed {}
+  set queue {}
+  foreach entry $::eco_patched { lappend queue [lindex $entry 1] }
+  while {[llength $queue]} {
+    set name [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loaded 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { incr loaded }
+    }
+    if {$loaded} continue
+    if {$driver eq ""} { odb::dbNet_destroy $net; continue }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isDoNotTouch]} continue
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} continue
+    set other_loads 0
+    foreach iterm [$inst getITerms] {
+      if {$iterm eq $driver || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] { if {[$load isInputSignal]} { incr other_loads } }
+    }
+    if {$other_loads} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [[$iterm getNet] getName] }
+    }
+    lappend removed "[$inst getName] [$master getName]"
+    odb::dbInst_destroy $inst
+    if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+  }
+  return $removed
+}
+
+# First places of the copied cells: the mean of the placed cells that share
+# their nets, over and over, so that cells between copied cells follow; the
+# legal placer then finds them sites.
+proc eco_first_places {} {
+  set placed [dict create]
+  for {set round 0} {$round < 20} {incr round} {
+    set progress 0
+    foreach name $::eco_added {
+      if {[dict exists $placed $name]} continue
+      set inst [[block] findInst $name]
+      set sx 0.0
+      set sy 0.0
+      set n 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} continue
+          set status [$neighbour getPlacementStatus]
+          if {[dict exists $placed [$neighbour getName]] || ($status ne "NONE" && $status ne "UNPLACED" && [lsearch -exact $::eco_added [$neighbour getName]] < 0)} {
+            lassign [$neighbour getLocation] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            incr n
+          }
+        }
+      }
+      if {$n} {
+        $inst setLocation [expr {round($sx / $n)}] [expr {round($sy / $n)}]
+        $inst setPlacementStatus PLACED
+        dict set placed $name 1
+        incr progress
+      }
+    }
+    if {!$progress} break
+  }
+  if {[dict size $placed] != [llength $::eco_added]} {
+    error "eco: [expr {[llength $::eco_added] - [dict size $placed]}] copied cells share no net with a placed cell"
+  }
+}
+
+proc eco_report_patch {removed} {
+  set out [open $::stage_dir/reports/$::stage.patch.rpt w]
+  foreach {title list} [list "registers patched" $::eco_patched "cells copied" $::eco_added "cells swept" $removed] {
+    puts "eco: $title: [llength $list]"
+    puts $out "$title: [llength $list]"
+    foreach line $list { puts $out "  $line" }
+  }
+  close $out
+}
