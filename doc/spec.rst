@@ -599,15 +599,17 @@ From release 1.3 both levels carry spare cells, so that a fix after tape-out
 can be made in the metal layers alone.
 
 Kinds. A cluster holds the kinds that the levels' control logic uses most,
-in the flavour of the level's own flops (RVT):
+in RVT, the flavour of most of the levels' flops (the tile also has 386 LVT
+flops on its faster paths, and an RVT spare used there is slower). The tile's
+clusters have two of the first four kinds, the top's one of each:
 
 =========================== ====== ==============================================
-cell                        count  use
+cell                        count  use (tile, and top in brackets)
 =========================== ====== ==============================================
-``SDFHx1_ASAP7_75t_R``      2      flop; the levels' only flop
-``NAND2x1_ASAP7_75t_R``     2      two-input NAND
-``NOR2x1_ASAP7_75t_R``      2      two-input NOR
-``INVx1_ASAP7_75t_R``       2      inverter, or an inverter pair as a delay
+``SDFHx1_ASAP7_75t_R``      2 (1)  flop; the levels' scan flop
+``NAND2x1_ASAP7_75t_R``     2 (1)  two-input NAND
+``NOR2x1_ASAP7_75t_R``      2 (1)  two-input NOR
+``INVx1_ASAP7_75t_R``       2 (1)  inverter, or an inverter pair as a delay
 ``AO21x1_ASAP7_75t_R``      1      AND-OR
 ``OA21x2_ASAP7_75t_R``      1      OR-AND
 ``XOR2x1_ASAP7_75t_R``      1      XOR, compare and parity
@@ -617,7 +619,7 @@ cell                        count  use
 ``TIELOx1_ASAP7_75t_R``     1      ties every input of the cluster's spares
 =========================== ====== ==============================================
 
-That is 15 cells a cluster. Every input of a spare but a flop's clock is
+That is 15 cells a cluster in the tile and 11 at the top. Every input of a spare but a flop's clock is
 on the net of the cluster's own tie cell: data, scan input and scan enable of
 the flops too. Every output is open, so the spares neither switch nor load a
 functional net. They are placed, their inputs are routed, and nothing in the
@@ -648,12 +650,14 @@ Count and place. About 1% of each level's cells:
   control. The others go where they cover most: each next cluster is put at
   the flop that is then farthest from every cluster. The target is a largest
   distance of about 20 um or less from any flop to its nearest cluster.
-- Top: 10 clusters, 150 cells, and the 16 spare ties beside the ID bits, 166
-  cells against the top's own 15,971 synthesized cells (1.04%). Clusters are
-  seeded at the AHB slave, the configuration registers, the sequencer, the
-  configuration bridge, the voxel ingress, the sum egress and the broadcast,
-  and the rest go farthest first, over the top's own flops, which all lie in
-  the spine. The target is a largest distance of about 40 um or less.
+- Top: 16 clusters of 11, 176 cells, and the 16 spare ties beside the ID
+  bits, 192 cells, about 1.2% of the top's own 16,000 or so synthesized
+  cells. Clusters are seeded at the AHB slave, the configuration registers,
+  the sequencer, the configuration bridge, the voxel ingress, the sum egress
+  and the broadcast, and the rest go farthest first, over the top's own
+  flops, which all lie in the spine. The target is a largest distance of
+  about 40 um or less; 10 clusters of 15 would leave 50 um (review E-R7),
+  so the top has more, smaller clusters.
 
 Distances are straight-line, between a flop's centre and the centre of the
 nearest cluster, measured on the layout; the layout script reports the
@@ -690,18 +694,35 @@ Stages, each saving its database:
    stretches that the spares take are the ones that change, and the stage
    lists them. The tile's views and GDS are then made from this database.
 2. Top functional change and spares, on the 1.2 top: the new top RTL is
-   synthesized alone. No tool designs the patch as a person would; the
-   router's netlist update does the mechanical part: it changes the 1.2
-   database until every register, block and port gets the signals of the
-   new netlist, keeping every cell that still serves. In effect it copies
-   the changed registers' fan-in cones from the new netlist, up to nets that
-   the database already has, and the gates that then drive nothing are
-   swept. The stage lists the cells added and removed, and holds every 1.2
-   cell where it stands (locked) while the new cells are placed, so that
-   nothing of 1.2 moves or changes size. The result is proved equal to the
-   new synthesis and to the RTL by the equivalence checks of sign-off. The
-   spares are added as in the tile, and the ID bits' spare ties beside their
-   tie cells; routing and fill are as in stage 1.
+   synthesized alone. No tool designs a functional patch, so the stage
+   applies one that is written from two sources:
+
+   - The registers whose next state changed, other than the read data, are
+     found by simulating both netlists on the same random values of every
+     register, port and macro output (the address phase biased toward the
+     decoded addresses): the response flops ``ready`` and ``ahb_hresp``.
+     Their fan-in cones are copied from the new netlist up to nets that the
+     1.2 database already has (a net whose values equal those of a 1.2 net
+     is taken from the database, a constant never), and the gates that then
+     drive nothing are swept, from the registers back.
+   - The read data keeps its 1.2 logic, and the ID's terms join it in front
+     of each read-data flop: bit N of 15:0 becomes the old data OR (a read
+     of ID AND the tie cell of bit N), bits 31:16 where the code has a 1 the
+     old data OR a read of ID. A read of ID is the flops' own load condition
+     with ``haddr[11:2]`` = 4, decoded from the ports' nets behind their
+     buffers. At 0x010 the 1.2 read data is 0, so each bit is the new RTL's.
+     Copying the read-data flops' cones from the new netlist instead took
+     822 cells (synthesis joins each ID bit at the start of its view table
+     multiplexer), and their routing overflowed the spine (run record of
+     release 1.3).
+
+   Each ID bit must then be read from its own tie cell (the stage checks
+   it), and the result is proved equal to the new synthesis and to the RTL
+   by sign-off's equivalence checks. The new cells get first places among
+   the cells they connect to and are then placed legally with every 1.2
+   cell held where it stands (locked), so that nothing of 1.2 moves or
+   changes size. The spare ties beside the ID bits' tie cells and the
+   clusters follow, as in the tile; routing and fill are as in stage 1.
 3. Timing is read on the changed database at both corners; hold or setup
    misses on the new cells are mended by buffers on the new nets only.
 

@@ -10,6 +10,8 @@ BASE_SRC = $(BASE_DIR)/src
 BASE_BUILD = $(BASE_DIR)/build
 # checksums of the files of 1.2's hand-off manifest that the base must equal
 BASE_SUMS = runs/release-$(BASE_RELEASE).sha256
+# the ID that release 1.3's RTL gives (interface, Registers)
+ECO_ID = 0x46500130
 
 $(BASE_SRC)/Makefile:
 	@rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC) $(BASE_BUILD)
@@ -105,10 +107,11 @@ frozen-configs: $$(tile_DIR)/6_final.odb $$(top_DIR)/6_final.odb
 	  --files synth=build/fp_top/1_synth.v def=build/fp_top/6_final.def gds=build/fp_top/6_final.gds
 
 # The top's functional patch: the new synthesis flattened with the names of
-# its layout, then the changed registers' cones against the base's final
-# netlist. The ID bits' read-data flops are patched whatever their function,
-# so that each bit is read from its own tie cell.
-ECO_FORCE = 'u_ahb_slave/ahb_hrdata\[([0-9]|1[0-5])\]'
+# its layout, then the cones of the registers whose next state changed,
+# against the base's final netlist. The read-data flops are left to the
+# stage, which joins the ID's terms to their 1.2 data (flow/eco/patch.tcl):
+# their copied cones took 822 cells, whose routing overflowed the spine.
+ECO_SKIP = 'u_ahb_slave/ahb_hrdata'
 $$(top_DIR)/eco/new.v: $$(top_DIR)/1_synth.v flow/eco/flat_netlist.tcl
 	@mkdir -p $$(dir $$@)
 	$$(call run_logged,$$(top_DIR)/logs/5_eco_flat.log,\
@@ -116,7 +119,7 @@ $$(top_DIR)/eco/new.v: $$(top_DIR)/1_synth.v flow/eco/flat_netlist.tcl
 $$(top_DIR)/eco/patch.tcl: $$(top_DIR)/eco/new.v $$(BASE_DIR)/checked flow/eco/cone_patch.py
 	$$(call run_logged,$$(top_DIR)/logs/5_eco_patch.log,\
 	  python3 flow/eco/cone_patch.py --db $$(BASE_BUILD)/fp_top/6_final.v --new $$< \
-	  --lib $$(top_LIBS_SS) --force $$(ECO_FORCE) --out $$@ --report $$(top_DIR)/eco/patch.rpt)
+	  --lib $$(top_LIBS_SS) --skip $$(ECO_SKIP) --out $$@ --report $$(top_DIR)/eco/patch.rpt)
 	@grep -h "^cone_patch:" $$(top_DIR)/logs/5_eco_patch.log
 
 # the top's RTL at the trial's metal revision, synthesized alone

@@ -69,7 +69,7 @@ top_CHECK_FAULTS = pin_side::pins chain_break::scan under_tile::keep-outs far_in
 top_FINAL_FROM = 5_eco.odb
 
 $(eval $(call level_flow,top))
-$(eval $(call eco_stage,top,flow/eco/top.tcl,flow/eco/record.tcl flow/eco/patch.tcl $(top_DIR)/eco/patch.tcl,ECO_PATCH=$(top_DIR)/eco/patch.tcl))
+$(eval $(call eco_stage,top,flow/eco/top.tcl,flow/eco/record.tcl flow/eco/patch.tcl $(top_DIR)/eco/patch.tcl,ECO_PATCH=$(top_DIR)/eco/patch.tcl ECO_ID=$(ECO_ID)))
 $(eval $(call trial_level,top,flow/eco/trial_top.tcl,TRIAL_BIT=$(TRIAL_BIT)))
 
 top_LEFS += $(TOP_MACRO_LEFS)

@@ -319,6 +319,7 @@ def main():
     parser.add_argument("--new", required=True, help="flat netlist of the new synthesis")
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--force", nargs="*", default=[], help="registers to patch whatever their function (regex)")
+    parser.add_argument("--skip", nargs="*", default=[], help="registers that another patch serves (regex)")
     parser.add_argument("--ties", default=r"g_id_bit\[\d+\]\.u_tie/", help="tie cells that a copied cone must keep (regex)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
@@ -354,6 +355,8 @@ def main():
         d_new = sim_new.value(new.cells[inst][1]["D"])
         d_db = sim_db.value(db.cells[db_regs[name]][1]["D"])
         forced = any(re.search(f, name) for f in args.force)
+        if any(re.search(f, name) for f in args.skip):
+            continue
         if not np.array_equal(d_new, d_db) or forced:
             changed.append((name, "forced" if np.array_equal(d_new, d_db) else "changed"))
     print(f"cone_patch: {len(new_regs)} registers, {sum(1 for c in changed if c[1] == 'changed')} changed, "
@@ -442,7 +445,9 @@ def main():
             mapping[current] = ("new", f"eco_net_{counter['net']}")
             if inst not in copies:
                 counter["cell"] += 1
-                copies[inst] = f"eco_{counter['cell']}"
+                # the ID bits' tie cells keep their names, by which the
+                # checks and a metal-only change find them
+                copies[inst] = inst if tie_pattern.search(plain(inst)) else f"eco_{counter['cell']}"
                 order.append(inst)
             stack.pop()
         return mapping[net]

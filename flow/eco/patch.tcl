@@ -131,3 +131,67 @@ proc eco_report_patch {removed} {
   }
   close $out
 }
+
+# The read data's ID terms, joined to the 1.2 read data in front of each
+# read-data flop: bit N (15:0) becomes old data OR (a read of ID AND the tie
+# cell of bit N), bits 31:16 where the code has a 1 old data OR a read of
+# ID. A read of ID is the flops' own load condition (hsel, htrans[1],
+# hready, not hwrite) with haddr[11:2] = 4, from the ports' nets behind
+# their buffers (a port buffer, or the first of its hold buffers). At 0x010 the 1.2 read data is 0, so the result is the new
+# RTL's; sign-off's equivalence check proves it against the new synthesis.
+proc eco_port_net {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} { error "eco: no port $name" }
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set buffer [lindex $loads 0]
+  if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[$buffer getInst] getMaster] getName]]} {
+    error "eco: port $name has no buffer of its own"
+  }
+  return [[output_iterm [$buffer getInst]] getNet]
+}
+
+proc eco_gate {name master connections} {
+  set out [eco_net ${name}_y]
+  set pins {}
+  foreach {pin net} $connections { lappend pins $pin [$net getName] }
+  eco_cell $name $master - $pins
+  [output_iterm [[block] findInst $name]] connect $out
+  return $out
+}
+
+proc eco_id_read_data {id_value} {
+  set a {}
+  for {set bit 2} {$bit < 12} {incr bit} { dict set a $bit [eco_port_net "ahb_haddr\[$bit\]"] }
+  set other1 [eco_gate eco_id_addr_or1 OR4x1_ASAP7_75t_R [list A [dict get $a 2] B [dict get $a 3] C [dict get $a 5] D [dict get $a 6]]]
+  set other2 [eco_gate eco_id_addr_or2 OR4x1_ASAP7_75t_R [list A [dict get $a 7] B [dict get $a 8] C [dict get $a 9] D [dict get $a 10]]]
+  set other [eco_gate eco_id_addr_or3 OR3x1_ASAP7_75t_R [list A $other1 B $other2 C [dict get $a 11]]]
+  set none [eco_gate eco_id_addr_inv INVx1_ASAP7_75t_R [list A $other]]
+  set read [eco_gate eco_id_read_inv INVx1_ASAP7_75t_R [list A [eco_port_net ahb_hwrite]]]
+  set phase [eco_gate eco_id_phase AND5x1_ASAP7_75t_R [list A [eco_port_net ahb_hsel] B [eco_port_net "ahb_htrans\[1\]"] \
+    C [eco_port_net ahb_hready] D $read E [dict get $a 4]]]
+  set load [eco_gate eco_id_load AND2x2_ASAP7_75t_R [list A $phase B $none]]
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set one [expr {($id_value >> $bit) & 1}]
+    if {$bit >= 16 && !$one} continue
+    set flop [[block] findInst "u_ahb_slave/ahb_hrdata\\\[$bit\\\]\$_DFFE_PP_"]
+    if {$flop eq "NULL"} { error "eco: no read-data flop of bit $bit" }
+    set d [$flop findITerm D]
+    set old [$d getNet]
+    if {$bit < 16} {
+      set tie_name "u_config_registers/g_id_bit\\\[$bit\\\].u_tie/_1_"
+      set tie_net [eco_net "u_config_registers/g_id_bit\\\[$bit\\\].u_tie/value"]
+      eco_cell $tie_name [expr {$one ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}] - {}
+      [output_iterm [[block] findInst $tie_name]] connect $tie_net
+      set new [eco_gate eco_id_bit$bit AO21x1_ASAP7_75t_R [list A1 $load A2 $tie_net B $old]]
+    } else {
+      set new [eco_gate eco_id_bit$bit OR2x2_ASAP7_75t_R [list A $old B $load]]
+    }
+    $d disconnect
+    $d connect $new
+    lappend ::eco_patched [list [$flop getName] [$old getName] [$new getName] "ID term"]
+  }
+}

@@ -57,3 +57,17 @@ proc output_iterm {inst} {
   }
   error "eco: [$inst getName] has no output"
 }
+
+# The ECO's own repair: timing on the routed layout, mended on new cells and
+# on nets only, with every cell of the base held as it is (dont_touch).
+proc repair_new_paths {before} {
+  set held {}
+  foreach inst [[block] getInsts] {
+    if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  flow_hook eco_repair
+  foreach inst $held { $inst setDoNotTouch 0 }
+}

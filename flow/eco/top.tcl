@@ -19,10 +19,11 @@ global_route -start_incremental
 
 remove_fill
 
-# the functional patch: the changed registers' cones copied from the new
-# netlist, the gates that then drive nothing swept; each ID bit must then be
-# read from its own tie cell
+# the functional patch: the response flops' cones copied from the new
+# netlist, the ID's terms joined to the read data, the gates that then drive
+# nothing swept; each ID bit must then be read from its own tie cell
 source $::env(ECO_PATCH)
+eco_id_read_data $::env(ECO_ID)
 eco_report_patch [eco_sweep]
 check_id_ties
 
@@ -40,6 +41,7 @@ report_spares
 global_route -end_incremental -congestion_report_file $::stage_dir/reports/$::stage.congestion.rpt
 detailed_route -output_drc $::stage_dir/reports/$::stage.drc.rpt \
   -bottom_routing_layer $::env(MIN_LAYER) -top_routing_layer $::env(MAX_LAYER)
+repair_new_paths $before
 if {[report_changes $before]} { error "eco: cells of the base moved or changed size" }
 extract_for_timing
 report_stage none
