@@ -604,7 +604,7 @@ flops on its faster paths, and an RVT spare used there is slower). The tile's
 clusters have two of the first four kinds, the top's one of each:
 
 =========================== ====== ==============================================
-cell                        count  use (tile, and top in brackets)
+cell                        count  use; count in the tile (at the top)
 =========================== ====== ==============================================
 ``SDFHx1_ASAP7_75t_R``      2 (1)  flop; the levels' scan flop
 ``NAND2x1_ASAP7_75t_R``     2 (1)  two-input NAND

@@ -107,11 +107,13 @@ frozen-configs: $$(tile_DIR)/6_final.odb $$(top_DIR)/6_final.odb
 	  --files synth=build/fp_top/1_synth.v def=build/fp_top/6_final.def gds=build/fp_top/6_final.gds
 
 # The top's functional patch: the new synthesis flattened with the names of
-# its layout, then the cones of the registers whose next state changed,
-# against the base's final netlist. The read-data flops are left to the
-# stage, which joins the ID's terms to their 1.2 data (flow/eco/patch.tcl):
-# their copied cones took 822 cells, whose routing overflowed the spine.
-ECO_SKIP = 'u_ahb_slave/ahb_hrdata'
+# its layout, then the registers whose next state changed, against the
+# base's final netlist, with the cones of any but the read-data and response
+# flops copied. Those are left to the stage, which joins the ID's terms to
+# their 1.2 next state (flow/eco/patch.tcl): copied, the read data's cones
+# took 822 cells, whose routing overflowed the spine, and the response
+# flops' 16 cells left setup at +8 ps (run record of release 1.3).
+ECO_SKIP = 'u_ahb_slave/(ahb_hrdata|ready|ahb_hresp)'
 $$(top_DIR)/eco/new.v: $$(top_DIR)/1_synth.v flow/eco/flat_netlist.tcl
 	@mkdir -p $$(dir $$@)
 	$$(call run_logged,$$(top_DIR)/logs/5_eco_flat.log,\

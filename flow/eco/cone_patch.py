@@ -351,16 +351,19 @@ def main():
         sys.exit(f"cone_patch: registers of the new netlist not in the database: {missing[:10]}")
 
     changed = []
+    left = []
     for name, inst in sorted(new_regs.items()):
         d_new = sim_new.value(new.cells[inst][1]["D"])
         d_db = sim_db.value(db.cells[db_regs[name]][1]["D"])
         forced = any(re.search(f, name) for f in args.force)
         if any(re.search(f, name) for f in args.skip):
+            if not np.array_equal(d_new, d_db):
+                left.append(name)
             continue
         if not np.array_equal(d_new, d_db) or forced:
             changed.append((name, "forced" if np.array_equal(d_new, d_db) else "changed"))
     print(f"cone_patch: {len(new_regs)} registers, {sum(1 for c in changed if c[1] == 'changed')} changed, "
-          f"{sum(1 for c in changed if c[1] == 'forced')} forced")
+          f"{sum(1 for c in changed if c[1] == 'forced')} forced, {len(left)} changed and left to the stage")
 
     # signatures of the database's nets, for the cuts; constants, ports'
     # own nets and nets without a driver are left out
@@ -482,6 +485,9 @@ def main():
             out.write(f"eco_data {{{db_inst}}} {{{ref}}} {why}\n")
 
     with open(args.report, "w") as report:
+        report.write(f"registers changed and left to the stage: {len(left)}\n")
+        for name in left:
+            report.write(f"  {name}\n")
         report.write(f"registers patched: {len(targets)}\n")
         for db_inst, target, why in targets:
             report.write(f"  {db_inst} ({why}) <- {target[1] if isinstance(target, tuple) else target}\n")

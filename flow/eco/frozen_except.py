@@ -4,8 +4,9 @@
 Compares the components of the start layout (release 1.2's final DEF) with
 those of the ECO's final DEF and writes signoff/NAME.release.toml: the start,
 what is kept, and the cells excepted, each kind with its reason. Only these
-may be excepted: spare cells (by their prefix), fill and decap cells that
-the ECO displaced, and at the top the cells that the netlist update removed.
+may be excepted: spare cells (by their prefix), and at the top the cells that
+the patch swept. Fill and decap cells that the ECO displaced are counted and
+printed, not excepted.
 A start cell of any other kind that moved, changed size or went away is not
 excepted: the script fails on it, as sign-off would.
 
@@ -118,13 +119,14 @@ def main():
 
     reasons = [
         f"{SPARE_PREFIX}*: the spare cells that release 1.3 adds (specification, Spare cells)",
-        f"{len(displaced)} fill and decap cells: taken out by the ECO and put back around the new cells, "
-        "so those of the stretches that the new cells take are gone or changed",
     ]
     if args.level == "top":
-        reasons.append(f"{len(removed)} cells removed by the netlist update: gates of the old address decode "
-                       "and read data that drive nothing once the ID register's cones are in")
-    except_names = [f"{SPARE_PREFIX}*"] + removed + displaced
+        reasons.append(f"{len(removed)} cells swept by the patch: gates of the old response logic that drive "
+                       "nothing once the copied cones drive the response flops")
+    # Fill and decap cells are not listed: the placement item does not count
+    # them (sign-off fails a listed name that matches no change), and the
+    # base_layers item of a metal-only change, which does, excepts nothing.
+    except_names = [f"{SPARE_PREFIX}*"] + removed
     if args.metal_only:
         except_names = []
         reasons = ["a change of the metal layers alone: every cell of the start stays, so nothing is excepted"]

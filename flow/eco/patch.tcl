@@ -90,6 +90,7 @@ proc eco_first_places {} {
     foreach name $::eco_added {
       if {[dict exists $placed $name]} continue
       set inst [[block] findInst $name]
+      if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed $name 1; incr progress; continue }
       set sx 0.0
       set sy 0.0
       set n 0
@@ -163,6 +164,15 @@ proc eco_gate {name master connections} {
   return $out
 }
 
+# a gate in front of a flop starts where the flop stands, so that the old
+# data's wire keeps its length
+proc eco_beside {name flop} {
+  set inst [[block] findInst $name]
+  lassign [$flop getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 proc eco_id_read_data {id_value} {
   set a {}
   for {set bit 2} {$bit < 12} {incr bit} { dict set a $bit [eco_port_net "ahb_haddr\[$bit\]"] }
@@ -174,6 +184,7 @@ proc eco_id_read_data {id_value} {
   set phase [eco_gate eco_id_phase AND5x1_ASAP7_75t_R [list A [eco_port_net ahb_hsel] B [eco_port_net "ahb_htrans\[1\]"] \
     C [eco_port_net ahb_hready] D $read E [dict get $a 4]]]
   set load [eco_gate eco_id_load AND2x2_ASAP7_75t_R [list A $phase B $none]]
+  set ::eco_id_load $load
   for {set bit 0} {$bit < 32} {incr bit} {
     set one [expr {($id_value >> $bit) & 1}]
     if {$bit >= 16 && !$one} continue
@@ -187,9 +198,39 @@ proc eco_id_read_data {id_value} {
       eco_cell $tie_name [expr {$one ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}] - {}
       [output_iterm [[block] findInst $tie_name]] connect $tie_net
       set new [eco_gate eco_id_bit$bit AO21x1_ASAP7_75t_R [list A1 $load A2 $tie_net B $old]]
+      eco_beside $tie_name $flop
     } else {
       set new [eco_gate eco_id_bit$bit OR2x2_ASAP7_75t_R [list A $old B $load]]
     }
+    eco_beside eco_id_bit$bit $flop
+    $d disconnect
+    $d connect $new
+    lappend ::eco_patched [list [$flop getName] [$old getName] [$new getName] "ID term"]
+  }
+}
+
+# The response flops: a word read at 0x010 (the load condition above, with
+# hsize 2 and haddr[1:0] 0), taken while ready, was an ERROR in 1.2 and is
+# OKAY now. So ahb_hresp's next state becomes the old one AND NOT such a
+# read, and ready's the old one OR such a read; nothing else changes.
+proc eco_id_response {} {
+  set load $::eco_id_load
+  set ready [[block] findInst "u_ahb_slave/ready\$_SDFF_PP1_"]
+  set hresp [[block] findInst "u_ahb_slave/ahb_hresp\$_SDFFE_PP0P_"]
+  if {$ready eq "NULL" || $hresp eq "NULL"} { error "eco: no response flops" }
+  set ready_n [[$ready findITerm QN] getNet]
+  set bad_format [eco_gate eco_id_format OR4x1_ASAP7_75t_R [list A [eco_port_net "ahb_hsize\[0\]"] \
+    B [eco_port_net "ahb_hsize\[2\]"] C [eco_port_net "ahb_haddr\[0\]"] D [eco_port_net "ahb_haddr\[1\]"]]]
+  set size_1n [eco_gate eco_id_size1_inv INVx1_ASAP7_75t_R [list A [eco_port_net "ahb_hsize\[1\]"]]]
+  set load_n [eco_gate eco_id_load_inv INVx1_ASAP7_75t_R [list A $load]]
+  set okay_n [eco_gate eco_id_okay_n OR4x1_ASAP7_75t_R [list A $bad_format B $size_1n C $ready_n D $load_n]]
+  set okay [eco_gate eco_id_okay INVx1_ASAP7_75t_R [list A $okay_n]]
+  foreach {flop master term} [list $hresp AND2x2_ASAP7_75t_R $okay_n $ready OR2x2_ASAP7_75t_R $okay] {
+    set d [$flop findITerm D]
+    set old [$d getNet]
+    set name "eco_id_[expr {$flop eq $ready ? "ready" : "hresp"}]"
+    set new [eco_gate $name $master [list A $old B $term]]
+    eco_beside $name $flop
     $d disconnect
     $d connect $new
     lappend ::eco_patched [list [$flop getName] [$old getName] [$new getName] "ID term"]

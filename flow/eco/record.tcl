@@ -59,7 +59,8 @@ proc output_iterm {inst} {
 }
 
 # The ECO's own repair: timing on the routed layout, mended on new cells and
-# on nets only, with every cell of the base held as it is (dont_touch).
+# on nets only, with every cell of the base held as it is and where it is
+# (dont_touch, locked).
 proc repair_new_paths {before} {
   set held {}
   foreach inst [[block] getInsts] {
@@ -68,6 +69,59 @@ proc repair_new_paths {before} {
       lappend held $inst
     }
   }
+  set locked [hold_cells $before]
   flow_hook eco_repair
+  release_cells $locked
   foreach inst $held { $inst setDoNotTouch 0 }
+
+  repair_new_hold $::env(HOLD_MARGIN)
+}
+
+# Hold into the patched registers, mended by buffers in front of their data
+# pins alone, in rounds of extraction, buffers and routing. A repair over
+# every endpoint also pads base paths that the flow's estimate puts just
+# under its margin (80 buffers on 1.2's scan paths of the top, which
+# sign-off had read above it).
+proc repair_new_hold {margin} {
+  set patched [dict create]
+  foreach entry $::eco_patched { dict set patched [lindex $entry 0] 1 }
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    extract_for_timing
+    set late {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1] {
+      set pin [$path pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL"} continue
+      set slack [sta::time_sta_ui [$path slack]]
+      if {![dict exists $patched [[$iterm getInst] getName]] || $slack >= $margin} continue
+      # buffers where the path enters the patch, so that the patch's other
+      # inputs (a setup path among them) are not delayed; else at the pin
+      foreach point [$path points] {
+        set entry [$point pin]
+        set db [sta::sta_to_db_pin $entry]
+        if {$db eq "" || $db eq "NULL" || ![$db isInputSignal]} continue
+        if {[lsearch -exact $::eco_added [[$db getInst] getName]] >= 0} { set pin $entry; break }
+      }
+      lappend late $pin $slack
+    }
+    if {![llength $late]} break
+    set names [dict create]
+    foreach inst [[block] getInsts] { dict set names [$inst getName] 1 }
+    global_route -start_incremental
+    foreach {pin slack} $late {
+      # about 8 ps a buffer at the fast corner
+      set count [expr {max(1, int(ceil(($margin - $slack) / 8.0)))}]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold_net
+        incr added
+      }
+      puts "eco: hold [format %.1f $slack] ps at [get_full_name $pin]: $count buffers"
+    }
+    legalise_spares $names
+    global_route -end_incremental
+    detailed_route -output_drc $::stage_dir/reports/$::stage.drc.rpt \
+      -bottom_routing_layer $::env(MIN_LAYER) -top_routing_layer $::env(MAX_LAYER)
+  }
+  puts "eco: hold buffers in front of patched registers: $added"
 }

@@ -19,11 +19,13 @@ global_route -start_incremental
 
 remove_fill
 
-# the functional patch: the response flops' cones copied from the new
-# netlist, the ID's terms joined to the read data, the gates that then drive
-# nothing swept; each ID bit must then be read from its own tie cell
+# the functional patch: the cones of any other changed register copied
+# from the new netlist (none in 1.3), the ID's terms joined to the read data
+# and the response flops, the gates that then drive nothing swept; each ID
+# bit must then be read from its own tie cell
 source $::env(ECO_PATCH)
 eco_id_read_data $::env(ECO_ID)
+eco_id_response
 eco_report_patch [eco_sweep]
 check_id_ties
 
