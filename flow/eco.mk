@@ -135,9 +135,16 @@ $$(TRIAL_DIR)/fp_top/1_synth.v: $$(top_RTL) $$(top_SDC) tools/synth.tcl $$(top_I
 	  SYNTH_EFFORT=$$(top_SYNTH_EFFORT) CLOCK_GATE_BITS=$$(top_CLOCK_GATE_BITS) $$(SYNTH_RUN))
 	@cp $$(TRIAL_DIR)/fp_top/synth/synth.v $$@
 
+# the design description of the trial's metal revision: the top's, with the
+# define and the ID case of that revision (committed; made by this rule)
+designs/fp_top.rev1.json: designs/fp_top.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["defines"] = {"FP_METAL_REVISION": "1"}; \
+	  d["bench"]["plusargs"] = [a.replace("+case=id_register", "+case=id_register_rev1") for a in d["bench"]["plusargs"]]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=2); open(sys.argv[2], "a").write("\n")' $$< $$@
+
 # the trials' sign-off variants: the trial's layout against release 1.3's
 .PHONY: trial-configs
-trial-configs: $$(TRIAL_DIR)/fp_tile/6_final.gds $$(TRIAL_DIR)/fp_top/6_final.gds $$(TRIAL_DIR)/fp_top/1_synth.v
+trial-configs: designs/fp_top.rev1.json $$(TRIAL_DIR)/fp_tile/6_final.gds $$(TRIAL_DIR)/fp_top/6_final.gds $$(TRIAL_DIR)/fp_top/1_synth.v
 	python3 flow/eco/frozen_except.py tile $$(tile_DIR)/6_final.def $$(TRIAL_DIR)/fp_tile/6_final.def \
 	  signoff/fp_tile.trial.toml --metal-only --what "the metal-only trial on release 1.3" \
 	  --start-path build/fp_tile/6_final.def --keep base_layers pins pin_order outline ports logic \

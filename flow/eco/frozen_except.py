@@ -120,7 +120,7 @@ def main():
     reasons = [
         f"{SPARE_PREFIX}*: the spare cells that release 1.3 adds (specification, Spare cells)",
     ]
-    if args.level == "top":
+    if removed:
         reasons.append(f"{len(removed)} cells swept by the patch: gates of the old response logic that drive "
                        "nothing once the copied cones drive the response flops")
     # Fill and decap cells are not listed: the placement item does not count

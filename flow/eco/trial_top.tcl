@@ -30,6 +30,8 @@ if {$new_net eq "NULL"} {
   set new_net [odb::dbNet_create [block] spare_id_${bit}_net]
   $new_out connect $new_net
 }
+# the tie cells and their nets are under dont_touch while they wait
+foreach object [list $tie $spare $old_net $new_net] { $object setDoNotTouch 0 }
 set moved {}
 foreach iterm [$old_net getITerms] {
   if {$iterm eq $old_out} continue
@@ -37,6 +39,7 @@ foreach iterm [$old_net getITerms] {
   $iterm connect $new_net
   lappend moved "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+foreach object [list $tie $spare $old_net $new_net] { $object setDoNotTouch 1 }
 puts "trial: ID bit $bit: [$tie getName] ([[$tie getMaster] getName]) to spare_id_$bit ([[$spare getMaster] getName]); pins moved: $moved"
 puts "trial: nets rerouted: [$old_net getName] [$new_net getName]"
 
