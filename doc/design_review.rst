@@ -788,3 +788,64 @@ on ECOs, and want the trials named in their rows. E-R12 was seen with the open
 layout tool reading the 1.2 DEF, not with the layout tool that runs the ECO.
 The distances of E-R7 use cell origins rather than centres, which moves them
 by less than 1 um.
+
+Outcome in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's runs are in the run record of the release 1.3 ECO; the sign-off
+runs are named in the release record.
+
+====== ====================================================================================
+id     outcome
+====== ====================================================================================
+E-R1   Seen in run eco-top-1: the router's netlist update gave all 4,516 flops another kind,
+       replaced 5,545 cells and left the ID bits on 1.2 logic. The update is gone. The read
+       data now keeps its 1.2 logic and each bit of 15:0 gets old data OR (read of ID AND its
+       tie cell) in front of its flop, so every bit passes its tie. The stage checks that
+       each read-data flop's cone holds the tie of its own bit and no other tie
+       (``check_id_ties``); it failed as it should in eco-top-1 (21 faults) and in the first
+       run of eco-top-2, whose copied ties had lost their names.
+E-R2   The patch makes a tie cell for each bit under the synthesis's name and no other tie
+       enters a bit's cone (the same check).
+E-R3   The ID tie cells and their nets are marked dont_touch with the spares, and no ECO step
+       repairs ties. The spare ties are made after the ID ties are legal, at their places,
+       and legalised with every other cell held. Still open: the distance between a tie and
+       its spare is not reported.
+E-R4   The floorplan and scan checks of both levels and the chain trace of the scan shift
+       skip the spare prefix and count spare flops apart (the tile's full flow: 42 spare
+       flops off the chain, chain whole; its check's self-test still fails on a broken chain).
+E-R5   The placement stages of both levels call the spare script after the incremental
+       global placement that follows stitching, and mark the spare gates and tie nets
+       dont_touch; in the ECO every 1.2 cell is locked while spares are placed.
+E-R6   Spare flops are clocked from the nearest free-running leaf (sign-off's constrained
+       check wants every register clocked, and a tied clock made 42 unclocked register pins
+       in the tile's CI check). Tile sign-off subset: frozen, equiv, rtl, clocks and slack
+       passed with them (frozen notes the 42 registers under its except list).
+E-R7   The top has 16 clusters of 11: 36.3 um straight, 46.6 um Manhattan (eco-top-6).
+E-R8   ``top_KEEP_PORT_MODULES = fp_id_tie``, also in CI's synthesis of the top; the
+       specification names the cell ``_1_``.
+E-R9   The patch takes each port's net behind the port's own buffer (its port buffer, or the
+       first of its hold buffers); it stops if a port has no single buffer.
+E-R10  New cells start beside their flop (the ID terms) or at the mean of the placed cells
+       they share nets with, and are placed legally with every 1.2 cell locked: 0 cells of
+       1.2 moved or changed size at either level.
+E-R11  The router's repair on the routed top moved 19 cells of 1.2 under dont_touch and put 80
+       hold buffers on 1.2 paths (eco-top-3). The base's cells are now locked around it,
+       hold is mended only in front of the patched registers, and no repair was needed in
+       the taken run. The top reads the 1.3 tile's views, made from the tile's ECO.
+E-R12  The ID tie lookup accepts escaped and plain brackets; the stage found all 16 ties.
+E-R13  Fill is compared by name, cell and place: 374 fill cells changed in the tile and 438 at
+       the top. Sign-off's placement item does not count fill (a list of them under except
+       failed as names that match no change), so only the metal-only trial's base layers
+       judge fill.
+E-R14  The checksums of 1.2's hand-off manifest are committed; ``make base`` compares the
+       rebuilt GDS and final netlists of both levels and the tile's abstract and three
+       timing models with them, and ``make base-bad`` fails on a changed sum. Tool versions
+       are not in the stamps (listed open).
+E-R15  The specification's words are corrected (the scan flop, RVT, the share).
+E-R16  Synthesis takes ``RTL_DEFINES``, and the trial's design description sets the define.
+       The range 0 to 15 is stated, not checked.
+E-R17  The case ``id_register`` rides on the top's backpressure seed-1 run, and the own test
+       ``make test-id`` (with ``test-id-bad``) runs in CI; mutants are counted in the whole
+       runs of the release.
+====== ====================================================================================

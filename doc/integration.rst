@@ -195,6 +195,55 @@ clocks at 100 MHz, scan ports with 2.0 ns outside delays. ``make check-scan``
 shifts a pattern through all nine chains of the final netlists and compares it
 with the traced order.
 
+Identification
+--------------
+
+From release 1.3 the register ``ID`` at 0x010 (interface, Registers) reads
+0x4650_0130: code 0x4650, major release 1, minor release 3, metal revision
+0. Software reads it before anything else to tell the release; a write gets
+ERROR. Bits 15:0 each come from a tie cell of their own
+(``u_config_registers/g_id_bit[N].u_tie/_1_``), with a spare tie cell of the
+other value beside it (``spare_id_N``), so that a change of the metal layers
+alone can raise the metal revision, or any of those bits.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells for fixes after tape-out (specification, Spare
+cells), all named ``spare_``:
+
+====== =========================================== =============================
+level  spares                                      largest flop distance to the
+                                                   nearest cluster
+====== =========================================== =============================
+tile   315: 21 clusters of 15 (two flops, NAND2,   18.5 um straight, 24.4 um
+       NOR2 and inverters, one AO21, OA21, XOR2,   Manhattan (run eco-tile-1)
+       BUFx2, TIEHI, TIELO, and their input tie)
+top    192: 16 clusters of 11 (one of each kind)   36.3 um straight, 46.6 um
+       and 16 spare ties beside the ID bits        Manhattan (run eco-top-6)
+====== =========================================== =============================
+
+A spare's inputs are on its cluster's tie net, its outputs open. A spare
+flop is clocked from the nearest free-running leaf of the tree, its data
+tied low, and stays off the scan chains: used in a fix, it is neither loaded
+nor observed in shift unless the same change stitches it in.
+
+A metal-only change is made and judged as the two trials of release 1.3 were
+(run record of the ECO trials):
+
+1. A scripted stage on the routed database (``flow/eco/trial_top.tcl``,
+   ``flow/eco/trial_tile.tcl``) lifts the dont_touch of the spares it uses,
+   moves pins between nets, and routes the changed nets incrementally (global
+   routes of the edited nets, then the detailed router); it fails if any cell
+   moved or changed size. The finish stage puts fill back where it stood.
+2. The RTL states the change (for a new metal revision, the define
+   ``FP_METAL_REVISION`` in the design description of that revision), and
+   the top's ID case of that revision expects its value.
+3. Sign-off runs with the variant ``trial`` (``-D variant=trial``), whose
+   ``[frozen]`` holds the base layers (the same cells in the same places,
+   fill too), pins, pin order, outline and ports against release 1.3's final
+   layout, and the logic at the tile.
+
 Estimates and what was not checked
 ----------------------------------
 

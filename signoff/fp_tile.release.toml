@@ -19,4 +19,4 @@ keep = [
 except = [
   "spare_*",
 ]
-reason = """spare_*: the spare cells that release 1.3 adds (specification, Spare cells); 0 fill and decap cells: taken out by the ECO and put back around the new cells, so those of the stretches that the new cells take are gone or changed"""
+reason = """spare_*: the spare cells that release 1.3 adds (specification, Spare cells)"""

@@ -20,4 +20,4 @@ keep = [
 except = [
   "spare_*",
 ]
-reason = """spare_*: the spare cells that release 1.3 adds (specification, Spare cells); 0 fill and decap cells: taken out by the ECO and put back around the new cells, so those of the stretches that the new cells take are gone or changed; 0 cells removed by the netlist update: gates of the old address decode and read data that drive nothing once the ID register's cones are in"""
+reason = """spare_*: the spare cells that release 1.3 adds (specification, Spare cells)"""

@@ -110,7 +110,7 @@ def main():
         faults += [f"{n}: added" for n in sorted(set(final) - set(start))]
 
     print(f"frozen_except: {args.level}: {len(spares)} spares, {len(added)} cells added "
-          f"({len(added) - len(spares)} not spares), {len(removed)} removed, "
+          f"({sum(1 for n in added if not n.startswith(SPARE_PREFIX))} not spares), {len(removed)} removed, "
           f"{len(displaced)} fill and decap cells displaced")
     if faults:
         for fault in faults[:20]:

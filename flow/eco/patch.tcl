@@ -138,8 +138,10 @@ proc eco_report_patch {removed} {
 # cell of bit N), bits 31:16 where the code has a 1 old data OR a read of
 # ID. A read of ID is the flops' own load condition (hsel, htrans[1],
 # hready, not hwrite) with haddr[11:2] = 4, from the ports' nets behind
-# their buffers (a port buffer, or the first of its hold buffers). At 0x010 the 1.2 read data is 0, so the result is the new
-# RTL's; sign-off's equivalence check proves it against the new synthesis.
+# their buffers (a port buffer, or the first of its hold buffers); an AND2x6
+# drives its 23 loads (an AND2x2 broke the slew limit by 7 ps). At 0x010 the
+# 1.2 read data is 0, so the result is the new RTL's; sign-off's
+# equivalence check proves it against the new synthesis.
 proc eco_port_net {name} {
   set bterm [[block] findBTerm $name]
   if {$bterm eq "NULL"} { error "eco: no port $name" }
@@ -183,7 +185,7 @@ proc eco_id_read_data {id_value} {
   set read [eco_gate eco_id_read_inv INVx1_ASAP7_75t_R [list A [eco_port_net ahb_hwrite]]]
   set phase [eco_gate eco_id_phase AND5x1_ASAP7_75t_R [list A [eco_port_net ahb_hsel] B [eco_port_net "ahb_htrans\[1\]"] \
     C [eco_port_net ahb_hready] D $read E [dict get $a 4]]]
-  set load [eco_gate eco_id_load AND2x2_ASAP7_75t_R [list A $phase B $none]]
+  set load [eco_gate eco_id_load AND2x6_ASAP7_75t_R [list A $phase B $none]]
   set ::eco_id_load $load
   for {set bit 0} {$bit < 32} {incr bit} {
     set one [expr {($id_value >> $bit) & 1}]

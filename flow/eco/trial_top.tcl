@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 source $::flow_dir/eco/record.tcl
+source $::flow_dir/common/spares.tcl
 
 load_kit
 read_db $::env(INPUT)
@@ -17,11 +18,15 @@ global_route -start_incremental
 set bit $::env(TRIAL_BIT)
 set tie ""
 foreach inst [[block] getInsts] {
-  if {[string match "*g_id_bit\\\[$bit\\\].u_tie/*" [$inst getName]]} { set tie $inst }
+  if {[id_tie_bit $inst tie_bit] && $tie_bit == $bit} { set tie $inst }
 }
+
 if {$tie eq ""} { error "trial: no tie cell of ID bit $bit" }
 set spare [[block] findInst spare_id_$bit]
 if {$spare eq "NULL"} { error "trial: no spare_id_$bit" }
+# the tie cells and their nets are under dont_touch while they wait
+$tie setDoNotTouch 0
+$spare setDoNotTouch 0
 set old_out [output_iterm $tie]
 set new_out [output_iterm $spare]
 set old_net [$old_out getNet]
@@ -30,8 +35,7 @@ if {$new_net eq "NULL"} {
   set new_net [odb::dbNet_create [block] spare_id_${bit}_net]
   $new_out connect $new_net
 }
-# the tie cells and their nets are under dont_touch while they wait
-foreach object [list $tie $spare $old_net $new_net] { $object setDoNotTouch 0 }
+foreach object [list $old_net $new_net] { $object setDoNotTouch 0 }
 set moved {}
 foreach iterm [$old_net getITerms] {
   if {$iterm eq $old_out} continue
