@@ -38,14 +38,15 @@ ci-early: tile-ci-place $(CI_TOP_DIR)/1_synth.v
 signoff: signoff-tile signoff-top
 	$(MAKE) checks
 
+# The ECO builds no synthesis of the tile, which sign-off compares with.
 # SIGNOFF_ARGS passes options to both whole runs, such as --record after a
 # change that moves a recorded figure.
 SIGNOFF_ARGS ?=
 
-signoff-tile: tile-finish tile-views
+signoff-tile: tile-finish tile-views $(tile_DIR)/1_synth.v
 	$(SIGNOFF) run signoff/fp_tile.toml $(SIGNOFF_ARGS)
 
 # The top's own abstract and timing models are not read by its sign-off, but
 # chip integration takes them (make handoff), so the build makes them too.
-signoff-top: signoff-tile top-finish top-views
+signoff-top: signoff-tile top-finish top-views $(top_DIR)/1_synth.v
 	$(SIGNOFF) run signoff/fp_top.toml $(SIGNOFF_ARGS)
