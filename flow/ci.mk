@@ -43,10 +43,10 @@ signoff: signoff-tile signoff-top
 # change that moves a recorded figure.
 SIGNOFF_ARGS ?=
 
-signoff-tile: tile-finish tile-views $(tile_DIR)/1_synth.v
+signoff-tile: tile-finish tile-views tile-synth
 	$(SIGNOFF) run signoff/fp_tile.toml $(SIGNOFF_ARGS)
 
 # The top's own abstract and timing models are not read by its sign-off, but
 # chip integration takes them (make handoff), so the build makes them too.
-signoff-top: signoff-tile top-finish top-views $(top_DIR)/1_synth.v
+signoff-top: signoff-tile top-finish top-views top-synth
 	$(SIGNOFF) run signoff/fp_top.toml $(SIGNOFF_ARGS)
