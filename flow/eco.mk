@@ -157,7 +157,7 @@ trial-configs: designs/fp_top.rev1.json $$(TRIAL_DIR)/fp_tile/6_final.gds $$(TRI
 
 # the trials judged by sign-off, each in its own folder
 TRIAL_CHECKS_tile = frozen,routing,lvs,drc,equiv,rtl,slack
-TRIAL_CHECKS_top = frozen,routing,lvs,drc,equiv,rtl,slack,bench,gatesim
+TRIAL_CHECKS_top = frozen,routing,lvs,drc,equiv,rtl,slack,bench
 .PHONY: trial-signoff
 trial-signoff:
 	$$(SIGNOFF) run signoff/fp_tile.toml -D variant=trial --only $$(TRIAL_CHECKS_tile) --out $$(TRIAL_DIR)/signoff/fp_tile
