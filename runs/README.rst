@@ -126,6 +126,28 @@ review-tile-13, -14   tile  DRC           \         \        \        \         
                                                                                                   windows
 review-top-13, -14    top   DRC           \         \        \        \         0      \         more DRC
                                                                                                   windows
+eco-tile-1            tile  ECO           +31.3 ps  0        +10.8 ps \         0      4,754     315 spares,
+                                                                                                 0 moved
+eco-top-1             top   ECO           \         \        \        \         \      \         netlist
+                                                                                                 update
+                                                                                                 dropped
+eco-top-2             top   ECO           \         \        \        17,995    43,571 \         cone copy
+                                                                                                 dropped
+eco-top-3, -4         top   ECO           -2.0 ps   -2.0 ps  -5.6 ps  \         0      \         repair on
+                                                                                                 new pins
+eco-top-5             top   ECO           +8.3 ps   0        +13.3 ps \         0      \         ID terms
+                                                                                                 at response
+eco-top-6             top   ECO           +29.1 ps  0        +13.3 ps \         0      3,390     taken
+signoff-tile-9        tile  sign-off      +35.4 ps  0        +10.8 ps \         0      4,754     SIGNOFF
+                                                                                                 PASS, 1.3
+                                                                                                 recorded
+signoff-top-8         top   sign-off      +29.6 ps  0        +13.2 ps \         0      3,390     SIGNOFF
+                                                                                                 PASS, 1.3
+                                                                                                 recorded
+trial-tile-1          tile  sign-off      +35.4 ps  0        +10.8 ps \         0      4,754     metal-only
+                                                                                                 buffer
+trial-top-1           top   sign-off      +29.6 ps  0        +13.2 ps \         0      3,390     metal
+                                                                                                  revision 1
 ===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
 
 signoff-tile-1 is the first whole sign-off run of the tile (``make
@@ -248,6 +270,15 @@ review-tile-13 and -14 and review-top-13 and -14 are ``--only drc`` runs
 with seeds 13 and 14 on the same layouts. power-1.2 is ``make power-table``
 on signoff-tile-8 against signoff-tile-7 (``power-1.2.rst``, with the plan
 and each change against its estimate; ``release-1.2.rst``).
+
+eco-tile-1 and eco-top-1 to -6 are the ECO stages of release 1.3 on the
+rebuilt 1.2 (``runs/eco-1.3.rst``), with the flow's timing after extraction.
+signoff-tile-9 and signoff-top-8 are the whole runs of 1.3's clean build, a
+fresh clone of commit a9e0c6a with an empty build folder, ``make -j2
+signoff SIGNOFF_ARGS=--record``; trial-tile-1 and trial-top-1 are the
+metal-only trials with the variant ``trial`` (``runs/eco-trial-1.3.rst``);
+the release runs and further DRC draws of 1.3 are in
+``runs/release-1.3.rst``.
 
 mut-tile-2 is ``--only design,bench,coverage,mutants`` of the tile with the
 new case ``mapper_edges`` as the fifth run of its list. It catches mutants
