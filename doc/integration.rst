@@ -4,7 +4,11 @@ Integration notes
 Chip integration takes ``fp_top`` as a hard block. Its eight ``fp_tile``
 instances are hardened once and placed as copies (the south row mirrored in
 y), and the tile's views are handed off too, since the top's views hold the
-tile as a macro. Figures here are those of release 1.2 (commit 53eb014),
+tile as a macro. Release 1.3 (commit e5ff316) adds the ID register and
+spare cells by an ECO on release 1.2's layouts (below, and
+``runs/release-1.3.rst``); it moves timing, power and drop by under 1%, and
+the figures of the sections before Identification stay those of release
+1.2 (commit 53eb014),
 from the layouts of its clean build (a fresh clone of commit 014580f built
 from an empty build folder) and the runs named beside them; the runs table
 is in ``runs/README.rst``, and the figures of releases 1.1 and 1.0 are in

@@ -148,6 +148,12 @@ trial-tile-1          tile  sign-off      +35.4 ps  0        +10.8 ps \         
                                                                                                  buffer
 trial-top-1           top   sign-off      +29.6 ps  0        +13.2 ps \         0      3,390     metal
                                                                                                   revision 1
+release-tile-4        tile  sign-off      +35.4 ps  0        +10.8 ps \         0      4,754     release 1.3
+release-top-4         top   sign-off      +29.6 ps  0        +13.2 ps \         0      3,390     release 1.3
+review-tile-15, -16   tile  DRC           \         \        \        \         0      \         more DRC
+                                                                                                 windows
+review-top-15         top   DRC           \         \        \        \         0      \         more DRC
+                                                                                                 windows
 ===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
 
 signoff-tile-1 is the first whole sign-off run of the tile (``make

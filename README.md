@@ -13,70 +13,86 @@ under the top `fp_top`, which also holds ten SRAMs.
 
 ## Status
 
-Release 1.2 is commit 53eb014. It cuts the tile's power on the sustained
-workload at TT from 12.41 mW to 9.86 mW (-20.6%, under the target of
-10.9 mW and under 1.0's 11.54 mW) at 1.1's outline, rate and clock, and the
-top's from 168.1 mW to 147.5 mW. Synthesis now turns every register enable
-of four bits or more in the tile into a clock gate (153 gates over 2,232
-bits), whose test pins the scan swap joins to `scan_en`; the axial merge's
-segment queue moves only on a push or a pop; and the issue registers, the
-lanes, the accumulator file's merge stage and the tile's input data flops
-load only with a valid. The tile synthesizes to 30,003 cells and 4,119.6 um2
-(1.1: 31,794 and 4,299.8 um2). A fresh clone of commit 014580f (the same
-design, bench, constraints and flow; the commits after it add records,
-documents, an own check and report targets) with an empty build folder ran
-`make signoff`: SIGNOFF PASS for the tile (signoff-tile-8) and the top
-(signoff-top-7), and every own check passed. On that build, at the release
-commit, `signoff run --release` gave SIGNOFF PASS for the tile
-(release-tile-3) and the top (release-top-3), with `signoff/pending` empty.
-Records: `runs/power-1.1.rst` (where 1.1's power goes, by unit, function and
-kind), `runs/power-1.2.rst` (the plan, each change against its estimate, the
-top), `doc/design_review.rst` (the plan's review, findings P-R1 to P-R8, and
-their outcome), `runs/release-1.2.rst` (clean build, release runs, paths by
-class, DRC windows, hand-off), `rtl/CHANGES.rst`. The pictures in runs/ show
-the 1.2 layouts.
+Release 1.3 is commit e5ff316. It adds a read-only identification
+register, `ID` at 0x010 (0x4650_0130: code 0x4650, release 1.3, metal
+revision 0), whose bits 15:0 each come from a tie cell of their own with a
+spare tie of the other value beside it, and spare cells at both levels for
+metal-only fixes (tile 315 in 21 clusters, top 192 in 16 clusters and beside
+the ID bits). Both came by an ECO on release 1.2's routed layouts: release
+1.2 is rebuilt from its own commit in the build folder and checked against
+its hand-off checksums, and scripted stages add the spares and the ID's
+logic with every 1.2 cell locked, route incrementally and put fill back.
+Sign-off's frozen check holds 1.2's ports, pins, pin order, outline and
+placement at both levels, the logic in the tile and the clock tree at the
+top, with only the spares excepted: 0 cells moved, resized or removed. A
+fresh clone of commit a9e0c6a with an empty build folder ran `make signoff`
+(base, ECO stages, both whole runs, own checks): SIGNOFF PASS for the tile
+(signoff-tile-9) and the top (signoff-top-8), and every own check passed;
+on that build, at the record commit e5ff316, `signoff run --release` gave
+SIGNOFF PASS for the tile (release-tile-4) and the top (release-top-4), and
+`make handoff` wrote its 22 files with a complete manifest. The metal-only
+trials (ID bit 0 flipped through its spare tie, and a spare buffer on a tile
+path) passed every check asked of them with `[frozen]` holding the base
+layers. Records: `runs/eco-1.3.rst` (the ECO's runs and the
+three methods tried at the top), `runs/eco-trial-1.3.rst` (metal-only trials
+at both levels), `runs/release-1.3.rst`, `doc/design_review.rst` (findings
+E-R1 to E-R17 and their outcome), `rtl/CHANGES.rst`. The pictures in runs/
+show the 1.3 layouts.
 
-The held bench (`tb/*.sv` and the case folders of commit f154bbd) passes
-unchanged on 1.2 in every run. The tile's list of runs has a new case,
-`mapper_edges`, written by the model, which catches the two mutants that 1.1
-left alive. Own checks stand beside the bench: `make tile-diff` runs 1.1's
-tile beside each tile over the bench's runs and compares every output in
-every cycle, `make equiv-queue` proves the segment queue equal to 1.1's,
-`make mapper-diff` compares the mapper with 1.0's on random rows, and `make
-equiv-merge` proves the transaxial merge equal to 1.0's. What stays open is
-listed below.
+The held bench passes unchanged. The top's list of runs is at the sign-off
+command's limit of twelve, so the new case `id_register` (the case
+`view_change` with eight reads of ID, written by the model's case generator)
+rides on the back-pressure run of seed 1. `make test-id` tests what the
+held bench cannot say (the write's ERROR, sizes and alignment at 0x010), in
+CI with `make test-id-bad`. Own checks stand beside the bench as before:
+`make tile-diff`, `make equiv-queue`, `make mapper-diff`, `make
+equiv-merge`. What stays open is listed below.
 
 ## Targets and measured figures
 
-Release 1.2's figures come from the clean build of commit 014580f, whose
-layouts the release runs on commit 53eb014 judged; release 1.1's from the
-clean build of commit 65b342d (release runs on fa26d30); release 1.0's from
-its release runs on commit 89868f3. Each names its run.
+Release 1.3's figures come from the clean build of commit a9e0c6a, whose
+layouts the release runs judged; release 1.2's from the clean build of
+commit 014580f (release runs on 53eb014). Older releases' figures are in
+their records (`runs/release-1.1.rst`, `runs/release-1.0.rst`). Each names
+its run.
 
-| target | specification | release 1.2 | run | release 1.1 | run | release 1.0 | run |
-|---|---|---|---|---|---|---|---|
-| core clock, tile | 888 ps at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +35.4 ps, hold +10.7 ps | signoff-tile-8, release-tile-3 | setup +30.8 ps, hold +10.3 ps | signoff-tile-7 | setup +37.8 ps, hold +9.8 ps | release-tile-1 |
-| core clock, top | the same; fabric clock 2.0 ns | setup +29.5 ps, hold +13.2 ps | signoff-top-7, release-top-3 | setup +40.7 ps, hold +13.0 ps | signoff-top-6 | setup +64.3 ps, hold +10.4 ps | release-top-1 |
-| flat timing across both levels | no negative slack | func setup +28.4 ps at SS (+57.0 ps across levels), hold +10.7 ps at FF (+40.9 ps across levels), shift met | check-flat-timing, clean build 1.2 | setup +30.7 ps, hold +10.4 ps (+36.5 ps across levels) | clean build 1.1 | setup +27.1 ps, hold +9.9 ps | clean build 1.0 |
-| sustained workload | at least 24 updates per cycle, bit-exact | 29.56 | signoff-top-7, `test=workload` | 29.56 | signoff-top-6 | 29.72 | release-top-1 |
-| workload of clipped stacks only | (no target of its own) | 23.24 (model 24.27) | bench-long on 1.2's RTL | 23.24 | bench-long | 23.29 | bench-long |
-| power | reported; 1.2's target at most 10.9 mW a tile | tile 9.86 mW, top 147.5 mW on the workload at TT | signoff-tile-8, signoff-top-7 | 12.41 mW, 168.1 mW | signoff-tile-7, signoff-top-6 | 11.54 mW, 161 mW | release-tile-1, release-top-1 |
-| tile size | requirements' estimate about 28,000 cells; size limit 56,000 | 30,000 cells (30,003 synthesized, 4,119.6 um2) | signoff-tile-8 | 31,629 (31,794, 4,299.8 um2) | signoff-tile-7 | 34,678 (34,849, 4,782.6 um2) | release-tile-1 |
-| top size | about 14,000 cells of its own; size limit 28,000 | 15,773 cells (15,783 synthesized) | signoff-top-7 | 15,680 (15,690) | signoff-top-6 | 15,568 (15,578) | release-top-1 |
-| outline | 1.1's outlines: tile at most 8,990 um2, top 105,700 um2 | 8,981.7 um2 (74.09 x 121.23 um), 105,630.6 um2 (330.43 x 319.68 um) | signoff-tile-8, signoff-top-7 | the same | signoff-tile-7, signoff-top-6 | 10,061.9 um2, 115,265.8 um2 | release-tile-1, release-top-1 |
-| tile utilization | 58% | 55.5% | check-layout, clean build 1.2 | 57.7% | clean build 1.1 | 57.0% | clean build 1.0 |
-| SLVT share | at most 32% of cells | 0% | check-layout | 0% | check-layout | 0% | check-layout |
-| static IR drop | 3% per rail: 1.0% in the tile, 2.0% at the top | tile 0.18%; top 1.37% VDD, 1.67% VSS | signoff-tile-8, signoff-top-7 | tile 0.14%; top 1.40% VDD, 1.69% VSS | signoff-tile-7, signoff-top-6 | tile 0.13%; top 1.26% VDD, 1.78% VSS | release-tile-1, release-top-1 |
-| floorplan | near-square, channels at most 12 um | aspect 1.034, channels 11.35 um, spine 77 um | check-layout | the same | check-layout | 0.947, 11.35 um, 77 um | check-layout |
-| accumulator report | share of tile area, read-to-write slack per port | 21.8%; +94.6, +108.8, +98.2, +98.2 ps | check-accumulator, clean build 1.2 | 22.0%; +112.0, +92.1, +116.9, +122.6 ps | clean build 1.1 | 19.3%; +108.6, +112.7, +81.9, +99.7 ps | release-tile-1 |
-| coverage | 90% of lines and branches | top 100% and 100%; tile 99.5% and 98.8% | signoff-top-7, signoff-tile-8 | top 100%, 100%; tile 99.5%, 97.6% | signoff-top-6, signoff-tile-7 | top 100%; tile 99.5%, 97.4% | release-top-1, release-tile-1 |
-| mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | signoff-top-7, signoff-tile-8 | top 30 and 19; tile 28 and 18 | signoff-top-6, signoff-tile-7 | top 29 and 19; tile 27 and 19 | release-top-1, release-tile-1 |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels, on the windows drawn (three draws at each level) | signoff-*-8/7 and review-* in runs/release-1.2.rst | pass (three draws) | runs/release-1.1.rst | pass (one draw) | release-tile-1, release-top-1 |
-| clock trees | insertion delay and skew at each level | tile flops 211.6 to 236.9 ps; top flops 454.2 to 473.1 ps, tile pins 224.7 to 254.7 ps | clock-trees, clean build 1.2 | 196.1 to 222.5; 428.4 to 448.3; 235.7 to 252.9 ps | clean build 1.1 | 222.6 to 249.1; 425.9 to 439.8; 187.0 to 215.3 ps | clean build 1.0 |
+| target | specification | release 1.3 | run | release 1.2 | run |
+|---|---|---|---|---|---|
+| core clock, tile | 888 ps at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +35.4 ps, hold +10.8 ps | signoff-tile-9 | setup +35.4 ps, hold +10.7 ps | signoff-tile-8 |
+| core clock, top | the same; fabric clock 2.0 ns | setup +29.6 ps, hold +13.2 ps | signoff-top-8 | setup +29.5 ps, hold +13.2 ps | signoff-top-7 |
+| flat timing across both levels | no negative slack | func setup +30.1 ps at SS (+56.9 ps across levels), hold +10.8 ps at FF (+35.7 ps across levels), shift met | check-flat-timing, clean build 1.3 | setup +28.4 ps, hold +10.7 ps | clean build 1.2 |
+| held layout | 1.2's placement held by the ECO | tile 0 cells moved, resized or removed, 273 added, 61 nets rerouted; top 0, 195 added, 266 rerouted | signoff-tile-9, signoff-top-8 (frozen) | \ | \ |
+| spare cells | about 1%; a flop within about 20 um (tile) and 40 um (top) of a cluster | tile 315, 18.5 um; top 192, 36.3 um | eco-tile-1, eco-top-6 | none | \ |
+| ID register | 0x4650_0130, read OKAY, write ERROR | held bench `id_register` and `make test-id`, RTL and gate level | signoff-top-8 (bench, gatesim) | \ | \ |
+| sustained workload | at least 24 updates per cycle, bit-exact | 29.56 | signoff-top-8, `test=workload` | 29.56 | signoff-top-7 |
+| workload of clipped stacks only | (no target of its own) | 23.24 (model 24.27); RTL of the tile unchanged | bench-long on 1.2's RTL | 23.24 | bench-long |
+| power | reported; within 1% of 1.2 | tile 9.89 mW (+0.3%), top 147.8 mW (+0.2%) on the workload at TT | signoff-tile-9, signoff-top-8 | 9.86 mW, 147.5 mW | signoff-tile-8, signoff-top-7 |
+| tile size | requirements' estimate about 28,000 cells; size limit 56,000 | 30,000 cells (30,003 synthesized) and 315 spares, 4,754.0 um2 | signoff-tile-9 | 30,000 (30,003), 4,718 um2 | signoff-tile-8 |
+| top size | about 14,000 cells of its own; size limit 28,000 | 16,360 cells (16,568 synthesized) and 192 spares | signoff-top-8 | 15,773 (15,783) | signoff-top-7 |
+| outline | 1.1's outlines: tile at most 8,990 um2, top 105,700 um2 | 8,981.7 um2 (74.09 x 121.23 um), 105,630.6 um2 (330.43 x 319.68 um) | signoff-tile-9, signoff-top-8 | the same | signoff-tile-8, signoff-top-7 |
+| tile utilization | 58% | 56.0% | check-layout, clean build 1.3 | 55.5% | clean build 1.2 |
+| SLVT share | at most 32% of cells | 0% | check-layout | 0% | check-layout |
+| static IR drop | 3% per rail: 1.0% in the tile, 2.0% at the top | tile 0.18%; top 1.38% VDD, 1.67% VSS | signoff-tile-9, signoff-top-8 | tile 0.18%; top 1.37% VDD, 1.67% VSS | signoff-tile-8, signoff-top-7 |
+| floorplan | near-square, channels at most 12 um | aspect 1.034, channels 11.35 um, spine 77 um | check-layout | the same | check-layout |
+| accumulator report | share of tile area, read-to-write slack per port | 21.7%; +94.4, +108.9, +98.2, +100.6 ps | check-accumulator, clean build 1.3 | 21.8%; +94.6, +108.8, +98.2, +98.2 ps | clean build 1.2 |
+| coverage | 90% of lines and branches | top 100% and 100%; tile 99.5% and 98.8% | signoff-top-8, signoff-tile-9 | the same | signoff-top-7, signoff-tile-8 |
+| mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | signoff-top-8, signoff-tile-9 | the same | signoff-top-7, signoff-tile-8 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels, on the windows drawn (tile four draws, 72 of 104 windows; top two draws, 314 of 1,088) | signoff-tile-9, signoff-top-8, review-*-15/16 in runs/release-1.3.rst | pass (three draws) | runs/release-1.2.rst |
 
 ## Releases
 
 Each release is named by its commit; the repository holds no tags.
+
+Release 1.3 is commit e5ff316. Its layouts are an ECO on release
+1.2's, so building it also builds 1.2: clone the repository (with its
+history, which the base's export needs), `git checkout e5ff316`, link
+or make an empty build folder, and run `make -j2 signoff` (about 100
+minutes on 15 cores: 1.2 rebuilt from commit 53eb014 in
+`build/base-1.2` and checked against its hand-off checksums, the ECO
+stages, both whole runs, own checks), then `signoff run
+signoff/fp_tile.toml --release --out build/release/fp_tile`, the same for
+`fp_top`, and `make handoff` (runs/release-1.3.rst). The metal-only trials
+are `make tile-trial top-trial trial-configs trial-signoff`.
 
 Release 1.2 is commit 53eb014. To rebuild it, clone the repository, `git
 checkout 53eb014`, link or make an empty build folder, and run `make -j2
@@ -103,15 +119,35 @@ design, passed again in this work.
 
 ## Open items
 
+- Release 1.3's top ECO does not copy the changed registers' cones from the
+  new synthesis, as first planned: copied, the read data's cones took 823
+  cells whose routing overflowed the spine, and the response flops' copied
+  cones left setup at +8 ps. The patch instead joins the ID's terms to the
+  1.2 next state in front of each changed flop (51 cells), and sign-off's
+  equivalence checks prove the result against the new synthesis and the RTL
+  (`runs/eco-1.3.rst`). The router's own netlist update, tried first, turned
+  every scan flop into a plain one.
+- The base's rebuild is checked by its output files' checksums; the tool
+  versions are not pinned by its stamps, so a newer router or synthesis
+  would fail the check rather than rebuild 1.2.
+- The distance between each ID tie cell and its spare tie is not reported,
+  and the range of metal revisions (0 to 15) is stated, not checked.
+- The top's metal-only trial was judged without gate-level simulation; its
+  ID of 0x4650_0131 rests on the equivalence and rtl checks against the
+  RTL of that revision, and on the bench on that RTL
+  (`runs/eco-trial-1.3.rst`).
+- Spare flops are RVT; the tile's 386 LVT flops sit on its fastest paths,
+  where an RVT spare is slower.
 - The sign-off command's DRC runs the deck on windows it draws: 36 of the
-  tile's 104 and 218 of the top's 1,088 in each whole run. With two further
-  seeds at each level on the 1.2 layouts, all passing, the draws reached
-  73 of the tile's windows and 401 of the top's
-  (runs/release-1.2.rst, DRC windows). The other windows were not checked.
+  tile's 104 and 218 of the top's 1,088 in each whole run. On the 1.3
+  layouts, with seeds 15 and 16 in the tile and 15 at the top, all passing,
+  the draws reached 72 of the tile's windows and 314 of the top's
+  (runs/release-1.3.rst, Hand-off and DRC); the top's seed 16 had not ended
+  when the release was recorded. The other windows were not checked.
   It leaves out 11 or 12 rules in the tile and 15 at the top that stock
   blocks break too.
-- The top's setup slack is +29.5 ps against +40.7 ps in 1.1, and flat setup
-  +28.4 ps against +30.7 ps, on the top's own input path from `vox_in_valid`
+- The top's setup slack is +29.6 ps (1.2: +29.5 ps) against +40.7 ps in 1.1,
+  on the top's own input path from `vox_in_valid`
   to the ingress flop `pin_valid`, whose clock comes 54 ps ahead of the
   budget's reference at SS. The top's RTL and flow did not change; its tree
   balances the tiles' insertion, which the clock gates raised by about 15 ps.
@@ -125,11 +161,12 @@ design, passed again in this work.
   by the reset of the specification's length through its own input.
 - The mapper's numerator products take 1.35 mW of the tile's 9.86 mW: the
   shared multipliers' operands change in both cycles of a row
-  (`runs/power-1.1.rst`, Release 1.1 against 1.0). Glitch power is in no
+  (`runs/power-1.1.rst`, Release 1.1 against 1.0). (Figures of 1.2; the
+  tile's RTL did not change in 1.3.) Glitch power is in no
   figure, since the activity comes from a run without cell delays.
 - The workload's activity gives each SRAM 3.03 mW by its Liberty, which
   charges every clock edge whatever the chip select, and the limits add 3 mW
-  each on top, so the SRAMs count 61.6 mW of the top's 147.5 mW.
+  each on top, so the SRAMs count 61.6 mW of the top's 147.8 mW.
 - A workload made only of stacks clipped by the window gives 23.24 updates per
   cycle (1.0: 23.29), under the target of 24, which the sustained workload
   meets; the cause is lane packing (the specification, Throughput), and where
