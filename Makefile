@@ -11,6 +11,11 @@ FORCE:
 
 BUILD ?= build
 comma := ,
+
+# The core clock's period in ps: the speed grade that the layouts are built
+# for (specification, Speed grades). The constraints read it from the
+# environment; sign-off's configurations give it to each mode.
+export FP_CORE_PERIOD ?= 800
 include tools/tools.mk
 include tools/checks.mk
 include tools/id_test.mk
@@ -82,6 +87,9 @@ $(1)_KEEP_MODULES ?=
 $(1)_KEEP_PORT_MODULES ?=
 $(1)_SYNTH_EFFORT ?= medium
 $(1)_CLOCK_GATE_BITS ?= 0
+# cells that synthesis leaves to layout, such as a threshold voltage that only
+# repair may use
+$(1)_SYNTH_DONT_USE ?=
 $(1)_LIBS_SS = $$(call corner_libs,$$($(1)_VTS),SS)
 $(1)_LIBS_FF = $$(call corner_libs,$$($(1)_VTS),FF)
 $(1)_LIBS_TT = $$(call corner_libs,$$($(1)_VTS),TT)
@@ -92,8 +100,7 @@ $(1)_INPUTS ?=
 $(1)_CHECK_SCRIPT ?= flow/check/check.tcl
 $(1)_MUTATE_SCRIPT ?= flow/check/mutate.tcl
 $(1)_THREADS ?= $(THREADS)
-# the database that the finish stage takes: the full flow's routing, or an
-# ECO stage's (flow/eco.mk)
+# the database that the finish stage takes: the full flow's routing
 $(1)_FINAL_FROM ?= 5_route.odb
 $(1)_IMAGE_PIXELS ?= 800
 
@@ -102,7 +109,7 @@ $(1)_IMAGE_PIXELS ?= 800
 $(1)_STAMPED_ENV = DESIGN=$$($(1)_DESIGN) LEVEL=$(1) LEVEL_DIR=$$($(1)_DIR) \
   PLATFORM_DIR=$$(PLATFORM_DIR) SDC_FILE=$$($(1)_SDC) FP_SDC_PURPOSE=flow \
   LEF_FILES='$$($(1)_LEFS)' LIBS_SS='$$($(1)_LIBS_SS)' LIBS_FF='$$($(1)_LIBS_FF)' \
-  DONT_USE='$$(DONT_USE)' \
+  DONT_USE='$$(DONT_USE)' FP_CORE_PERIOD=$$(FP_CORE_PERIOD) \
   $$(foreach v,$$($(1)_SETTINGS),$$(v)='$$($(1)_$$(v))')
 $(1)_ENV = THREADS=$$(THREADS) PNR_HOOKS=$$(PNR_HOOKS) $$($(1)_STAMPED_ENV)
 
@@ -113,14 +120,14 @@ $(1)-ci-place $(1)-equiv $(1)-check $(1)-ci $(1)-ci-selftest $(1)-check-selftest
 
 # synthesis
 $$($(1)_DIR)/1_synth.stamp: $$$$($(1)_INPUTS) FORCE
-	$$(call stamp,$$@,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $$($(1)_INPUTS),$$($(1)_VTS) $$(DONT_USE) $$($(1)_KEEP_MODULES) $$($(1)_KEEP_PORT_MODULES) $$($(1)_SYNTH_EFFORT) $$($(1)_CLOCK_GATE_BITS))
+	$$(call stamp,$$@,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $$($(1)_INPUTS),$$($(1)_VTS) $$(DONT_USE) $$($(1)_SYNTH_DONT_USE) $$(FP_CORE_PERIOD) $$($(1)_KEEP_MODULES) $$($(1)_KEEP_PORT_MODULES) $$($(1)_SYNTH_EFFORT) $$($(1)_CLOCK_GATE_BITS))
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
 	@rm -rf $$($(1)_DIR)/synth && mkdir -p $$($(1)_DIR)/synth
 	$$(call run_logged,$$($(1)_DIR)/logs/1_synth.log,\
 	  env DESIGN=$$($(1)_DESIGN) SYNTH_DIR=$$($(1)_DIR)/synth THREADS=$$(THREADS) \
 	  PLATFORM_DIR=$$(PLATFORM_DIR) RTL_FILES='$$($(1)_RTL)' SDC_FILE=$$($(1)_SDC) \
 	  FP_SDC_PURPOSE=flow LIB_FILES='$$($(1)_LIBS_SS)' LEF_FILES='$$($(1)_LEFS)' \
-	  DONT_USE='$$(DONT_USE)' KEEP_MODULES='$$($(1)_KEEP_MODULES)' KEEP_PORT_MODULES='$$($(1)_KEEP_PORT_MODULES)' \
+	  DONT_USE='$$(DONT_USE) $$($(1)_SYNTH_DONT_USE)' KEEP_MODULES='$$($(1)_KEEP_MODULES)' KEEP_PORT_MODULES='$$($(1)_KEEP_PORT_MODULES)' \
 	  SYNTH_EFFORT=$$($(1)_SYNTH_EFFORT) CLOCK_GATE_BITS=$$($(1)_CLOCK_GATE_BITS) $$(SYNTH_RUN))
 	@cp $$($(1)_DIR)/synth/synth.v $$@
 	@grep -h "^Cells\|^Area\|^WNS\|^Registers" $$($(1)_DIR)/synth/results.txt || true

@@ -416,6 +416,150 @@ The SRAMs have only typical timing views, so they carry a 10% derate and their
 figures are estimates. Their pins are on one edge on M4 and need about 50 ps
 of hold buffering at every corner.
 
+Speed grades
+------------
+
+From release 1.4 the block comes in two speed grades: 1.25 GHz, with
+clk_core at 800 ps, and 1.125 GHz at 888 ps, release 1.3's. Both levels are
+built once, at 800 ps, and sign-off judges the same layouts at each grade
+(``fp_tile_g1250`` and ``fp_top_g1250`` at 1.25 GHz, ``fp_tile`` and
+``fp_top`` at 1.125 GHz), so that one part serves both bins. Function,
+bench, outlines, the fabric clock, scan at 100 MHz, the cell ceilings and
+the IR shares stay as they are. The constraints read the grade's period
+from ``FP_CORE_PERIOD``, which the build sets to 800 and each sign-off
+configuration gives to its modes.
+
+Port budgets
+~~~~~~~~~~~~
+
+The memory-side neighbour, the east neighbour and the fabric keep their
+timing, so the top's budgets stay in nanoseconds and the block's share of
+each core-clock port path shrinks by the full 88 ps:
+
+=============================== ========= ========== ==========================
+ports                           outside   inside at  inside at 800 ps, after
+                                          888 ps     27 ps setup uncertainty
+=============================== ========= ========== ==========================
+``vox_in_valid``, ``vox_in_data`` 578 ps  310 ps     195 ps
+``vox_in_ready``                578 ps    310 ps     195 ps
+``sum_out_*``                   400 ps    488 ps     373 ps
+``scan_*`` (functional mode)    20%       710 ps     613 ps
+AHB-Lite, on clk_fabric         1.0 ns    1.0 ns     unchanged
+=============================== ========= ========== ==========================
+
+Sign-off holds the clock of a register on a port path within 5% of the
+period or 30 ps of the registers' mean arrival, so the voxel input's 195 ps
+can't be bought with skew. In release 1.3 that path took 169 ps to the
+flop's D pin: 38 ps on the port's wire to an input buffer well inside the
+die, 58 ps in the buffer, 37 ps in the AND of the synchronous reset and
+36 ps in a hold buffer, plus 29 ps of setup, with the flop clocked 54 ps
+before the mean. At 800 ps the input buffer and ``pin_valid`` must stand at
+the pin, with nothing else between, and the flop must be clocked near the
+mean. ``vox_in_ready`` leaves from ``ready_flop`` through one buffer and
+the reset's gate, which the same placement serves.
+
+The tile's ports keep 60% of the period outside, in and out, at both grades
+(480 ps in and 480 ps out at 800 ps). The split was checked on the flat
+paths of release 1.3 with the period set to 800 ps: the tile's own part of
+its input paths had 41 ps to spare (``cfg_data`` to ``cfg_data_q``), and its
+outputs 92 ps, while the top's feeder to the tile's pin missed by 31 ps
+flat. So the miss is the top's wire along the spine, which the top's layout
+must close, and moving the split toward the tile would only hand the tile
+a miss.
+
+Shortfall at 800 ps
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's final layouts were timed with the period set to 800 ps
+(``make path-classes`` on the sign-off netlists and parasitics of the
+release build, run path-classes-1.3-800), worst setup slack by class at SS:
+
+=========================================== ========== ==========
+class                                        888 ps     800 ps
+=========================================== ========== ==========
+tile: mapper stages                          +35.4      -52.6
+tile: voxel queue to mapper                  +36.8      -51.2
+tile: lanes                                  +40.4      -47.6
+tile: axial merge to lanes                   +51.1      -36.9
+tile: lanes to accumulator file              +52.0      -36.0
+tile: accumulator read-modify-write          +52.4      -35.6
+tile: mapper to axial merge                  +60.2      -27.8
+tile: axial merge                            +66.9      -21.1
+tile: transaxial merge to axial merge        +69.7      -18.3
+tile: input ports                            +76.2      +41.0
+top: ingress (``vox_in_valid``)              +29.3      -58.7
+top: egress (``sum_out_ready`` to its data)  +38.8      -49.2
+top: feeder to tile pins                     +55.8      -32.2
+top: slab writer                             +59.4      -28.6
+top: clock-domain bridge to distributor      +64.7      -23.3
+top: ``vox_in_ready``                        +91.2      +3.2
+top: slab writer to slab buffers             +99.8      +11.8
+top: broadcast                               +115.2     +27.2
+top: tile drain to result collector          +127.1     +39.1
+top: AHB side (clk_fabric)                   +129.6     +129.6
+flat: worst (ingress)                        +30.1      -57.9
+flat: ``vox_in_ready``                       +69.1      -18.9
+=========================================== ========== ==========
+
+Every internal path loses exactly the 88 ps, so the tile's worst is
+-52.6 ps, as the first-order estimate said. The input paths lose the whole
+88 ps of their budget too. Hold does not depend on the period: tile
++10.8 ps, top +13.2 ps, flat +10.8 ps at FF. The clock gates' enables had
+36 ps or more to spare at 800 ps.
+
+Levers
+~~~~~~
+
+For each class the levers are taken in this order, each judged at placement
+or global route before any detailed route:
+
+1. Placement, sizing and buffering: synthesis and every repair at 800 ps.
+2. Threshold voltage. Synthesis maps to LVT and RVT. Layout's repair may
+   also use SLVT, and it only swaps the cells of paths that miss, so SLVT
+   lands on the cones that need it. The project's own count (layout targets)
+   holds SLVT to at most 32% of the logic cells of each level, counted for
+   each level on its own.
+3. The clock. Inside the tile the tree builder's skew bound stays at 30 ps.
+   At the top the tree's insertion (454 to 473 ps in 1.3) costs the flat
+   paths their derate; a shorter trunk is the next step if flat paths across
+   the levels miss.
+4. RTL, only for a class that the levers above can't close, with the reason
+   from its path report, the held bench passing unchanged and bit-exact, and
+   ``make tile-diff`` or an equivalence proof.
+
+Measured on the first builds at 800 ps, before any detailed route was
+judged: the tile, synthesized at 800 ps (30,719 cells), met setup at
+placement with +35.4 ps on ideal clocks and +19.4 ps after the tree, with
+29% of its cells SLVT (run speed-1.4-t1 in the run record of release 1.4).
+The top met setup at placement (+57.1 ps on ideal clocks) and read +0.7 ps
+after the tree and -0.6 ps at global route (run speed-1.4-p1).
+
+Hold, gates, scan and IR
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+SLVT cells make short paths shorter, so hold at FF is repaired after every
+setup repair, with the same margins as 1.3 (13 ps in the tile, 10 ps at the
+top), and flat hold is checked across both levels. The clock gates' enables
+are timed as gating checks at 800 ps. Scan shift stays at 100 MHz; the
+flow leaves ``scan_en`` free so shift paths get hold repair at FF, and the
+shift check flushes every chain.
+
+Static IR at the top scales with the clock: the SRAMs count 3.34 mW each
+and the tiles' power rises about 11%. In 1.3 the worst drop sat at the
+east result buffers (VDD 1.38%, VSS 1.67%), where most of the current is
+the SRAMs' own, so scaled by the clock it comes to about 1.53% and 1.86%,
+under the 2.0% share. The grid stays as it is. If the first IR reading of
+the 1.4 top is over 1.9% on either rail, the M7 straps over the result
+buffers are the place to strengthen.
+
+Power budget
+~~~~~~~~~~~~
+
+On the workload at TT and 1.25 GHz: a tile at most 11.5 mW and the top at
+most 173 mW, which are 1.3's 9.89 mW and 147.8 mW scaled by the clock, with
+about 5% for SLVT and repair. At 29.56 updates a cycle, 1.3 spends 4.44 pJ
+an update (147.8 mW at 1.125 GHz); the budget allows 4.68 pJ at 1.25 GHz.
+
 Floorplan
 ---------
 

@@ -5,6 +5,11 @@ tile_RTL = rtl/fp_pkg.sv rtl/lib/fp_clock_gate.sv $(sort $(wildcard rtl/tile/*.s
 tile_SDC = flow/constraints/fp_tile.func.sdc
 tile_KEEP_MODULES = fp_accumulator_port
 
+# threshold voltages: synthesis maps to LVT and RVT, layout's repair may
+# also take SLVT, on the cones that need it (specification, Speed grades)
+tile_VTS = LVT RVT SLVT
+tile_SYNTH_DONT_USE = *_ASAP7_75t_SL
+
 # Enables of four bits or more become clock gates (run record Tile power
 # recovery (1.2)).
 tile_CLOCK_GATE_BITS = 4
@@ -74,12 +79,8 @@ tile_MAX_LAYER = M6
 # the unit whose ports' slack the finish reports
 tile_ACCUMULATOR = u_file
 
-# Release 1.3's tile is release 1.2's with spare cells, by ECO (flow/eco.mk)
-tile_FINAL_FROM = 5_eco.odb
 
 $(eval $(call level_flow,tile))
-$(eval $(call eco_stage,tile,flow/eco/tile.tcl,flow/eco/record.tcl,))
-$(eval $(call trial_level,tile,flow/eco/trial_tile.tcl,))
 
 # cells and cell area of the synthesized tile by unit, and of its three
 # largest units by function (runs/tile-area.rst)

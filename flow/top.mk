@@ -7,6 +7,11 @@ top_SDC = flow/constraints/fp_top.func.sdc
 # each ID bit a tie cell of its own (specification, Identification)
 top_KEEP_PORT_MODULES = fp_id_tie
 
+# threshold voltages: synthesis maps to LVT and RVT, layout's repair may
+# also take SLVT, on the cones that need it (specification, Speed grades)
+top_VTS = LVT RVT SLVT
+top_SYNTH_DONT_USE = *_ASAP7_75t_SL
+
 # hardened tile and kit SRAMs
 TOP_TILE_VIEWS ?= $(BUILD)/fp_tile/views
 TOP_MACRO_LEFS = $(TOP_TILE_VIEWS)/fp_tile.lef \
@@ -64,13 +69,7 @@ top_MUTATE_SCRIPT = flow/top/mutate.tcl
 top_CHECK_FAULTS = pin_side::pins chain_break::scan under_tile::keep-outs far_ingress::ingress \
   none:MAX_LAYER=M8:settings
 
-# Release 1.3's top is release 1.2's with the ID register and spare cells,
-# by ECO from the synthesis of the new RTL (flow/eco.mk)
-top_FINAL_FROM = 5_eco.odb
-
 $(eval $(call level_flow,top))
-$(eval $(call eco_stage,top,flow/eco/top.tcl,flow/eco/record.tcl flow/eco/patch.tcl $(top_DIR)/eco/patch.tcl,ECO_PATCH=$(top_DIR)/eco/patch.tcl ECO_ID=$(ECO_ID)))
-$(eval $(call trial_level,top,flow/eco/trial_top.tcl,TRIAL_BIT=$(TRIAL_BIT)))
 
 top_LEFS += $(TOP_MACRO_LEFS)
 top_LIBS_SS += $(TOP_TILE_VIEWS)/fp_tile_ss.lib $(TOP_SRAM_LIBS)
@@ -79,6 +78,5 @@ top_LIBS_FF += $(TOP_TILE_VIEWS)/fp_tile_ff.lib $(TOP_SRAM_LIBS)
 # bump points of the floorplan into the sign-off configuration
 .PHONY: top-power-sources
 top-power-sources: $(BUILD)/fp_top/2_floorplan.odb
-	python3 flow/top/power_sources.py $(BUILD)/fp_top/power_sources.txt signoff/fp_top.toml
+	python3 flow/top/power_sources.py $(BUILD)/fp_top/power_sources.txt signoff/fp_top.layout.toml
 
-$(eval $(eco_rules))

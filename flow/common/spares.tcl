@@ -289,6 +289,31 @@ proc report_spares {} {
     [format "largest distance from a flop to its nearest cluster: %.1f um straight, %.1f um Manhattan (%d flops; farthest %s)" \
        [um $worst] [um $worst_manhattan] [llength $flops] $worst_flop]]
   dict for {master n} $kinds { lappend lines "  $master $n" }
+
+  # each ID bit's tie cell and its spare tie of the other value
+  set ties {}
+  set spare_ties {}
+  foreach inst [[block] getInsts] {
+    if {[id_tie_bit $inst bit]} { dict set ties $bit $inst }
+    if {[regexp "^${::spare_prefix}id_(\\d+)$" [$inst getName] -> bit]} { dict set spare_ties $bit $inst }
+  }
+  if {[dict size $ties] > 0} {
+    set farthest 0.0
+    set pairs 0
+    for {set bit 0} {$bit < 16} {incr bit} {
+      if {![dict exists $ties $bit] || ![dict exists $spare_ties $bit]} {
+        error "spares: ID bit $bit has no tie cell or no spare tie"
+      }
+      lassign [inst_centre [dict get $ties $bit]] x y
+      lassign [inst_centre [dict get $spare_ties $bit]] sx sy
+      set d [expr {abs($x - $sx) + abs($y - $sy)}]
+      lappend lines [format "  ID bit %d: tie %s, spare %s, %.2f um apart" $bit \
+        [[[dict get $ties $bit] getMaster] getName] [[[dict get $spare_ties $bit] getMaster] getName] [um $d]]
+      if {$d > $farthest} { set farthest $d }
+      incr pairs
+    }
+    lappend lines [format "ID ties: %d, each with its spare tie at most %.2f um away (Manhattan, centre to centre)" $pairs [um $farthest]]
+  }
   foreach line $lines { puts "spares: $line"; puts $out $line }
   close $out
 }

@@ -1,7 +1,13 @@
 # Fujieda-FP tile, functional mode (ps, fF)
 
-# core clock
-create_clock -name clk_core -period 888 [get_ports clk_core]
+# core clock: the speed grade's period in ps, from FP_CORE_PERIOD (sign-off's
+# mode variables or the build's environment): 800 for the 1.25 GHz grade,
+# 888 for the 1.125 GHz grade (specification, Speed grades)
+if {![info exists ::env(FP_CORE_PERIOD)]} {
+  error "fp_tile.func.sdc: FP_CORE_PERIOD is not set"
+}
+set core_period $::env(FP_CORE_PERIOD)
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
@@ -32,7 +38,7 @@ if {![info exists ::env(FP_SDC_PURPOSE)] || $::env(FP_SDC_PURPOSE) ne "views"} {
 # port budgets, 60% of the period outside, from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
-set budget [expr {0.6 * 888}]
+set budget [expr {0.6 * $core_period}]
 set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]

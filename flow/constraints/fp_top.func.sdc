@@ -6,7 +6,13 @@ if {$shift_mode} {
   set core_period 10000
   set fabric_period 10000
 } else {
-  set core_period 888
+  # the speed grade's period in ps, from FP_CORE_PERIOD (sign-off's mode
+  # variables or the build's environment): 800 for the 1.25 GHz grade, 888
+  # for the 1.125 GHz grade (specification, Speed grades)
+  if {![info exists ::env(FP_CORE_PERIOD)]} {
+    error "fp_top.func.sdc: FP_CORE_PERIOD is not set"
+  }
+  set core_period $::env(FP_CORE_PERIOD)
   set fabric_period 2000
 }
 

@@ -39,8 +39,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.888,
-      "target_ns": 0.888
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "clk_fabric",
@@ -84,7 +84,7 @@
       "+test=fabric_reset",
       "+test=ahb_protocol",
       "+test=stream_edges",
-      "+test=backpressure +seed=1 +case=id_register_rev1",
+      "+test=backpressure +seed=1 +case=id_register",
       "+test=backpressure +seed=2 +case=workload"
     ]
   },
@@ -109,8 +109,5 @@
   "lineage": {
     "kind": "own",
     "documents": []
-  },
-  "defines": {
-    "FP_METAL_REVISION": "1"
   }
 }
