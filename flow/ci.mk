@@ -12,6 +12,8 @@ ci: ci-function tile-ci ci-early test-id test-id-bad
 ci-function:
 	$(SIGNOFF) run signoff/fp_top.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/fp_top.function
 	$(SIGNOFF) run signoff/fp_tile.toml --only lock,design --out $(CI_DIR)/fp_tile.function
+	$(SIGNOFF) run signoff/fp_top_g1250.toml --only lock,design --out $(CI_DIR)/fp_top_g1250.function
+	$(SIGNOFF) run signoff/fp_tile_g1250.toml --only lock,design --out $(CI_DIR)/fp_tile_g1250.function
 
 # CI builds no tile views, so its synthesis of the top keeps the tile as a
 # black box with the RTL's ports.
@@ -29,24 +31,28 @@ $(CI_TOP_DIR)/1_synth.v: $(top_RTL) rtl/tile/fp_tile.sv $(top_SDC) tools/synth.t
 
 # The tile is judged on its placed layout, the top on its synthesized netlist.
 ci-early: tile-ci-place $(CI_TOP_DIR)/1_synth.v
-	$(SIGNOFF) run signoff/fp_tile.toml --early $(BUILD)/fp_tile/3_place.def --out $(CI_DIR)/fp_tile.early
-	$(SIGNOFF) run signoff/fp_top.toml --early $(CI_TOP_DIR)/1_synth.v -D tile_views=$(CI_DIR)/no-views --out $(CI_DIR)/fp_top.early
+	$(foreach name,fp_tile_g1250 fp_tile,\
+	  $(SIGNOFF) run signoff/$(name).toml --early $(BUILD)/fp_tile/3_place.def --out $(CI_DIR)/$(name).early &&) true
+	$(foreach name,fp_top_g1250 fp_top,\
+	  $(SIGNOFF) run signoff/$(name).toml --early $(CI_TOP_DIR)/1_synth.v -D tile_views=$(CI_DIR)/no-views --out $(CI_DIR)/$(name).early &&) true
 
-# Every level from the sources to GDS, the sign-off runs one at a time, then
-# the project's own checks, which read the runs' netlists and parasitics and
-# so start only after both runs, also under make -j.
+# Every level from the sources to GDS, the sign-off runs one at a time (each
+# level's two speed grades on the same layout, 1.25 GHz first, the tile's
+# ahead of the top's, whose levels check reads them), then the project's own
+# checks, which read the runs' netlists and parasitics and so start only
+# after the runs, also under make -j. SIGNOFF_ARGS passes options to every
+# whole run, such as --record after a change that moves a recorded figure.
+SIGNOFF_ARGS ?=
+
 signoff: signoff-tile signoff-top
 	$(MAKE) checks
 
-# The ECO builds no synthesis of the tile, which sign-off compares with.
-# SIGNOFF_ARGS passes options to both whole runs, such as --record after a
-# change that moves a recorded figure.
-SIGNOFF_ARGS ?=
-
 signoff-tile: tile-finish tile-views tile-synth
+	$(SIGNOFF) run signoff/fp_tile_g1250.toml $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/fp_tile.toml $(SIGNOFF_ARGS)
 
 # The top's own abstract and timing models are not read by its sign-off, but
 # chip integration takes them (make handoff), so the build makes them too.
 signoff-top: signoff-tile top-finish top-views top-synth
+	$(SIGNOFF) run signoff/fp_top_g1250.toml $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/fp_top.toml $(SIGNOFF_ARGS)

@@ -99,13 +99,16 @@ CHECKS_OWN_LINES = grep -v '^\[INFO\|^\[WARNING\|^read \|^generated-by\|^ *[A-Z0
 
 checks: check-layout check-reset check-scan check-accumulator check-flat-timing
 
-# Setup is timed at SS, hold at SS and FF, in both modes.
+# Setup is timed at SS, hold at SS and FF, in both modes, at each speed
+# grade's core period (the layouts are the same; the budgets differ).
 FLAT_RUNS = func.SS shift.SS func.FF shift.FF
+FLAT_PERIODS = 800 888
 check-flat-timing:
 	@mkdir -p $(CHECKS_DIR); status=0; \
-	$(foreach run,$(FLAT_RUNS),\
-	  $(call flat_timing,$(basename $(run)),$(subst .,,$(suffix $(run))),$(call signoff_spef,fp_tile,$(subst .,,$(suffix $(run)))),$(CHECKS_DIR)/flat_timing.$(run).log) || status=1; \
-	  grep -h '^flat' $(CHECKS_DIR)/flat_timing.$(run).log || { echo "flat_timing $(run): no result, see $(CHECKS_DIR)/flat_timing.$(run).log"; status=1; };) \
+	$(foreach period,$(FLAT_PERIODS),$(foreach run,$(FLAT_RUNS),\
+	  echo "core period $(period) ps, $(run):"; \
+	  FP_CORE_PERIOD=$(period) $(call flat_timing,$(basename $(run)),$(subst .,,$(suffix $(run))),$(call signoff_spef,fp_tile,$(subst .,,$(suffix $(run)))),$(CHECKS_DIR)/flat_timing.$(run).$(period).log) || status=1; \
+	  grep -h '^flat' $(CHECKS_DIR)/flat_timing.$(run).$(period).log || { echo "flat_timing $(run) at $(period) ps: no result, see $(CHECKS_DIR)/flat_timing.$(run).$(period).log"; status=1; };)) \
 	exit $$status
 
 check-scan: $(CHECKS_CELLS)
@@ -384,16 +387,18 @@ path-classes:
 # without new data, for the tile; by part for the top. OpenROAD gives the
 # flops' clock-pin power from the tile's layout, parasitics and activity with
 # every pin off the clock nets held still. POWER_BASE names a tile run to
-# compare with, POWER_LABELS the two runs' names in the tables. The bad input
-# is the tile's power table cut short.
-POWER_RUN ?= $(SIGNOFF_OUT)/fp_tile
-POWER_TILE_RUN ?= $(SIGNOFF_OUT)/fp_tile
+# compare with, POWER_LABELS the two runs' names in the tables. The bad inputs
+# are the run's power table cut short, and the same table with one filler's
+# cell renamed without its threshold voltage.
+POWER_RUN ?= $(SIGNOFF_OUT)/fp_tile_g1250
+POWER_TILE_RUN ?= $(SIGNOFF_OUT)/fp_tile_g1250
+POWER_LIMITS ?= signoff/fp_top_g1250.limits.toml
 POWER_BASE ?=
 POWER_LABELS ?= base run
 POWER_DIR = $(CHECKS_DIR)/power/$(notdir $(POWER_RUN))
-POWER_LIBS = $(call corner_libs,LVT RVT,TT)
+POWER_LIBS = $(call corner_libs,$(CHECKS_VTS),TT)
 POWER_TABLE = $(CHECKS_PYTHON) flow/report/power_table.py --lef $(call cell_lefs,$(CHECKS_VTS)) \
-  --tile-run $(POWER_TILE_RUN) --limits signoff/fp_top.limits.toml
+  --tile-run $(POWER_TILE_RUN) --limits $(POWER_LIMITS)
 
 .PHONY: power-table power-table-bad
 power-table: THREADS = 4
@@ -407,12 +412,25 @@ power-table:
 	@$(POWER_TABLE) $(POWER_RUN) --liberty $(wildcard $(POWER_RUN)/power/macro*.lib) --clock-only $(POWER_DIR) \
 	  $(if $(POWER_BASE),--base $(POWER_BASE) --labels $(POWER_LABELS)) | tee $(POWER_DIR)/tables.txt
 
+define power_bad
+if $(POWER_TABLE) $(POWER_DIR)/bad/$(1) --liberty $(wildcard $(POWER_RUN)/power/macro*.lib) --clock-only $(POWER_DIR) \
+  > $(POWER_DIR)/bad/$(1).log 2>&1; then \
+  echo "power-table-bad: $(3) passed"; exit 1; \
+elif grep -q '^power_table: .*\($(2)\)' $(POWER_DIR)/bad/$(1).log; then \
+  grep -m 1 '^power_table:' $(POWER_DIR)/bad/$(1).log; echo "power-table-bad: $(3) failed, as it must"; \
+else tail -3 $(POWER_DIR)/bad/$(1).log; echo "power-table-bad: failed on something else than $(3)"; exit 1; fi
+endef
+
 power-table-bad:
-	@rm -rf $(POWER_DIR)/bad && mkdir -p $(POWER_DIR)/bad/power
-	@for item in report.json layout activity; do ln -s $(abspath $(POWER_RUN))/$$item $(POWER_DIR)/bad/$$item; done
-	@head -c 3000000 $(POWER_RUN)/power/instances.tsv > $(POWER_DIR)/bad/power/instances.tsv
-	@if $(POWER_TABLE) $(POWER_DIR)/bad --clock-only $(POWER_DIR) > $(POWER_DIR)/bad.log 2>&1; then \
-	  echo "power-table-bad: the cut power table passed"; exit 1; \
-	elif grep -q '^power_table: .*\(instances.tsv\|power table\)' $(POWER_DIR)/bad.log; then \
-	  grep -m 1 '^power_table:' $(POWER_DIR)/bad.log; echo "power-table-bad: the cut power table failed, as it must"; \
-	else tail -3 $(POWER_DIR)/bad.log; echo "power-table-bad: failed on something else than the cut table"; exit 1; fi
+	@rm -rf $(POWER_DIR)/bad
+	@for case in cut vt; do \
+	  mkdir -p $(POWER_DIR)/bad/$$case/power; \
+	  for item in report.json layout activity; do ln -s $(abspath $(POWER_RUN))/$$item $(POWER_DIR)/bad/$$case/$$item; done; \
+	done
+	@head -c 3000000 $(POWER_RUN)/power/instances.tsv > $(POWER_DIR)/bad/cut/power/instances.tsv
+	@sed -E '0,/\tFILLER_ASAP7_75t_[A-Z]+\t/s//\tFILLER_ASAP7_75t\t/' $(POWER_RUN)/power/instances.tsv \
+	  > $(POWER_DIR)/bad/vt/power/instances.tsv
+	@! cmp -s $(POWER_RUN)/power/instances.tsv $(POWER_DIR)/bad/vt/power/instances.tsv \
+	  || { echo "power-table-bad: no filler in $(POWER_RUN)/power/instances.tsv to rename"; exit 1; }
+	@$(call power_bad,cut,instances.tsv\|power table,the cut power table)
+	@$(call power_bad,vt,threshold voltage,the unreadable cell type)

@@ -41,5 +41,7 @@ handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 	  --expect $(call handoff_files,fp_tile) $(call handoff_files,fp_top) \
 	  $(foreach run,$(wildcard $(BUILD)/signoff/*/report.json $(BUILD)/release/*/report.json),\
 	    --run $(notdir $(patsubst %/,%,$(dir $(run))))$(if $(findstring /release/,$(run)),-release)=$(run)) \
-	  $(foreach design,fp_tile fp_top,--same $(BUILD)/signoff/$(design)/report.json,$(design)/$(design).gds,build/$(design)/6_final.gds) \
-	  $(foreach view,.lef _ss.lib _tt.lib _ff.lib,--same $(BUILD)/signoff/fp_top/report.json,fp_tile/fp_tile$(view),$(TOP_TILE_VIEWS)/fp_tile$(view))
+	  $(foreach design,fp_tile fp_top,$(foreach run,$(design) $(design)_g1250,\
+	    --same $(BUILD)/signoff/$(run)/report.json,$(design)/$(design).gds,build/$(design)/6_final.gds)) \
+	  $(foreach run,fp_top fp_top_g1250,$(foreach view,.lef _ss.lib _tt.lib _ff.lib,\
+	    --same $(BUILD)/signoff/$(run)/report.json,fp_tile/fp_tile$(view),$(TOP_TILE_VIEWS)/fp_tile$(view)))

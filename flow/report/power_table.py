@@ -78,6 +78,7 @@ OWN = {
         ('input flops', r'^(run_\w+|cfg_\w+|drain_\w+)_q$'),
         ('own registers (reset, fill counts, credit, busy, last)',
          r'^(reset_n|queue_fill|mapper_fill|run_credit|stat_busy|weight_last|lane_last)$'),
+        ('spare cells', r'^spare_c\d+_flop\d+$'),
         ('port buffers', r'^$'),
         ('logic reaching several units', r'^$'),
     ],
@@ -112,7 +113,8 @@ TOP_UNITS = [
     ('reset', 'reset synchronizer and feeders', r'^(u_core_reset_sync|g_tile_reset\[\d\]\.u_reset_feeder)$',
      whole_unit('reset')),
     ('own', 'own cells of fp_top', None,
-     {'rules': [('port buffers', r'^$'), ('logic reaching several parts', r'^$')]}),
+     {'rules': [('spare cells', r'^spare_c\d+_flop\d+$'), ('port buffers', r'^$'),
+                ('logic reaching several parts', r'^$')]}),
 ]
 
 CLOCK_PORTS = ('clk_core', 'clk_fabric')
@@ -120,6 +122,8 @@ PHYSICAL = re.compile(r'^(FILLER|DECAP|TAPCELL)')
 FLOP = re.compile(r'^(SDF|DFF|ASYNC|DHL|DLL)')
 GATE = re.compile(r'^ICG')
 REPEATER = re.compile(r'^(BUF|HB|INV|CKINV)')
+THRESHOLD = re.compile(r'_ASAP7_75t_(L|R|SL)$')
+THRESHOLD_NAMES = {'L': 'LVT', 'R': 'RVT', 'SL': 'SLVT'}
 FLOP_DATA_PINS = {'D'}
 FLOP_SCAN_PINS = {'SI', 'SE'}
 
@@ -638,6 +642,8 @@ class Design:
                 group = first_group(rules, rest, only_paths=True)
             if key == 'own' and re.match(r'^(input|output)\d+$', rest):
                 group = 'port buffers'
+            if key == 'own' and rest.startswith('spare_'):
+                group = 'spare cells'
             if group is None and self.selection_only(name, key, set()):
                 group = 'view parameters and bank selection'
             if group is None:
@@ -837,6 +843,53 @@ def print_comparison(base, design, base_figures, figures, labels):
         print('%-28s %9.4f %9.4f %+9.4f' % (name, a, b, b - a))
 
 
+def print_threshold_table(design, figures, macro_label='macros', added=(0.0, 0.0), allowance=0.0):
+    """Dynamic and leakage power by the cells' threshold voltage. 'added' is
+    the macros' power that the run's table leaves out (the tiles at the top),
+    'allowance' the limits' macro_mw, which has no split."""
+    rows = {label: [0, 0.0, 0.0] for label in list(THRESHOLD_NAMES.values()) + ['macros']}
+    for name, (cell_type, internal, switching, leakage, _) in design.power.items():
+        if cell_type in design.macro_types:
+            row = rows['macros']
+        else:
+            match = THRESHOLD.search(cell_type)
+            if not match:
+                fail('cannot read the threshold voltage of %s (%s)' % (name, cell_type))
+            row = rows[THRESHOLD_NAMES[match.group(1)]]
+        if not PHYSICAL.match(cell_type):
+            row[0] += 1
+        row[1] += internal + switching
+        row[2] += leakage
+    own_leakage = sum(row[2] for row in rows.values())
+    rows['macros'][1] += added[0]
+    rows['macros'][2] += added[1]
+
+    logic_cells = sum(rows[label][0] for label in THRESHOLD_NAMES.values())
+    if not logic_cells:
+        fail('no logic cell in %s' % design.run)
+    grand = sum(row[1] + row[2] for row in rows.values()) + allowance
+    print('\nBy threshold voltage (logic cells without fillers, decaps and taps)\n')
+    print('%-48s %6s %7s %11s %11s %10s %7s' % ('threshold voltage', 'cells', 'share', 'dynamic mW', 'leakage mW',
+                                                'total mW', '%'))
+    line = '%-48s %6d %7s %11.4f %11.4f %10.4f %6.1f%%'
+    for suffix, label in THRESHOLD_NAMES.items():
+        cells, dynamic, leakage = rows[label]
+        print(line % ('%s (_ASAP7_75t_%s)' % (label, suffix), cells, '%.1f%%' % (100.0 * cells / logic_cells),
+                      mw(dynamic), mw(leakage), mw(dynamic + leakage), 100.0 * (dynamic + leakage) / grand))
+    cells, dynamic, leakage = rows['macros']
+    print(line % (macro_label, cells, '', mw(dynamic), mw(leakage), mw(dynamic + leakage),
+                  100.0 * (dynamic + leakage) / grand))
+    if allowance:
+        print('%-48s %6s %7s %11s %11s %10.4f %6.1f%%' % ('SRAMs by the limits\' macro_mw (not split)', '', '', '',
+                                                         '', mw(allowance), 100.0 * allowance / grand))
+    dynamic, leakage = (sum(row[index] for row in rows.values()) for index in (1, 2))
+    print('%-48s %6d %7s %11.4f %11.4f %10.4f' % ('total', logic_cells + rows['macros'][0], '', mw(dynamic),
+                                                  mw(leakage), mw(grand)))
+    check_sum('threshold voltages', mw(grand), figure(figures, 'power_mw', design.run))
+    print('leakage of the run\'s own table: %.4f mW; run\'s leakage_power_mw: %.4f mW'
+          % (mw(own_leakage), figure(figures, 'leakage_power_mw', design.run)))
+
+
 def read_clock_tables(folder, design):
     tables = []
     for name in ('all_active.tsv', 'clock_only.tsv'):
@@ -920,7 +973,7 @@ def print_activity_table(design, rates, clock_only):
         if kind != 'flop':
             continue
         key = name.replace('/', '.')
-        output = 'QN' if 'QN' in design.cell_of[name][1] else 'Q'
+        output = 'QN' if 'QN' in design.directions[design.cell_of[name][0]] else 'Q'
         if key + '.CLK' not in rates or key + '.' + output not in rates:
             fail('no activity for %s' % name)
         cycles = rates[key + '.CLK'][0] / 2
@@ -1025,6 +1078,11 @@ def print_top_tables(design, figures, tile_run, limits_path, rates):
             sram, design.cell_of[sram][0], mw(internal), mw(switching), mw(leakage), clk[0], 100.0 * select[1],
             100.0 * write[1], select[0]))
 
+    tile_dynamic = sum(figure(tile_figures, name, tile_run) for name in ('internal_power_mw', 'switching_power_mw'))
+    tile_leakage = figure(tile_figures, 'leakage_power_mw', tile_run)
+    return ('macros (%d tiles at the tile\'s run, %d SRAMs)' % (len(tiles), len(srams)),
+            (len(tiles) * tile_dynamic * 1e-3, len(tiles) * tile_leakage * 1e-3), limit)
+
 
 def tile_design(run, directions):
     design = Design(run, TILE_UNITS, directions, select_sources={
@@ -1058,6 +1116,7 @@ def main():
         check_sum('tile', mw(print_unit_table(design, 'The tile by unit')), figure(figures, 'power_mw', args.run))
         for key in ('u_mapper', 'u_axial', 'u_file', 'own'):
             print_function_table(design, key)
+        print_threshold_table(design, figures)
         if args.base:
             base_top, base_figures = read_report(args.base)
             if base_top != 'fp_tile':
@@ -1077,7 +1136,8 @@ def main():
         macros = tuple(cell for cell in directions if cell == 'fp_tile' or cell.startswith('fakeram'))
         design = TopDesign(args.run, TOP_UNITS, directions, macro_types=macros)
         design.classify()
-        print_top_tables(design, figures, args.tile_run, args.limits, rates)
+        macro_label, added, allowance = print_top_tables(design, figures, args.tile_run, args.limits, rates)
+        print_threshold_table(design, figures, macro_label, added, allowance)
     else:
         fail('%s: no tables for the level %s' % (args.run, top))
 
