@@ -849,3 +849,67 @@ E-R17  The case ``id_register`` rides on the top's backpressure seed-1 run, and 
        ``make test-id`` (with ``test-id-bad``) runs in CI; mutants are counted in the whole
        runs of the release.
 ====== ====================================================================================
+
+Review of the 1.25 GHz speed grade
+----------------------------------
+
+The plan of release 1.4 (specification, Speed grades), its constraints, the
+four sign-off configurations and the tile's budget split were reviewed
+against the specification, the interface and release 1.3's sign-off reports,
+before the first whole sign-off run of 1.4. The review read the reports of
+the first 800 ps builds and ran no timing session of its own.
+
+====== ====================================================== ========= ============================================ =========================================
+id     failing case                                           severity  fix                                          covered by
+====== ====================================================== ========= ============================================ =========================================
+S-R1   The ingress window is narrower than the plan says. The major     Restate the ingress budget with the clock's  sign-off slack at both corners on
+       "54 ps before the mean" of 1.3's ``vox_in_valid`` path           derate and the hold floor; take the top's    ``pin_*`` together; ``make
+       is the 5% derate on about 430 ps of insertion, not               insertion as the lever if the window         path-classes`` on the 1.4 runs
+       skew (sign-off's port skew was 5.4 ps), so clocking              closes.
+       the flop at the mean gains about 5 ps. At 800 ps the
+       first build read +0.4 ps setup on ``pin_data[123]``
+       and -0.1 ps hold on ``pin_data[120]`` in the flow's
+       timing, with three hold buffers on each path: setup
+       leaves about 118 ps for the port path at SS, and hold
+       at FF with the flow's 10 ps margin wants about 54 ps
+       of data delay.
+S-R2   The build never judges the 1.25 GHz grade. ``make      major     ``make signoff`` runs all four                 ``make -n signoff``; the hand-off
+       signoff`` and CI ran only the 888 ps configurations,             configurations, tile before top, 1.25 GHz    manifest on the release build
+       the 1.25 GHz top names a tile run that no target                 first; CI's early and design checks take
+       writes, and the hand-off tied only the 888 ps runs to            both grades; the manifest holds all four
+       the GDS and views that it hands off.                             runs to the handed GDS and tile views.
+S-R3   The tile's 60% split is not held on the top's side.    major     Flat timing at both periods in ``make        ``check-flat-timing`` at 800 and 888 ps;
+       On 1.3's layouts the top's part of the feeder path               checks``, with the cross-level classes of    ``make path-classes``
+       ``u_cfg_bus_feeder/q[21]`` to ``u_tile_4/cfg_data_q``            ``make path-classes`` read in the release
+       took 552 ps at both periods, 72 ps over its 480 ps at            record.
+       800 ps, and sign-off does not time across the levels,
+       so a tile that uses its own slack passes both levels
+       and misses flat.
+S-R4   Chain 8's functional scan budget differs between the   minor     State chain 8's budget on its own in the     sign-off sdc item at both grades
+       constraints (a fifth of the fabric period, 400 ps)               specification; the configuration's bound is
+       and the configurations (0.160 and 0.1776 ns for every            a lower bound that 400 ps meets.
+       ``scan_*``).
+S-R5   Stale figures: 888 ps as the only core period in the   minor     Correct the lines.                           reading the documents
+       specification and interface, ID 0x4650_0130, "the
+       input paths lose the whole 88 ps" (the tile's ports
+       lose 40% of it), and a comment on the ECO stages in
+       the CI makefile.
+====== ====================================================== ========= ============================================ =========================================
+
+Outcome in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+====== ====================================================================================
+id     outcome
+====== ====================================================================================
+S-R1   The specification now counts the derate and the hold floor. The layout closes the
+       window without a change of insertion: sign-off at 800 ps read +4.6 ps setup and
+       +0.7 ps hold, both on ``vox_in_data`` to ``pin_data`` (runs speed-1.4-p1, and the
+       release runs). The margin is thin and stays listed in the README.
+S-R2   Done as proposed (``make signoff``, ``make ci``, ``make handoff``).
+S-R3   ``check-flat-timing`` runs at both periods, and the release record gives the
+       cross-level classes. On the first 1.4 build the feeder path had +71.6 ps flat at
+       800 ps (path-classes of runs speed-1.4-t1 and -p1).
+S-R4   The specification gives chain 8 its own row.
+S-R5   Corrected.
+====== ====================================================================================

@@ -4,15 +4,41 @@ Integration notes
 Chip integration takes ``fp_top`` as a hard block. Its eight ``fp_tile``
 instances are hardened once and placed as copies (the south row mirrored in
 y), and the tile's views are handed off too, since the top's views hold the
-tile as a macro. Release 1.3 (commit e5ff316) adds the ID register and
-spare cells by an ECO on release 1.2's layouts (below, and
-``runs/release-1.3.rst``); it moves timing, power and drop by under 1%, and
-the figures of the sections before Identification stay those of release
-1.2 (commit 53eb014),
-from the layouts of its clean build (a fresh clone of commit 014580f built
-from an empty build folder) and the runs named beside them; the runs table
-is in ``runs/README.rst``, and the figures of releases 1.1 and 1.0 are in
-``runs/release-1.1.rst`` and ``runs/release-1.0.rst``.
+tile as a macro. Release 1.4 builds both levels from the sources at the
+1.25 GHz grade's period, and the same layouts serve the 1.125 GHz grade
+(Speed grades, below). Release 1.3 (commit e5ff316) stays the 1.125 GHz
+grade's earlier release, made by an ECO on release 1.2's layouts. Figures in
+the sections from Ports to Power are release 1.2's (commit 53eb014) unless a
+row names a 1.4 run; the release records in ``runs/`` give each release's
+own, and the runs table is in ``runs/README.rst``.
+
+Speed grades
+------------
+
+======================== ============= =========================== ==========================
+grade                    clk_core      sign-off configurations     hand-off constraints
+======================== ============= =========================== ==========================
+1.25 GHz                 800 ps        ``fp_tile_g1250``,          ``NAME.func_g1250.sdc``
+                                       ``fp_top_g1250``
+1.125 GHz                888 ps        ``fp_tile``, ``fp_top``     ``NAME.func.sdc``
+======================== ============= =========================== ==========================
+
+One GDS, one abstract and one set of timing models of each level serve both
+grades; only the functional constraints differ, in the core clock's period
+and in what follows from it. The top's port budgets are in nanoseconds and
+stay the same at both grades (voxel input and ``vox_in_ready`` 578 ps
+outside, sums out 400 ps, AHB-Lite 1.0 ns on clk_fabric at 2.0 ns), so at
+800 ps the block keeps 195 ps of the voxel interface after the 27 ps setup
+uncertainty. Scan ports in the functional mode get a fifth of their clock's
+period. Each tile pin gets 60% of the core period outside at both grades
+(480 ps at 800 ps, 533 ps at 888 ps), which the top's feeders and drain
+flops meet with room (the release record gives the flat paths across both
+levels). The tile's Liberty models (``fp_tile_ss.lib``, ``_tt``, ``_ff``)
+hold arcs, not a period, and are written once from the 800 ps constraints;
+the top's flow and both grades' top sign-off runs read the same files. The
+shift mode is the same at both grades, 100 MHz on both clocks. The ID
+register reads 0x4650_0140 at both grades: the grade is a test-time
+binning of the same part, not a register.
 
 Hand-off views
 --------------
@@ -41,11 +67,13 @@ file                            how it is made
 ``NAME_physical.v``             final netlist with them
 ``NAME_ss.spef``, ``_ff``       extraction of the final database by the kit's rules; the kit has
                                 one set of rules, so both files hold the same extraction
-``NAME.func.sdc``, ``.shift``   each mode's constraints as the sign-off reads them (scan_en held
+``NAME.func.sdc``,              each mode's constraints as the sign-off reads them (scan_en held
                                 by case analysis, a BUFx2 driver on every input), written from
                                 the final database with every value resolved and no script
                                 sourced; port delays count from a register clock pin, which is
-                                how the constraints place them at the mean clock arrival
+                                how the constraints place them at the mean clock arrival;
+``NAME.func_g1250.sdc``,        ``func`` at 888 ps and ``func_g1250`` at 800 ps (Speed grades)
+``.shift``
 =============================== ===============================================================
 
 Ports

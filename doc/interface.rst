@@ -11,7 +11,7 @@ Top ports
 ===================== ===== ====== ===== ===================================================
 port                  dir   width  edge  function
 ===================== ===== ====== ===== ===================================================
-clk_core              in    1      west  core clock, 888 ps
+clk_core              in    1      west  core clock, 800 ps (1.25 GHz grade) or 888 ps
 rst_core_n            in    1      west  core reset, low, asserted asynchronously
 clk_fabric            in    1      east  AHB-Lite clock, 2.0 ns
 rst_fabric_n          in    1      east  AHB-Lite HRESETn, released synchronously
@@ -98,14 +98,14 @@ address                      name    access function
 
 ``CTRL`` reads 0. 0x008 and 0x00C are not decoded.
 
-ID bits (release 1.3 reads 0x4650_0130):
+ID bits (release 1.3 reads 0x4650_0130, release 1.4 0x4650_0140):
 
 ===== ============== ==========================================================
 bits  name           value
 ===== ============== ==========================================================
 31:16 CODE           0x4650, the block's code
 15:8  MAJOR          major release, 1
-7:4   MINOR          minor release, 3
+7:4   MINOR          minor release, 4 (3 in release 1.3)
 3:0   METAL          metal revision, 0; a change of the metal layers alone
                      raises it (specification, Identification)
 ===== ============== ==========================================================

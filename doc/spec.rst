@@ -12,8 +12,9 @@ and status go through an AHB-Lite slave on the fabric clock.
 
 The block is built in ASAP7 as two levels. ``fp_tile`` is hardened once and
 placed eight times. ``fp_top`` holds the tiles, ten SRAMs and the logic that
-feeds them. The core clock runs at 1.125 GHz, which we constrain as an 888 ps
-period. The window width W is 6, chosen after the first synthesis as the width
+feeds them. From release 1.4 one layout of each level serves two speed
+grades: the core clock at 1.25 GHz (800 ps) and at 1.125 GHz (888 ps), see
+Speed grades. The window width W is 6, chosen after the first synthesis as the width
 in the accepted range of 6 to 9 that comes nearest the planned 28,000 cells a
 tile (38,400 cells at W = 8 in the first synthesis, dominated by the mapper).
 
@@ -336,8 +337,9 @@ Clocks, resets and modes
 ============== ========================== ===================== ==============
 name           kind                       period                edge
 ============== ========================== ===================== ==============
-clk_core       core clock                 888 ps func, 10 ns    west, spine
-                                          shift
+clk_core       core clock                 800 ps or 888 ps      west, spine
+                                          func (Speed grades),
+                                          10 ns shift
 clk_fabric     AHB-Lite clock,            2.0 ns func, 10 ns    east
                asynchronous to clk_core   shift
 rst_core_n     core reset, asserted       \                     west
@@ -443,20 +445,27 @@ ports                           outside   inside at  inside at 800 ps, after
 ``vox_in_valid``, ``vox_in_data`` 578 ps  310 ps     195 ps
 ``vox_in_ready``                578 ps    310 ps     195 ps
 ``sum_out_*``                   400 ps    488 ps     373 ps
-``scan_*`` (functional mode)    20%       710 ps     613 ps
+``scan_*`` chains 0 to 7         20%       710 ps     613 ps
+``scan_*[8]``, on clk_fabric    400 ps    1.6 ns     unchanged
 AHB-Lite, on clk_fabric         1.0 ns    1.0 ns     unchanged
 =============================== ========= ========== ==========================
 
 Sign-off holds the clock of a register on a port path within 5% of the
 period or 30 ps of the registers' mean arrival, so the voxel input's 195 ps
-can't be bought with skew. In release 1.3 that path took 169 ps to the
-flop's D pin: 38 ps on the port's wire to an input buffer well inside the
-die, 58 ps in the buffer, 37 ps in the AND of the synchronous reset and
-36 ps in a hold buffer, plus 29 ps of setup, with the flop clocked 54 ps
-before the mean. At 800 ps the input buffer and ``pin_valid`` must stand at
-the pin, with nothing else between, and the flop must be clocked near the
-mean. ``vox_in_ready`` leaves from ``ready_flop`` through one buffer and
-the reset's gate, which the same placement serves.
+can't be bought with skew. The 5% derate on the top's insertion of about
+430 ps costs another 50 ps or so: the budget reference is derated late and
+the capturing flop early, with no common path between them (in 1.3 the flop
+sat 4 ps from the mean, and the derate made it read 54 ps early). That
+leaves about 118 ps at SS for the port's wire, the input buffer and what
+lies between it and the flop. Hold at FF wants about 54 ps of data delay on
+the same path with the flow's 10 ps margin, which the hold buffers give. In
+release 1.3 the path took 169 ps: 38 ps on the port's wire to an input
+buffer well inside the die, 58 ps in the buffer, 37 ps in the AND of the
+synchronous reset and 36 ps in a hold buffer. At 800 ps the input buffer
+and the ingress' pin flops must stand near the pins, and the window between
+setup at SS and hold at FF is a few picoseconds wide. ``vox_in_ready``
+leaves from ``ready_flop`` through one buffer and the reset's gate, which
+the same placement serves.
 
 The tile's ports keep 60% of the period outside, in and out, at both grades
 (480 ps in and 480 ps out at 800 ps). The split was checked on the flat
@@ -502,8 +511,9 @@ flat: ``vox_in_ready``                       +69.1      -18.9
 =========================================== ========== ==========
 
 Every internal path loses exactly the 88 ps, so the tile's worst is
--52.6 ps, as the first-order estimate said. The input paths lose the whole
-88 ps of their budget too. Hold does not depend on the period: tile
+-52.6 ps, as the first-order estimate said. The top's port paths lose the
+whole 88 ps too, because their budgets are in nanoseconds; the tile's ports
+lose 40% of it (35 ps), because their budget is a share of the period. Hold does not depend on the period: tile
 +10.8 ps, top +13.2 ps, flat +10.8 ps at FF. The clock gates' enables had
 36 ps or more to spare at 800 ps.
 
@@ -719,7 +729,8 @@ Identification
 From release 1.3 the register ``ID`` at 0x010 tells software which release of
 the block it talks to (interface, Registers). Bits 31:16 hold the block's code
 0x4650, bits 15:8 the major release, bits 7:4 the minor release and bits 3:0
-the metal revision; release 1.3 reads 0x4650_0130.
+the metal revision; release 1.3 reads 0x4650_0130 and release 1.4
+0x4650_0140.
 
 Each bit of bits 15:0 comes from a module of its own, ``fp_id_tie``, which
 holds one constant. Synthesis keeps that module with the ports of its text,

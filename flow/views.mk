@@ -8,7 +8,10 @@
 
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_LEVELS = tile top
-HANDOFF_MODES = func shift
+# func is the 1.125 GHz grade's functional mode, as in release 1.3, and
+# func_g1250 the 1.25 GHz grade's: the same constraints at each grade's period
+HANDOFF_MODES = func func_g1250 shift
+handoff_period = $(if $(filter func_g1250,$(1)),800,888)
 
 # $(call handoff_files,DESIGN): the files handed off for one level
 handoff_files = $(1)/$(1).gds $(1)/$(1).lef $(1)/$(1)_ss.lib $(1)/$(1)_tt.lib $(1)/$(1)_ff.lib \
@@ -23,10 +26,11 @@ $(HANDOFF_DIR)/$$($(1)_DESIGN)/copied: FORCE
 	@touch $$@
 
 $(HANDOFF_DIR)/$$($(1)_DESIGN)/%.written: flow/common/handoff.tcl FORCE \
-    flow/constraints/$$($(1)_DESIGN).%.sdc
+    flow/constraints/$$($(1)_DESIGN).func.sdc flow/constraints/$$($(1)_DESIGN).shift.sdc
 	@test -f $$($(1)_DIR)/6_final.odb || { echo "handoff: no $$($(1)_DIR)/6_final.odb, run make signoff first"; exit 1; }
 	$$(call run_logged,$$($(1)_DIR)/logs/9_handoff_$$*.log,\
-	  env $$($(1)_ENV) STAGE=9_handoff_$$* MODE=$$* MODE_SDC=flow/constraints/$$($(1)_DESIGN).$$*.sdc \
+	  env $$($(1)_ENV) FP_CORE_PERIOD=$$(call handoff_period,$$*) STAGE=9_handoff_$$* MODE=$$* \
+	  MODE_SDC=flow/constraints/$$($(1)_DESIGN).$$(firstword $$(subst _, ,$$*)).sdc \
 	  INPUT=$$($(1)_DIR)/6_final.odb OUTPUT_DIR=$(HANDOFF_DIR)/$$($(1)_DESIGN) $$(PNR_RUN) flow/common/handoff.tcl)
 	@touch $$@
 
