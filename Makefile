@@ -41,8 +41,10 @@ corner_libs = $(foreach vt,$(1),\
 
 # Cells kept out of synthesis and repair: the platform's congested small
 # cells, scan flops (swapped in later), the flop without a scan twin, falling
-# edge, set/reset flops and latches.
-DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+# edge, set/reset flops and latches. Clock gates stay off SLVT: they switch
+# every cycle, and on SLVT the tile's gates took 30% more power at 800 ps
+# (run speed-1.4-t1), while their enables have slack.
+DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICG*_ASAP7_75t_SL
 
 # procedures that the layout stages source
 FLOW_COMMON = flow/common/stage.tcl flow/common/pdn.tcl flow/common/clock_roots.tcl \

@@ -25,6 +25,20 @@ place_id_spares
 protect_spares
 global_connect
 
+# Repair at 800 ps took the buffer of ahb_hwdata[0] out and hung four loads
+# on the port's net, which breaks sign-off's port buffer rule (run
+# speed-1.4-p1), so the nets between the ports and their buffers stay as
+# they are from here on, after the chains are stitched. The buffers
+# themselves may still be sized.
+set port_nets {}
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {[string match clk_* [$bterm getName]]} continue
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend port_nets [$net getName] }
+}
+set_dont_touch [get_nets $port_nets]
+puts "port nets held: [llength $port_nets]"
+
 # design rules, then setup
 estimate_parasitics -placement
 repair_design
