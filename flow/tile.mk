@@ -16,7 +16,7 @@ tile_CLOCK_GATE_BITS = 4
 
 tile_SETTINGS = CORE_SITES CORE_ROWS CORE_MARGIN STRAP_PITCH PIN_LAYER PIN_GROUPS REGION_SLACK \
   FAR_HALF PADDED WIRE_ESTIMATES PLACE_DENSITY SCAN_AVOID_END \
-  CTS_BUFFERS CTS_ROOT CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER RECOVER_POWER HOLD_MARGIN SETUP_MARGIN MIN_LAYER MAX_LAYER ACCUMULATOR \
+  CTS_BUFFERS CTS_ROOT CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER HOLD_MARGIN SETUP_MARGIN MIN_LAYER MAX_LAYER ACCUMULATOR \
   SPARE_CLUSTERS SPARE_SEEDS SPARE_DOUBLE
 
 # floorplan
@@ -60,9 +60,6 @@ tile_CTS_CLUSTER = 24 20
 # The scan path between two flops behind clock gates is the tile's shortest;
 # at a margin of 10 ps sign-off read +9.0 ps on it, at 13 ps +10.7 ps.
 tile_HOLD_MARGIN = 13
-# share of the paths with slack whose spare slack goes back to power after
-# the tree (specification, Speed grades: power budget)
-tile_RECOVER_POWER = 100
 tile_SETUP_MARGIN = 5
 
 # equivalence of the placed netlist with the RTL

@@ -23,14 +23,6 @@ report_stage
 file rename -force $::stage_dir/reports/$::stage.figures $::stage_dir/reports/$::stage.tree.figures
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-
-# Slack above the margin goes back to power: smaller cells and slower
-# threshold voltages where the paths allow.
-if {$::env(RECOVER_POWER) > 0} {
-  repair_timing -recover_power $::env(RECOVER_POWER)
-  report_stage
-  file rename -force $::stage_dir/reports/$::stage.figures $::stage_dir/reports/$::stage.recovered.figures
-}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
