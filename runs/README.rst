@@ -154,6 +154,25 @@ review-tile-15, -16   tile  DRC           \         \        \        \         
                                                                                                  windows
 review-top-15         top   DRC           \         \        \        \         0      \         more DRC
                                                                                                  windows
+path-classes-1.3-800  both  timing        -52.6 ps  \        +10.8 ps \         \      \         1.3 misses
+                                                                                                 1.25 GHz
+speed-1.4-t1          tile  sign-off      +26.6 ps  0        +9.8 ps  \         \      4,829     800 ps
+                                                                                                 closes by
+                                                                                                 layout
+speed-1.4-p1          top   sign-off      +4.6 ps   0        +0.7 ps  \         \      3,387     port window
+                                                                                                 a few ps
+speed-1.4-w1          both  sign-off      +4.6 ps   0        +0.7 ps  \         0      3,387     port buffer,
+                                                                                                 tile power
+speed-1.4-t3, -p3     both  flow          -2.5 ps   -2.6 ps  +0.8 ps  \         \      3,670     recovery
+                                                                                                 undone
+speed-1.4-p5          top   sign-off      +5.2 ps   0        +1.0 ps  \         \      3,331     port buffers
+                                                                                                 held
+signoff-tile-g1250-1  tile  sign-off      +34.5 ps  0        +9.4 ps  \         0      4,851     SIGNOFF
+                                                                                                 PASS, 1.4
+signoff-tile-10       tile  sign-off      +71.0 ps  0        +9.4 ps  \         0      4,851     SIGNOFF
+                                                                                                 PASS, 888 ps
+signoff-top-g1250-1   top   sign-off      +5.2 ps   0        +1.0 ps  \         0      3,331     SIGNOFF
+                                                                                                 PASS, 1.4
 ===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
 
 signoff-tile-1 is the first whole sign-off run of the tile (``make
@@ -290,3 +309,13 @@ mut-tile-2 is ``--only design,bench,coverage,mutants`` of the tile with the
 new case ``mapper_edges`` as the fifth run of its list. It catches mutants
 26 and 109, which release 1.1 left alive, and leaves 24 and 99: 29 of 30 and
 19 of 20 (``mutant-tests.rst``, Release 1.1).
+
+path-classes-1.3-800 is ``make path-classes`` with ``FP_CORE_PERIOD=800`` on
+release 1.3's build; speed-1.4-t1 to -p5 are the attempts of
+``runs/speed-1.4.rst``, each judged by sign-off subsets in folders of their
+own (speed-1.4-w1: the first whole runs, on a fresh clone of ffa2425).
+signoff-tile-g1250-1, signoff-tile-10, signoff-top-g1250-1 and
+signoff-top-9 are the four whole runs of 1.4's clean build, a fresh clone of
+commit d0dc899 with an empty build folder, ``make -j2 signoff
+SIGNOFF_ARGS=--record``; the release runs and DRC draws of 1.4 are in
+``runs/release-1.4.rst``.
