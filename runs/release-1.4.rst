@@ -61,7 +61,8 @@ On that build, at the record commit, each with its own output folder::
 
   signoff run signoff/fp_tile_g1250.toml --release --out build/release/fp_tile_g1250: SIGNOFF PASS fp_tile_g1250: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults  (release-tile-g1250-1)
   signoff run signoff/fp_tile.toml --release --out build/release/fp_tile: SIGNOFF PASS fp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults  (release-tile-5)
-  (the top's two release runs were still running when this record was written)
+  signoff run signoff/fp_top_g1250.toml --release --out build/release/fp_top_g1250: SIGNOFF PASS fp_top_g1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults  (release-top-g1250-1)
+  (the top's release run at 888 ps was still running when this record was written)
 
 Release 1.3 stays buildable: a checkout of e5ff316 with this lock copied
 (``rsync -rl --exclude pending``) passes ``signoff lock`` ("pass files: 0
