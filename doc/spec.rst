@@ -438,17 +438,17 @@ The memory-side neighbour, the east neighbour and the fabric keep their
 timing, so the top's budgets stay in nanoseconds and the block's share of
 each core-clock port path shrinks by the full 88 ps:
 
-=============================== ========= ========== ==========================
-ports                           outside   inside at  inside at 800 ps, after
-                                          888 ps     27 ps setup uncertainty
-=============================== ========= ========== ==========================
-``vox_in_valid``, ``vox_in_data`` 578 ps  310 ps     195 ps
-``vox_in_ready``                578 ps    310 ps     195 ps
-``sum_out_*``                   400 ps    488 ps     373 ps
-``scan_*`` chains 0 to 7         20%       710 ps     613 ps
-``scan_*[8]``, on clk_fabric    400 ps    1.6 ns     unchanged
-AHB-Lite, on clk_fabric         1.0 ns    1.0 ns     unchanged
-=============================== ========= ========== ==========================
+=================================== ========= ========== ==========================
+ports                               outside   inside at  inside at 800 ps, after
+                                              888 ps     27 ps setup uncertainty
+=================================== ========= ========== ==========================
+``vox_in_valid``, ``vox_in_data``   578 ps    310 ps     195 ps
+``vox_in_ready``                    578 ps    310 ps     195 ps
+``sum_out_*``                       400 ps    488 ps     373 ps
+``scan_*`` chains 0 to 7            20%       710 ps     613 ps
+``scan_*[8]``, on clk_fabric        400 ps    1.6 ns     unchanged
+AHB-Lite, on clk_fabric             1.0 ns    1.0 ns     unchanged
+=================================== ========= ========== ==========================
 
 Sign-off holds the clock of a register on a port path within 5% of the
 period or 30 ps of the registers' mean arrival, so the voxel input's 195 ps

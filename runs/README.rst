@@ -173,6 +173,16 @@ signoff-tile-10       tile  sign-off      +71.0 ps  0        +9.4 ps  \         
                                                                                                  PASS, 888 ps
 signoff-top-g1250-1   top   sign-off      +5.2 ps   0        +1.0 ps  \         0      3,331     SIGNOFF
                                                                                                  PASS, 1.4
+signoff-top-9         top   sign-off      +93.2 ps  0        +1.0 ps  \         0      3,331     SIGNOFF
+                                                                                                 PASS, 888 ps
+release-tile-g1250-1  tile  sign-off      +34.5 ps  0        +9.4 ps  \         0      4,851     release 1.4
+release-tile-5        tile  sign-off      +71.0 ps  0        +9.4 ps  \         0      4,851     release 1.4
+release-top-g1250-1   top   sign-off      +5.2 ps   0        +1.0 ps  \         0      3,331     release 1.4
+release-top-5         top   sign-off      +93.2 ps  0        +1.0 ps  \         0      3,331     release 1.4
+review-tile-17, -18   tile  DRC           \         \        \        \         0      \         more DRC
+                                                                                                 windows
+review-top-17, -18    top   DRC           \         \        \        \         0      \         more DRC
+                                                                                                 windows
 ===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
 
 signoff-tile-1 is the first whole sign-off run of the tile (``make

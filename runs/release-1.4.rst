@@ -62,7 +62,7 @@ On that build, at the record commit, each with its own output folder::
   signoff run signoff/fp_tile_g1250.toml --release --out build/release/fp_tile_g1250: SIGNOFF PASS fp_tile_g1250: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults  (release-tile-g1250-1)
   signoff run signoff/fp_tile.toml --release --out build/release/fp_tile: SIGNOFF PASS fp_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults  (release-tile-5)
   signoff run signoff/fp_top_g1250.toml --release --out build/release/fp_top_g1250: SIGNOFF PASS fp_top_g1250: 30 passed; not applicable: frozen, antenna, rebuilt, faults  (release-top-g1250-1)
-  (the top's release run at 888 ps was still running when this record was written)
+  signoff run signoff/fp_top.toml --release --out build/release/fp_top: SIGNOFF PASS fp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults  (release-top-5)
 
 Release 1.3 stays buildable: a checkout of e5ff316 with this lock copied
 (``rsync -rl --exclude pending``) passes ``signoff lock`` ("pass files: 0
@@ -142,10 +142,33 @@ is 36.95 G updates a second at 1.25 GHz against 33.26 G at 1.125 GHz.
 Hand-off and DRC
 ----------------
 
+``make handoff`` on the same build at commit 5ba43e6 wrote 24 files (two
+more than 1.3: each level's functional constraints at 800 ps,
+``NAME.func_g1250.sdc``, beside ``NAME.func.sdc`` at 888 ps) and a manifest
+naming the commit, the four whole runs and the four release runs, with each
+file's size and SHA-256. It found both GDS files equal to those that the
+whole runs of both grades read, and the tile's abstract and three timing
+models equal to those that both top runs read ("manifest: 24 files,
+complete"). The tile's timing models are written once, from the 800 ps
+constraints; they hold arcs, not a period, and serve both grades.
+
 DRC with seeds not used before (``--only drc --seed S --out
-build/review/NAME-S``): tile seeds 17 and 18 and top seed 17 PASS with 0
-violations. The hand-off and the top's seed 18 were still to run when this
-record was written.
+build/review/NAME-S``), windows listed in ``runs/drc-windows-1.4.txt``:
+
+======================== ============== ============ ===========================
+run                      windows        verdict      markers not judged
+======================== ============== ============ ===========================
+whole and release runs   36 of 104 each PASS, 0      in 12 rules
+review-tile-17           36 of 104      PASS, 0      19,982 in 12 rules
+review-tile-18           36 of 104      PASS, 0      20,121 in 12 rules
+whole and release runs   218 of 1,088   PASS, 0      in 15 rules
+review-top-17            218 of 1,088   PASS, 0      209,517 in 15 rules
+review-top-18            218 of 1,088   PASS, 0      208,408 in 15 rules
+======================== ============== ============ ===========================
+
+Together the tile's six draws reached 70 distinct windows of 104, and the
+top's five (both whole runs, the 1.25 GHz release run, both seeds) 409 of
+1,088. Not checked: the windows that no draw reached.
 
 Still open
 ----------

@@ -57,20 +57,20 @@ hold +0.7 ps, both on the ingress' pin flops.
 Across both levels (``make path-classes`` at 800 ps on those two runs'
 netlists and parasitics):
 
-=========================================== ========== ==========
-class                                        1.3 at 800 1.4 first
-=========================================== ========== ==========
-tile: mapper stages                          -52.6      +35.3
-tile: axial merge to lanes                   -36.9      +26.4
-tile: lanes                                  -47.6      +35.7
-tile: accumulator read-modify-write          -35.6      +48.4
-top: ingress (``vox_in_*`` to pin flops)     -58.7      +4.0
-top: egress (``sum_out_ready``)              -49.2      +6.3
-top: ``vox_in_ready``                        +3.2       +38.2
-flat: worst setup                            -57.9      +2.7
-flat: feeder to tile pins                    -31.1      +71.6
-flat: worst hold                             +10.8      +9.9
-=========================================== ========== ==========
+============================================ =========== ==========
+class                                        1.3 at 800  1.4 first
+============================================ =========== ==========
+tile: mapper stages                          -52.6       +35.3
+tile: axial merge to lanes                   -36.9       +26.4
+tile: lanes                                  -47.6       +35.7
+tile: accumulator read-modify-write          -35.6       +48.4
+top: ingress (``vox_in_*`` to pin flops)     -58.7       +4.0
+top: egress (``sum_out_ready``)              -49.2       +6.3
+top: ``vox_in_ready``                        +3.2        +38.2
+flat: worst setup                            -57.9       +2.7
+flat: feeder to tile pins                    -31.1       +71.6
+flat: worst hold                             +10.8       +9.9
+============================================ =========== ==========
 
 The first build closed every class at 800 ps, so levers 3 (the clock) and 4
 (RTL) were not needed, and the RTL is unchanged but for the ID's minor

@@ -25,8 +25,10 @@ clone of commit d0dc899 with an empty build folder ran `make signoff`
 (both levels built, whole runs of `fp_tile_g1250`, `fp_tile`,
 `fp_top_g1250` and `fp_top`, own checks): SIGNOFF PASS in all four (signoff-tile-g1250-1, signoff-tile-10,
 signoff-top-g1250-1, signoff-top-9), and every own check passed, with flat
-timing at both periods. The release runs of all four configurations were running at this commit
-(runs/release-1.4.rst). The plan and the
+timing at both periods. On that build, at the record commit 5ba43e6, `signoff run --release` gave
+SIGNOFF PASS for all four (release-tile-g1250-1, release-tile-5,
+release-top-g1250-1, release-top-5), `make handoff` wrote its 24 files with a
+complete manifest, and DRC with new seeds (17 and 18 at each level) passed. The plan and the
 shortfall it started from are in the specification (Speed grades), its
 review in `doc/design_review.rst` (S-R1 to S-R5), the attempts in
 `runs/speed-1.4.rst` and the release in `runs/release-1.4.rst`.
@@ -70,7 +72,7 @@ in their records. Each names its run.
 | accumulator report | share of tile area, read-to-write slack per port at 800 ps | 21.5%; +101.6, +103.4, +102.0, +106.9 ps | check-accumulator, clean build 1.4 | 21.7% at 888 ps | clean build 1.3 |
 | coverage | 90% of lines and branches | top 100% and 100%; tile 99.5% and 98.8% | signoff-top-g1250-1, signoff-tile-g1250-1 | the same | signoff-top-8, signoff-tile-9 |
 | mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | signoff-top-g1250-1, signoff-tile-g1250-1 | top 30 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | signoff-top-8, signoff-tile-9 |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels on the windows drawn (whole runs; seeds 17 and 18 in the tile, 17 at the top) | release-1.4 record | pass on the windows drawn | runs/release-1.3.rst |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels on the windows drawn (tile six draws, 70 of 104 windows; top five draws, 409 of 1,088) | release-1.4 record | pass on the windows drawn | runs/release-1.3.rst |
 
 ## Releases
 
@@ -135,7 +137,7 @@ design, passed again in this work.
 - VSS drop at the top is 1.86% of its 2.0% share at 1.25 GHz (VDD 1.53%), at
   the east result SRAMs.
 - The sign-off command's DRC runs the deck on windows it draws (36 of the
-  tile's 104 and 218 of the top's 1,088 in each whole run); the 1.4 layouts were also drawn with seeds 17 and 18 in the tile and 17 at the top, all passing (runs/release-1.4.rst). The other
+  tile's 104 and 218 of the top's 1,088 in each whole run); with the release runs and seeds 17 and 18 at each level, all passing, the draws on the 1.4 layouts reached 70 of the tile's windows and 409 of the top's (runs/release-1.4.rst). The other
   windows were not checked. It leaves out 11 or 12 rules in the tile and 15
   at the top that stock blocks break too. The top's seed 16 on the 1.3
   layouts never finished.
