@@ -42,6 +42,7 @@
       "rtl/top/fp_config_bridge.sv",
       "rtl/top/fp_config_distributor.sv",
       "rtl/top/fp_config_registers.sv",
+      "rtl/top/fp_drain_join.sv",
       "rtl/top/fp_feeder.sv",
       "rtl/top/fp_result_buffers.sv",
       "rtl/top/fp_result_collector.sv",

@@ -284,6 +284,46 @@ equiv-queue: $(QUEUE_EQUIV_DIR)/fp_segment_queue_1_1.sv $(QUEUE_EQUIV_DIR)/bad/f
 	@if $(call queue_equiv,$(QUEUE_EQUIV_DIR)/bad/fp_segment_queue.sv,$(QUEUE_EQUIV_DIR)/bad.log); then echo "equiv-queue: the bad copy proved"; exit 1; \
 	  else grep -m 1 'Of those cells' $(QUEUE_EQUIV_DIR)/bad.log; echo "equiv-queue: the bad copy failed, as it must"; fi
 
+# The drain joins and the collector of release 1.5 against release 1.4's
+# collector, which ORed the eight drain buses itself. The gate side chains
+# the four joins as the top does, and the registers keep their names. Both
+# forms OR the columns of every tile whose valid is high, so the proof needs
+# no assumption that one tile answers at a time. The assertions are left out
+# because the reader lacks $onehot0. The top's single_answer is checked in
+# the simulations instead. The bad copy gives the south tile the north
+# tile's index and must fail.
+TOP_REFERENCE_COMMIT = 5ba43e6
+DRAIN_EQUIV_DIR = $(BUILD)/equiv-drain
+
+$(DRAIN_EQUIV_DIR)/fp_result_collector_1_4.sv: FORCE
+	@mkdir -p $(DRAIN_EQUIV_DIR)
+	@git show $(TOP_REFERENCE_COMMIT):rtl/top/fp_result_collector.sv \
+	  | sed 's/^module fp_result_collector$$/module fp_result_collector_1_4/' > $@.new
+	@grep -q '^module fp_result_collector_1_4$$' $@.new || { echo "equiv-drain: no 1.4 collector in $(TOP_REFERENCE_COMMIT)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(DRAIN_EQUIV_DIR)/bad/fp_drain_join.sv: rtl/top/fp_drain_join.sv
+	@mkdir -p $(dir $@)
+	@sed "s/= TILE_BITS'(SOUTH);/= TILE_BITS'(NORTH);/" $< > $@
+	@! cmp -s $< $@ || { echo "equiv-drain: the bad copy equals the drain join"; exit 1; }
+
+# $(call drain_equiv,JOIN,LOG)
+define drain_equiv
+yosys -q -l $(2) -p 'read_slang rtl/fp_pkg.sv rtl/top/fp_feeder.sv $(DRAIN_EQUIV_DIR)/fp_result_collector_1_4.sv $(1) \
+  rtl/top/fp_result_collector.sv tests/equiv/drain_wrappers.sv --top gold_drain --top gate_drain --ignore-assertions; \
+  proc; opt_clean; async2sync; equiv_make gold_drain gate_drain equiv; hierarchy -top equiv; \
+  equiv_simple -seq 5; equiv_induct -seq 5; equiv_status -assert' > /dev/null 2>&1
+endef
+
+.PHONY: equiv-drain
+equiv-drain: $(DRAIN_EQUIV_DIR)/fp_result_collector_1_4.sv $(DRAIN_EQUIV_DIR)/bad/fp_drain_join.sv
+	@if $(call drain_equiv,rtl/top/fp_drain_join.sv,$(DRAIN_EQUIV_DIR)/proof.log); then grep 'Of those cells' $(DRAIN_EQUIV_DIR)/proof.log; \
+	  else tail -5 $(DRAIN_EQUIV_DIR)/proof.log; echo "equiv-drain: not proved"; exit 1; fi
+	@if $(call drain_equiv,$(DRAIN_EQUIV_DIR)/bad/fp_drain_join.sv,$(DRAIN_EQUIV_DIR)/bad.log); then echo "equiv-drain: the bad copy proved"; exit 1; \
+	  elif grep -q 'Unproven \$$equiv' $(DRAIN_EQUIV_DIR)/bad.log; then grep -m 1 'Of those cells' $(DRAIN_EQUIV_DIR)/bad.log; \
+	    grep -m 1 'Unproven \$$equiv' $(DRAIN_EQUIV_DIR)/bad.log | sed 's/.*: /  unproven: /'; echo "equiv-drain: the bad copy failed, as it must"; \
+	  else tail -5 $(DRAIN_EQUIV_DIR)/bad.log; echo "equiv-drain: the bad copy failed without an unproven cell"; exit 1; fi
+
 # Lockstep bench of the tile against release 1.1's (review finding P-R5).
 # That release's tile folder is taken from git with every module renamed, and
 # tests/tile_diff binds a copy beside each of the top's tiles that compares
@@ -357,6 +397,97 @@ tile-diff-bad: $$(TILE_DIFF_BAD_FILES) $(TILE_DIFF_DESIGNS)
 	  grep '^+\|^TILE DIFF' $(TILE_DIFF_DIR)/bad.log; grep -m 4 '^differs:' $(TILE_DIFF_DIR)/bad.log; \
 	  echo "tile-diff-bad: the bad copy failed on differing cycles, as it must"; \
 	else cat $(TILE_DIFF_DIR)/bad.log; echo "tile-diff-bad: the bad copy failed on something else than differing cycles"; exit 1; fi
+
+# Lockstep bench of the top against release 1.4's. That release's top folder
+# is taken from git with every module renamed, and tests/top_diff binds it
+# beside the bench's top, where it shares the package, rtl/lib and the tile.
+# Every output port is compared in every cycle, valid or not, over the same
+# runs as tile-diff. Two bad copies must fail, one in each clock domain: the
+# sum egress loading its data register while valid is low, and the AHB slave
+# loading its read data on writes.
+TOP_DIFF_DIR = $(BUILD)/top-diff
+TOP_DIFF_SHARED = rtl/tile rtl/lib rtl/fp_pkg.sv
+TOP_DIFF_FILES = $(BENCH_FILES) $(TOP_DIFF_DIR)/fp_top_1_4.sv tests/top_diff/top_shadow.sv
+
+# The 1.4 top takes the current tile, which is only right while the shared
+# folders hold what they held in 1.4, untracked files included.
+$(TOP_DIFF_DIR)/fp_top_1_4.sv: FORCE
+	@git diff --quiet $(TOP_REFERENCE_COMMIT) -- $(TOP_DIFF_SHARED) && [ -z "$$(git ls-files --others -- $(TOP_DIFF_SHARED))" ] \
+	  || { echo "top-diff: $(TOP_DIFF_SHARED) differ from $(TOP_REFERENCE_COMMIT), whose top would share them"; \
+	    git diff --stat $(TOP_REFERENCE_COMMIT) -- $(TOP_DIFF_SHARED); git ls-files --others -- $(TOP_DIFF_SHARED); exit 1; }
+	@mkdir -p $(TOP_DIFF_DIR)
+	@for file in $$(git ls-tree --name-only $(TOP_REFERENCE_COMMIT) rtl/top/ | grep '\.sv$$'); do \
+	  git show $(TOP_REFERENCE_COMMIT):$$file; done > $@.source
+	@modules=$$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' $@.source | paste -sd '|'); \
+	  sed -E "s/\<($$modules)\>/\1_1_4/g" $@.source > $@.new; rm $@.source
+	@grep -q '^module fp_top_1_4$$' $@.new && ! grep '^module ' $@.new | grep -v '^module [a-z0-9_]*_1_4\>' \
+	  || { echo "top-diff: no 1.4 top in $(TOP_REFERENCE_COMMIT)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# bad copies, one a clock domain
+$(TOP_DIFF_DIR)/bad/fp_sum_egress.sv: rtl/top/fp_sum_egress.sv
+	@mkdir -p $(dir $@)
+	@sed 's/^    if (pop) begin$$/    if (pop || !out_valid) begin/' $< > $@
+	@! cmp -s $< $@ || { echo "top-diff-bad: the bad copy equals the sum egress"; exit 1; }
+
+$(TOP_DIFF_DIR)/bad/fp_ahb_slave.sv: rtl/top/fp_ahb_slave.sv
+	@mkdir -p $(dir $@)
+	@sed 's/^    if (transfer \&\& !ahb_hwrite) begin$$/    if (transfer) begin/' $< > $@
+	@! cmp -s $< $@ || { echo "top-diff-bad: the bad copy equals the AHB slave"; exit 1; }
+
+# $(call top_diff,FILES,DIR): one line a run, then the verdict. A run passes
+# on the bench's BENCH PASS with one report from the shadow, both domains
+# compared in some cycle and no cycle differing. The cycles that hold 1.5's
+# ID against 1.4's are counted apart.
+TOP_DIFF_REPORT = ^top diff: [0-9]+ core cycles compared, [0-9]+ differing, [0-9]+ words; [0-9]+ fabric cycles compared, [0-9]+ differing, [0-9]+ holding the ID$$
+
+define top_diff
+mkdir -p $(2); status=0; \
+printf '%s\n' $(1) > $(2)/files.f; \
+$(TILE_DIFF_RUNS) > $(2)/runs.txt && [ -s $(2)/runs.txt ] || { echo "top-diff: no runs in $(TILE_DIFF_DESIGNS)"; exit 1; }; \
+while read -r run; do \
+  log=$(2)/$$(echo "$$run" | tr -d + | tr ' =' '_-').log; start=$$SECONDS; code=0; \
+  $(CHECKS_TIMEOUT) $(CHECKS_SIM_RUN) -f $(2)/files.f --top fp_tb $$run +cases=tests/cases < /dev/null > $$log 2>&1 || code=$$?; \
+  bench=$$(grep '^BENCH ' $$log | tail -1) || bench="no verdict"; \
+  read reports core core_differing fabric fabric_differing id words < <(awk '/^top diff/ {reports++} \
+    /$(TOP_DIFF_REPORT)/ {core = $$3; core_differing = $$7; words = $$9; fabric = $$11; fabric_differing = $$15; id = $$17} \
+    END {if (reports != 1) core = fabric = 0; print reports + 0, core + 0, core_differing + 0, fabric + 0, fabric_differing + 0, id + 0, words + 0}' $$log); \
+  [ $$code -eq 0 ] && [ "$$bench" = "BENCH PASS" ] && [ $$core -gt 0 ] && [ $$fabric -gt 0 ] \
+    && [ $$core_differing -eq 0 ] && [ $$fabric_differing -eq 0 ] || status=1; \
+  echo "$$run: $$bench, $$core core cycles ($$core_differing differ), $$fabric fabric cycles ($$fabric_differing differ, $$id hold the ID), $$words words$$([ $$reports -eq 1 ] || echo ", $$reports shadow reports"), exit $$code$$([ $$code -ne 124 ] || echo ' (time-out)'), $$((SECONDS - start)) s"; \
+  grep -h -m 3 '^differs: core' $$log || true; grep -h -m 3 '^differs: fabric' $$log || true; \
+done < $(2)/runs.txt; \
+if [ $$status -eq 0 ]; then echo "TOP DIFF PASS"; else echo "TOP DIFF FAIL, logs in $(2)"; fi; \
+exit $$status
+endef
+
+.PHONY: top-diff top-diff-bad
+top-diff top-diff-bad: CHECKS_THREADS = 4
+
+top-diff: $$(TOP_DIFF_FILES) $(TILE_DIFF_DESIGNS)
+	@$(call top_diff,$(TOP_DIFF_FILES),$(TOP_DIFF_DIR)/current)
+
+# Each bad copy must fail on differing cycles alone, with the bench passing
+# and the shadow reporting both domains in each run, and must differ in its
+# own domain.
+top_diff_bad_files = $(subst rtl/top/$(1).sv,$(TOP_DIFF_DIR)/bad/$(1).sv,$(TOP_DIFF_FILES))
+
+# $(call top_diff_bad,UNIT,DOMAIN)
+define top_diff_bad
+if ( $(call top_diff,$(call top_diff_bad_files,$(1)),$(TOP_DIFF_DIR)/bad/$(1)) ) > $(TOP_DIFF_DIR)/bad/$(1).log 2>&1; then \
+  cat $(TOP_DIFF_DIR)/bad/$(1).log; echo "top-diff-bad: the bad $(1) passed"; status=1; \
+elif grep -q '^differs: $(2) ' $(TOP_DIFF_DIR)/bad/$(1).log && awk '/^\+/ && !/: BENCH PASS, [1-9][0-9]* core cycles .*, [1-9][0-9]* fabric cycles .*, exit 0,/ {other++} \
+  END {exit other > 0}' $(TOP_DIFF_DIR)/bad/$(1).log; then \
+  grep '^+\|^TOP DIFF' $(TOP_DIFF_DIR)/bad/$(1).log; grep -m 3 '^differs: $(2) ' $(TOP_DIFF_DIR)/bad/$(1).log; \
+  echo "top-diff-bad: the bad $(1) failed on differing $(2) cycles, as it must"; \
+else cat $(TOP_DIFF_DIR)/bad/$(1).log; echo "top-diff-bad: the bad $(1) failed on something else than differing $(2) cycles"; status=1; fi;
+endef
+
+top-diff-bad: $$(call top_diff_bad_files,fp_sum_egress) $$(call top_diff_bad_files,fp_ahb_slave) $(TILE_DIFF_DESIGNS)
+	@status=0; \
+	$(call top_diff_bad,fp_sum_egress,core) \
+	$(call top_diff_bad,fp_ahb_slave,fabric) \
+	exit $$status
 
 # Worst slack by class of path (the units a path starts and ends in), at SS
 # for setup and FF for hold in the functional mode, on the sign-off netlists

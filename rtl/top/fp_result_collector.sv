@@ -11,13 +11,14 @@ module fp_result_collector
   input  logic                                      clk,
   input  logic                                      rst_n,
 
-  // tiles
+  // tiles, and the drain bus that joins their columns
   input  logic [TILES-1:0]                          drain_req,
   output logic [TILES-1:0]                          drain_grant,
   output logic [TILES-1:0]                          drain_ready,
-  input  logic [TILES-1:0]                          drain_valid,
-  input  logic [TILES-1:0][COLUMN_BITS-1:0]         drain_column,
-  input  logic [TILES-1:0][WINDOW_ROWS*SUM_BITS-1:0] drain_data,
+  input  logic                                      drain_valid,
+  input  logic [$clog2(TILES)-1:0]                  drain_tile,
+  input  logic [COLUMN_BITS-1:0]                    drain_column,
+  input  logic [WINDOW_ROWS*SUM_BITS-1:0]           drain_data,
 
   // result buffer states
   input  logic [1:0]                                result_claimed,
@@ -54,9 +55,6 @@ module fp_result_collector
   logic                             tile_done;
 
   // column capture
-  logic [TILE_BITS-1:0]             arriving_tile;
-  logic [COLUMN_BITS-1:0]           arriving_column;
-  logic [WINDOW_ROWS*SUM_BITS-1:0]  arriving_data;
   logic                             column_valid;
   logic [TILE_BITS-1:0]             column_tile;
   logic [COLUMN_BITS-1:0]           column_index;
@@ -136,36 +134,24 @@ module fp_result_collector
     );
   end
 
-  // Columns are merged by their own valid bits rather than by the grant,
-  // which has moved on when the last column of a tile returns. Only one tile
-  // answers at a time.
-  always_comb begin
-    arriving_tile = '0;
-    arriving_column = '0;
-    arriving_data = '0;
-    for (int index = 0; index < TILES; index++) begin
-      arriving_tile |= drain_valid[index] ? TILE_BITS'(index) : '0;
-      arriving_column |= drain_valid[index] ? drain_column[index] : '0;
-      arriving_data |= drain_valid[index] ? drain_data[index] : '0;
-    end
-  end
-
-  // column capture
+  // Columns come on the joined drain bus, marked by their tile's own valid
+  // rather than by the grant, which has moved on when the last column of a
+  // tile returns.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       column_valid <= 1'b0;
       second_half <= 1'b0;
     end else begin
-      column_valid <= drain_valid != '0;
+      column_valid <= drain_valid;
       second_half <= column_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (drain_valid != '0) begin
-      column_tile <= arriving_tile;
-      column_index <= arriving_column;
-      column_data <= arriving_data;
+    if (drain_valid) begin
+      column_tile <= drain_tile;
+      column_index <= drain_column;
+      column_data <= drain_data;
     end
   end
 
@@ -202,8 +188,5 @@ module fp_result_collector
   // one word to write a cycle
   single_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(column_valid && second_half));
-
-  single_answer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-    $onehot0(drain_valid));
 
 endmodule

@@ -95,6 +95,10 @@ module fp_top
   logic [TILES-1:0]                            drain_valid;
   logic [TILES-1:0][COLUMN_BITS-1:0]           drain_column;
   logic [TILES-1:0][WINDOW_ROWS*SUM_BITS-1:0]  drain_data;
+  logic [4:0]                                  join_valid;
+  logic [4:0][$clog2(TILES)-1:0]               join_tile;
+  logic [4:0][COLUMN_BITS-1:0]                 join_column;
+  logic [4:0][WINDOW_ROWS*SUM_BITS-1:0]        join_data;
   logic [TILES-1:0]                            stat_busy;
   logic [TILES-1:0]                            stat_saturated;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -457,15 +461,41 @@ module fp_top
   );
 
   // results
+  // drain bus along the spine, joined column by column
+  assign join_valid[0] = 1'b0;
+  assign join_tile[0] = '0;
+  assign join_column[0] = '0;
+  assign join_data[0] = '0;
+
+  for (genvar column = 0; column < 4; column++) begin : g_drain_join
+    fp_drain_join #(
+      .NORTH (column),
+      .SOUTH (column + 4)
+    ) u_drain_join (
+      .west_valid  (join_valid[column]),
+      .west_tile   (join_tile[column]),
+      .west_column (join_column[column]),
+      .west_data   (join_data[column]),
+      .tile_valid  ({drain_valid[column + 4], drain_valid[column]}),
+      .tile_column ({drain_column[column + 4], drain_column[column]}),
+      .tile_data   ({drain_data[column + 4], drain_data[column]}),
+      .east_valid  (join_valid[column + 1]),
+      .east_tile   (join_tile[column + 1]),
+      .east_column (join_column[column + 1]),
+      .east_data   (join_data[column + 1])
+    );
+  end
+
   fp_result_collector u_result_collector (
     .clk                  (clk_core),
     .rst_n                (core_reset_n),
     .drain_req            (drain_req),
     .drain_grant          (drain_grant),
     .drain_ready          (drain_ready),
-    .drain_valid          (drain_valid),
-    .drain_column         (drain_column),
-    .drain_data           (drain_data),
+    .drain_valid          (join_valid[4]),
+    .drain_tile           (join_tile[4]),
+    .drain_column         (join_column[4]),
+    .drain_data           (join_data[4]),
     .result_claimed       (result_claimed),
     .result_claim         (result_claim),
     .result_claim_index   (result_claim_index),
@@ -659,5 +689,9 @@ module fp_top
   // the writer and the broadcast never share a set
   separate_sets: assert property (@(posedge clk_core) disable iff (!core_reset_n || !reset_seen)
     !(slab_read_valid && slab_write_enable != '0 && slab_write_set == slab_read_set));
+
+  // the drain joins rely on one tile answering at a time
+  single_answer: assert property (@(posedge clk_core) disable iff (!core_reset_n || !reset_seen)
+    $onehot0(drain_valid));
 
 endmodule
