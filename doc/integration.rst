@@ -37,7 +37,7 @@ levels). The tile's Liberty models (``fp_tile_ss.lib``, ``_tt``, ``_ff``)
 hold arcs, not a period, and are written once from the 800 ps constraints;
 the top's flow and both grades' top sign-off runs read the same files. The
 shift mode is the same at both grades, 100 MHz on both clocks. The ID
-register reads 0x4650_0140 at both grades: the grade is a test-time
+register reads 0x4650_0150 (release 1.5) at both grades: the grade is a test-time
 binning of the same part, not a register.
 
 Hand-off views

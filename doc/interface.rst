@@ -98,14 +98,15 @@ address                      name    access function
 
 ``CTRL`` reads 0. 0x008 and 0x00C are not decoded.
 
-ID bits (release 1.3 reads 0x4650_0130, release 1.4 0x4650_0140):
+ID bits (release 1.3 reads 0x4650_0130, release 1.4 0x4650_0140, release 1.5
+0x4650_0150):
 
 ===== ============== ==========================================================
 bits  name           value
 ===== ============== ==========================================================
 31:16 CODE           0x4650, the block's code
 15:8  MAJOR          major release, 1
-7:4   MINOR          minor release, 4 (3 in release 1.3)
+7:4   MINOR          minor release, 5 (4 in release 1.4, 3 in release 1.3)
 3:0   METAL          metal revision, 0; a change of the metal layers alone
                      raises it (specification, Identification)
 ===== ============== ==========================================================

@@ -581,7 +581,7 @@ face the spine too::
       +--------+--------+--------+--------+
       | tile 0 | tile 1 | tile 2 | tile 3 |
       +--------+--------+--------+--------+
-      | ingress | slab set A | broadcast | slab set B | collector | results, egress, AHB |
+      | ingress | slab set A | broadcast | slab set B | results | configuration, egress, AHB |
       +--------+--------+--------+--------+
       | tile 4 | tile 5 | tile 6 | tile 7 |   (MX)
       +--------+--------+--------+--------+
@@ -624,16 +624,102 @@ top-spine-66 and top-spine-58). The SRAMs alone need 42 um.
 
 The 256x64 SRAMs (16.72 x 42 um) stand upright in the spine in facing pairs,
 with their pin edges toward a shared logic channel. The slab sets lie on both
-sides of the broadcast root in the middle of the spine, so the broadcast
-reaches the farthest tile in half the die's width. The result buffers
-(16.72 x 21.6 um) are stacked at the east end beside the egress. The voxel
-input pins and their flops sit at the spine's west end.
+sides of the broadcast root. Up to release 1.4 the root stood in the middle
+of the spine, so the broadcast reached the farthest tile in half the die's
+width; from release 1.5 it stands 28 um west of the middle (Spine height in
+release 1.5). The result buffers (16.72 x 21.6 um) are stacked east of set 1,
+with the egress, the AHB slave and the configuration units east of them. The
+voxel input pins and their flops sit at the spine's west end.
 
 Inside a tile the data flow is U-shaped. Run, configuration and drain pins are
 on the spine edge. The queue, the lanes and the accumulator file lie in the
 half next to it, and the mapper with its seed table in the far half. The
 accumulator file is the most congested region, so it gets a padded or
 partially blocked area with the lanes beside it.
+
+Spine height in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 lowers the spine from 77 um toward the 55 um of the first plan,
+with the same function, tile, port budgets and speed grades. Routing set the
+height, so the plan starts from the nets that cross the spine. A vertical cut
+through the spine is crossed by every net with pins on both sides of it,
+because the tiles block M1 to M6 and M7 runs north to south. Over a slab SRAM
+only M6 is free, so a cut through an SRAM is where tracks are fewest. The
+cut report (``flow/report/spine_cut.tcl``) counts the crossing nets at the
+middle of each slab SRAM and at the broadcast root, by the unit that drives
+them (a repair buffer counts for the unit at the start of its chain), and the
+free horizontal tracks of M2, M4 and M6 at the cut, less the router's
+adjustment of 0.10; it also runs a global route and reads the router's own
+capacity and use of the gcell edges along each cut.
+
+On release 1.4's top (the clean rebuild of commit 5ba43e6, after the clock
+tree), the worst cut crossed the second SRAM of set 1 with 1,029 nets:
+
+============================== ===== =========================================
+driver                         nets  what it is
+============================== ===== =========================================
+tiles' drain outputs           414   eight 116-bit buses to the collector, 263
+                                     of them through repair buffers
+result collector               147   its OR of the eight buses
+slab writer                    136   write data and address of set 1
+SRAM read data                 128   two SRAMs' data toward the root
+broadcast                      106   rows toward the feeder groups
+configuration bus, distributor 63    the shared bus to the tiles
+others                         35
+============================== ===== =========================================
+
+At that cut the spine offers 2,335 tracks at 77 um; by the same count it
+offers 1,756 at 66 um, 1,344 at 58 um and 1,189 at 55 um. The view table,
+which crossed with 315 nets in release 1.1, lay east of the slab sets in
+1.4 and crossed with none. Release 1.4 routed clean at 44% of the tracks
+(1,029 of 2,335), so 55 um needs the worst cut below about 520 nets, and 58 um
+below about 590.
+
+The changes, with the nets that each removes at the worst cut:
+
+1. The drain buses are joined near the tiles (RTL, Top). The collector grants
+   one tile at a time, so each column's two tiles are gated by their valids
+   and ORed onto one 119-bit bus that runs east to the collector. This removes
+   about 560 nets and leaves 119, and the repair buffers of the eight long
+   buses go with them.
+2. The view table stays as it is in the RTL, but it must stay compact. With
+   the drain joined and the spine at 55 um, the table and the distributor
+   spread over set 1 and crossed its cuts with 200 to 300 nets (global route,
+   run top-area-1.5-b55). The egress zone east of the result SRAMs was 39.5 um
+   long and the ingress zone at the west end 56.4 um, mostly empty. The sets
+   now start 28 um from the west edge, so the egress zone grows to 67 um,
+   and the configuration units, the AHB slave and the egress are held east of
+   the result SRAMs during global placement.
+3. The SRAMs' read data (128 nets at two cuts of each set) and the broadcast's
+   rows stay as they are: with 1 and 2 in place the worst cut is within the
+   tracks at 55 um. Muxing each pair's read data in its channel would save 64
+   nets at those cuts, and is the next step if needed.
+4. Repair buffers are not a cause of their own. They fall with the long nets.
+
+The broadcast root is no longer at the die's middle but 28 um west of it, so
+its rows reach the east tiles over 28 um more wire; the feeder paths had
+88 ps of slack at 800 ps in 1.4.
+
+The spine becomes 55.08 um (204 rows) and the die 330.43 x 297.54 um
+(98,315 um2), an aspect of 1.11. Channels stay at 11.35 um, the tiles keep
+their outline and orientation, and the pins stay on the spine's west and east
+ends, between 2 um from each tile edge: the west edge carries 152 pins in
+51 um, of which 30 um are used at the pin spacing. The power grid keeps its
+straps and pitches. The die is 22 um lower, so the 50 um bump checkerboard
+still has 7 x 6 bumps, and the power per area rises by 7%. The static drop
+at the top was 1.53% on VDD and 1.85% on VSS at 1.25 GHz, at the result
+SRAMs; they now stand 67 um from the east end instead of 39.5 um, and the
+drop there is expected to stay under the 2.0% share. If VSS goes
+over 1.9%, the result SRAMs' own M6 straps and the M7 straps over them are
+where the grid is strengthened.
+
+The clock tree serves the same sinks. The spine is 22 um lower and the view
+table no longer spreads over set 1, so the tree's insertion at the top
+(about 430 ps in 1.4) should not grow. The ingress pin flops' window at
+1.25 GHz (+5.2 ps setup at SS, +1.0 ps hold at FF in 1.4) is set by the
+clock derate on that insertion and the hold floor, so it stays thin, and it
+is judged on each attempt.
 
 Tiles route on M1 to M6 and put their supply pins on M6. The top routes
 signals on M1 to M7 and carries power on M7 to M9. The static IR limit of 3%
@@ -729,8 +815,8 @@ Identification
 From release 1.3 the register ``ID`` at 0x010 tells software which release of
 the block it talks to (interface, Registers). Bits 31:16 hold the block's code
 0x4650, bits 15:8 the major release, bits 7:4 the minor release and bits 3:0
-the metal revision; release 1.3 reads 0x4650_0130 and release 1.4
-0x4650_0140.
+the metal revision; release 1.3 reads 0x4650_0130, release 1.4 0x4650_0140
+and release 1.5 0x4650_0150.
 
 Each bit of bits 15:0 comes from a module of its own, ``fp_id_tie``, which
 holds one constant. Synthesis keeps that module with the ports of its text,

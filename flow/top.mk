@@ -6,6 +6,8 @@ top_RTL = rtl/fp_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/t
 top_SDC = flow/constraints/fp_top.func.sdc
 # each ID bit a tie cell of its own (specification, Identification)
 top_KEEP_PORT_MODULES = fp_id_tie
+# each column's drain join stays beside its tiles (specification, Floorplan)
+top_KEEP_MODULES = fp_drain_join
 
 # threshold voltages: synthesis maps to LVT and RVT, layout's repair may
 # also take SLVT, on the cones that need it (specification, Speed grades)
@@ -23,19 +25,26 @@ top_INPUTS = $(TOP_MACRO_LEFS) $(TOP_TILE_VIEWS)/fp_tile_ss.lib $(TOP_TILE_VIEWS
 top_GDS = $(BUILD)/fp_tile/6_final.gds
 top_EMPTY_CELLS = fakeram*
 
-top_SETTINGS = TILE_CHANNEL SPINE_HEIGHT SRAM_CHANNEL ROOT_WIDTH MACRO_HALO \
-  PLACE_DENSITY CTS_BUFFERS CTS_ROOT HOLD_MARGIN SETUP_MARGIN \
+top_SETTINGS = TILE_CHANNEL SPINE_HEIGHT SRAM_CHANNEL ROOT_WIDTH INGRESS_WIDTH MACRO_HALO \
+  EAST_UNITS PLACE_DENSITY CTS_BUFFERS CTS_ROOT HOLD_MARGIN SETUP_MARGIN \
   ROUTING_ADJUSTMENT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER SPARE_CLUSTERS SPARE_SEEDS SPARE_DOUBLE
 
 # floorplan
 top_TILE_CHANNEL = 12
-top_SPINE_HEIGHT = 77
+top_SPINE_HEIGHT = 55
 top_SRAM_CHANNEL = 17
 top_ROOT_WIDTH = 17
+# The ingress zone at the west end holds the voxel input and the slab
+# writer; the rest of the spine's length goes to the egress zone at the east
+# end, where the view table sits (specification, Floorplan).
+top_INGRESS_WIDTH = 28
 top_MACRO_HALO = 1
 
 # placement
 top_PLACE_DENSITY = 0.55
+# units held east of the result SRAMs for global placement
+top_EAST_UNITS = u_config_registers/* u_config_distributor/* u_config_bridge/* u_ahb_slave/* \
+  u_sum_egress/* u_result_buffers/*
 
 # spare cells (specification, Spare cells): 16 clusters of 11 in the spine,
 # one cell of each kind, the first at the units that a fix is most likely to
@@ -49,7 +58,7 @@ top_SPARE_SEEDS = u_ahb_slave/* u_config_registers/* u_sequencer/* u_config_brid
 top_CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 top_CTS_ROOT = BUFx12_ASAP7_75t_R
 top_HOLD_MARGIN = 10
-top_SETUP_MARGIN = 5
+top_SETUP_MARGIN = 15
 
 # routing: signals on M2 to M7, power above
 top_ROUTING_ADJUSTMENT = 0.1

@@ -84,8 +84,8 @@ output_ns = [0.0, 1.0]
 # straps under each 16 um pad, written by the top's floorplan and copied here
 # by flow/top/power_sources.py (make top-power-sources)
 [power]
-sources.VDD = [["M9", 19.500, 29.507], ["M9", 19.500, 34.840], ["M9", 19.500, 40.173], ["M9", 14.500, 29.507], ["M9", 14.500, 34.840], ["M9", 14.500, 40.173], ["M9", 9.500, 29.507], ["M9", 9.500, 34.840], ["M9", 9.500, 40.173], ["M9", 19.500, 129.507], ["M9", 19.500, 134.840], ["M9", 19.500, 140.173], ["M9", 14.500, 129.507], ["M9", 14.500, 134.840], ["M9", 14.500, 140.173], ["M9", 9.500, 129.507], ["M9", 9.500, 134.840], ["M9", 9.500, 140.173], ["M9", 19.500, 229.507], ["M9", 19.500, 234.840], ["M9", 19.500, 240.173], ["M9", 14.500, 229.507], ["M9", 14.500, 234.840], ["M9", 14.500, 240.173], ["M9", 9.500, 229.507], ["M9", 9.500, 234.840], ["M9", 9.500, 240.173], ["M9", 69.500, 79.507], ["M9", 69.500, 84.840], ["M9", 69.500, 90.173], ["M9", 64.500, 79.507], ["M9", 64.500, 84.840], ["M9", 64.500, 90.173], ["M9", 59.500, 79.507], ["M9", 59.500, 84.840], ["M9", 59.500, 90.173], ["M9", 69.500, 179.507], ["M9", 69.500, 184.840], ["M9", 69.500, 190.173], ["M9", 64.500, 179.507], ["M9", 64.500, 184.840], ["M9", 64.500, 190.173], ["M9", 59.500, 179.507], ["M9", 59.500, 184.840], ["M9", 59.500, 190.173], ["M9", 69.500, 279.507], ["M9", 69.500, 284.840], ["M9", 69.500, 290.173], ["M9", 64.500, 279.507], ["M9", 64.500, 284.840], ["M9", 64.500, 290.173], ["M9", 59.500, 279.507], ["M9", 59.500, 284.840], ["M9", 59.500, 290.173], ["M9", 119.500, 29.507], ["M9", 119.500, 34.840], ["M9", 119.500, 40.173], ["M9", 114.500, 29.507], ["M9", 114.500, 34.840], ["M9", 114.500, 40.173], ["M9", 109.500, 29.507], ["M9", 109.500, 34.840], ["M9", 109.500, 40.173], ["M9", 119.500, 129.507], ["M9", 119.500, 134.840], ["M9", 119.500, 140.173], ["M9", 114.500, 129.507], ["M9", 114.500, 134.840], ["M9", 114.500, 140.173], ["M9", 109.500, 129.507], ["M9", 109.500, 134.840], ["M9", 109.500, 140.173], ["M9", 119.500, 229.507], ["M9", 119.500, 234.840], ["M9", 119.500, 240.173], ["M9", 114.500, 229.507], ["M9", 114.500, 234.840], ["M9", 114.500, 240.173], ["M9", 109.500, 229.507], ["M9", 109.500, 234.840], ["M9", 109.500, 240.173], ["M9", 169.500, 79.507], ["M9", 169.500, 84.840], ["M9", 169.500, 90.173], ["M9", 164.500, 79.507], ["M9", 164.500, 84.840], ["M9", 164.500, 90.173], ["M9", 159.500, 79.507], ["M9", 159.500, 84.840], ["M9", 159.500, 90.173], ["M9", 169.500, 179.507], ["M9", 169.500, 184.840], ["M9", 169.500, 190.173], ["M9", 164.500, 179.507], ["M9", 164.500, 184.840], ["M9", 164.500, 190.173], ["M9", 159.500, 179.507], ["M9", 159.500, 184.840], ["M9", 159.500, 190.173], ["M9", 169.500, 279.507], ["M9", 169.500, 284.840], ["M9", 169.500, 290.173], ["M9", 164.500, 279.507], ["M9", 164.500, 284.840], ["M9", 164.500, 290.173], ["M9", 159.500, 279.507], ["M9", 159.500, 284.840], ["M9", 159.500, 290.173], ["M9", 219.500, 29.507], ["M9", 219.500, 34.840], ["M9", 219.500, 40.173], ["M9", 214.500, 29.507], ["M9", 214.500, 34.840], ["M9", 214.500, 40.173], ["M9", 209.500, 29.507], ["M9", 209.500, 34.840], ["M9", 209.500, 40.173], ["M9", 219.500, 129.507], ["M9", 219.500, 134.840], ["M9", 219.500, 140.173], ["M9", 214.500, 129.507], ["M9", 214.500, 134.840], ["M9", 214.500, 140.173], ["M9", 209.500, 129.507], ["M9", 209.500, 134.840], ["M9", 209.500, 140.173], ["M9", 219.500, 229.507], ["M9", 219.500, 234.840], ["M9", 219.500, 240.173], ["M9", 214.500, 229.507], ["M9", 214.500, 234.840], ["M9", 214.500, 240.173], ["M9", 209.500, 229.507], ["M9", 209.500, 234.840], ["M9", 209.500, 240.173], ["M9", 269.500, 79.507], ["M9", 269.500, 84.840], ["M9", 269.500, 90.173], ["M9", 264.500, 79.507], ["M9", 264.500, 84.840], ["M9", 264.500, 90.173], ["M9", 259.500, 79.507], ["M9", 259.500, 84.840], ["M9", 259.500, 90.173], ["M9", 269.500, 179.507], ["M9", 269.500, 184.840], ["M9", 269.500, 190.173], ["M9", 264.500, 179.507], ["M9", 264.500, 184.840], ["M9", 264.500, 190.173], ["M9", 259.500, 179.507], ["M9", 259.500, 184.840], ["M9", 259.500, 190.173], ["M9", 269.500, 279.507], ["M9", 269.500, 284.840], ["M9", 269.500, 290.173], ["M9", 264.500, 279.507], ["M9", 264.500, 284.840], ["M9", 264.500, 290.173], ["M9", 259.500, 279.507], ["M9", 259.500, 284.840], ["M9", 259.500, 290.173], ["M9", 319.500, 29.507], ["M9", 319.500, 34.840], ["M9", 319.500, 40.173], ["M9", 314.500, 29.507], ["M9", 314.500, 34.840], ["M9", 314.500, 40.173], ["M9", 309.500, 29.507], ["M9", 309.500, 34.840], ["M9", 309.500, 40.173], ["M9", 319.500, 129.507], ["M9", 319.500, 134.840], ["M9", 319.500, 140.173], ["M9", 314.500, 129.507], ["M9", 314.500, 134.840], ["M9", 314.500, 140.173], ["M9", 309.500, 129.507], ["M9", 309.500, 134.840], ["M9", 309.500, 140.173], ["M9", 319.500, 229.507], ["M9", 319.500, 234.840], ["M9", 319.500, 240.173], ["M9", 314.500, 229.507], ["M9", 314.500, 234.840], ["M9", 314.500, 240.173], ["M9", 309.500, 229.507], ["M9", 309.500, 234.840], ["M9", 309.500, 240.173]]
-sources.VSS = [["M9", 22.000, 79.507], ["M9", 22.000, 84.840], ["M9", 22.000, 90.173], ["M9", 17.000, 79.507], ["M9", 17.000, 84.840], ["M9", 17.000, 90.173], ["M9", 12.000, 79.507], ["M9", 12.000, 84.840], ["M9", 12.000, 90.173], ["M9", 22.000, 179.507], ["M9", 22.000, 184.840], ["M9", 22.000, 190.173], ["M9", 17.000, 179.507], ["M9", 17.000, 184.840], ["M9", 17.000, 190.173], ["M9", 12.000, 179.507], ["M9", 12.000, 184.840], ["M9", 12.000, 190.173], ["M9", 22.000, 279.507], ["M9", 22.000, 284.840], ["M9", 22.000, 290.173], ["M9", 17.000, 279.507], ["M9", 17.000, 284.840], ["M9", 17.000, 290.173], ["M9", 12.000, 279.507], ["M9", 12.000, 284.840], ["M9", 12.000, 290.173], ["M9", 72.000, 29.507], ["M9", 72.000, 34.840], ["M9", 72.000, 40.173], ["M9", 67.000, 29.507], ["M9", 67.000, 34.840], ["M9", 67.000, 40.173], ["M9", 62.000, 29.507], ["M9", 62.000, 34.840], ["M9", 62.000, 40.173], ["M9", 72.000, 129.507], ["M9", 72.000, 134.840], ["M9", 72.000, 140.173], ["M9", 67.000, 129.507], ["M9", 67.000, 134.840], ["M9", 67.000, 140.173], ["M9", 62.000, 129.507], ["M9", 62.000, 134.840], ["M9", 62.000, 140.173], ["M9", 72.000, 229.507], ["M9", 72.000, 234.840], ["M9", 72.000, 240.173], ["M9", 67.000, 229.507], ["M9", 67.000, 234.840], ["M9", 67.000, 240.173], ["M9", 62.000, 229.507], ["M9", 62.000, 234.840], ["M9", 62.000, 240.173], ["M9", 122.000, 79.507], ["M9", 122.000, 84.840], ["M9", 122.000, 90.173], ["M9", 117.000, 79.507], ["M9", 117.000, 84.840], ["M9", 117.000, 90.173], ["M9", 112.000, 79.507], ["M9", 112.000, 84.840], ["M9", 112.000, 90.173], ["M9", 122.000, 179.507], ["M9", 122.000, 184.840], ["M9", 122.000, 190.173], ["M9", 117.000, 179.507], ["M9", 117.000, 184.840], ["M9", 117.000, 190.173], ["M9", 112.000, 179.507], ["M9", 112.000, 184.840], ["M9", 112.000, 190.173], ["M9", 122.000, 279.507], ["M9", 122.000, 284.840], ["M9", 122.000, 290.173], ["M9", 117.000, 279.507], ["M9", 117.000, 284.840], ["M9", 117.000, 290.173], ["M9", 112.000, 279.507], ["M9", 112.000, 284.840], ["M9", 112.000, 290.173], ["M9", 172.000, 29.507], ["M9", 172.000, 34.840], ["M9", 172.000, 40.173], ["M9", 167.000, 29.507], ["M9", 167.000, 34.840], ["M9", 167.000, 40.173], ["M9", 162.000, 29.507], ["M9", 162.000, 34.840], ["M9", 162.000, 40.173], ["M9", 172.000, 129.507], ["M9", 172.000, 134.840], ["M9", 172.000, 140.173], ["M9", 167.000, 129.507], ["M9", 167.000, 134.840], ["M9", 167.000, 140.173], ["M9", 162.000, 129.507], ["M9", 162.000, 134.840], ["M9", 162.000, 140.173], ["M9", 172.000, 229.507], ["M9", 172.000, 234.840], ["M9", 172.000, 240.173], ["M9", 167.000, 229.507], ["M9", 167.000, 234.840], ["M9", 167.000, 240.173], ["M9", 162.000, 229.507], ["M9", 162.000, 234.840], ["M9", 162.000, 240.173], ["M9", 222.000, 79.507], ["M9", 222.000, 84.840], ["M9", 222.000, 90.173], ["M9", 217.000, 79.507], ["M9", 217.000, 84.840], ["M9", 217.000, 90.173], ["M9", 212.000, 79.507], ["M9", 212.000, 84.840], ["M9", 212.000, 90.173], ["M9", 222.000, 179.507], ["M9", 222.000, 184.840], ["M9", 222.000, 190.173], ["M9", 217.000, 179.507], ["M9", 217.000, 184.840], ["M9", 217.000, 190.173], ["M9", 212.000, 179.507], ["M9", 212.000, 184.840], ["M9", 212.000, 190.173], ["M9", 222.000, 279.507], ["M9", 222.000, 284.840], ["M9", 222.000, 290.173], ["M9", 217.000, 279.507], ["M9", 217.000, 284.840], ["M9", 217.000, 290.173], ["M9", 212.000, 279.507], ["M9", 212.000, 284.840], ["M9", 212.000, 290.173], ["M9", 272.000, 29.507], ["M9", 272.000, 34.840], ["M9", 272.000, 40.173], ["M9", 267.000, 29.507], ["M9", 267.000, 34.840], ["M9", 267.000, 40.173], ["M9", 262.000, 29.507], ["M9", 262.000, 34.840], ["M9", 262.000, 40.173], ["M9", 272.000, 129.507], ["M9", 272.000, 134.840], ["M9", 272.000, 140.173], ["M9", 267.000, 129.507], ["M9", 267.000, 134.840], ["M9", 267.000, 140.173], ["M9", 262.000, 129.507], ["M9", 262.000, 134.840], ["M9", 262.000, 140.173], ["M9", 272.000, 229.507], ["M9", 272.000, 234.840], ["M9", 272.000, 240.173], ["M9", 267.000, 229.507], ["M9", 267.000, 234.840], ["M9", 267.000, 240.173], ["M9", 262.000, 229.507], ["M9", 262.000, 234.840], ["M9", 262.000, 240.173], ["M9", 322.000, 79.507], ["M9", 322.000, 84.840], ["M9", 322.000, 90.173], ["M9", 317.000, 79.507], ["M9", 317.000, 84.840], ["M9", 317.000, 90.173], ["M9", 312.000, 79.507], ["M9", 312.000, 84.840], ["M9", 312.000, 90.173], ["M9", 322.000, 179.507], ["M9", 322.000, 184.840], ["M9", 322.000, 190.173], ["M9", 317.000, 179.507], ["M9", 317.000, 184.840], ["M9", 317.000, 190.173], ["M9", 312.000, 179.507], ["M9", 312.000, 184.840], ["M9", 312.000, 190.173], ["M9", 322.000, 279.507], ["M9", 322.000, 284.840], ["M9", 322.000, 290.173], ["M9", 317.000, 279.507], ["M9", 317.000, 284.840], ["M9", 317.000, 290.173], ["M9", 312.000, 279.507], ["M9", 312.000, 284.840], ["M9", 312.000, 290.173]]
+sources.VDD = [["M9", 19.500, 18.437], ["M9", 19.500, 23.770], ["M9", 19.500, 29.103], ["M9", 14.500, 18.437], ["M9", 14.500, 23.770], ["M9", 14.500, 29.103], ["M9", 9.500, 18.437], ["M9", 9.500, 23.770], ["M9", 9.500, 29.103], ["M9", 19.500, 118.437], ["M9", 19.500, 123.770], ["M9", 19.500, 129.103], ["M9", 14.500, 118.437], ["M9", 14.500, 123.770], ["M9", 14.500, 129.103], ["M9", 9.500, 118.437], ["M9", 9.500, 123.770], ["M9", 9.500, 129.103], ["M9", 19.500, 218.437], ["M9", 19.500, 223.770], ["M9", 19.500, 229.103], ["M9", 14.500, 218.437], ["M9", 14.500, 223.770], ["M9", 14.500, 229.103], ["M9", 9.500, 218.437], ["M9", 9.500, 223.770], ["M9", 9.500, 229.103], ["M9", 69.500, 68.437], ["M9", 69.500, 73.770], ["M9", 69.500, 79.103], ["M9", 64.500, 68.437], ["M9", 64.500, 73.770], ["M9", 64.500, 79.103], ["M9", 59.500, 68.437], ["M9", 59.500, 73.770], ["M9", 59.500, 79.103], ["M9", 69.500, 168.437], ["M9", 69.500, 173.770], ["M9", 69.500, 179.103], ["M9", 64.500, 168.437], ["M9", 64.500, 173.770], ["M9", 64.500, 179.103], ["M9", 59.500, 168.437], ["M9", 59.500, 173.770], ["M9", 59.500, 179.103], ["M9", 69.500, 268.437], ["M9", 69.500, 273.770], ["M9", 69.500, 279.103], ["M9", 64.500, 268.437], ["M9", 64.500, 273.770], ["M9", 64.500, 279.103], ["M9", 59.500, 268.437], ["M9", 59.500, 273.770], ["M9", 59.500, 279.103], ["M9", 119.500, 18.437], ["M9", 119.500, 23.770], ["M9", 119.500, 29.103], ["M9", 114.500, 18.437], ["M9", 114.500, 23.770], ["M9", 114.500, 29.103], ["M9", 109.500, 18.437], ["M9", 109.500, 23.770], ["M9", 109.500, 29.103], ["M9", 119.500, 118.437], ["M9", 119.500, 123.770], ["M9", 119.500, 129.103], ["M9", 114.500, 118.437], ["M9", 114.500, 123.770], ["M9", 114.500, 129.103], ["M9", 109.500, 118.437], ["M9", 109.500, 123.770], ["M9", 109.500, 129.103], ["M9", 119.500, 218.437], ["M9", 119.500, 223.770], ["M9", 119.500, 229.103], ["M9", 114.500, 218.437], ["M9", 114.500, 223.770], ["M9", 114.500, 229.103], ["M9", 109.500, 218.437], ["M9", 109.500, 223.770], ["M9", 109.500, 229.103], ["M9", 169.500, 68.437], ["M9", 169.500, 73.770], ["M9", 169.500, 79.103], ["M9", 164.500, 68.437], ["M9", 164.500, 73.770], ["M9", 164.500, 79.103], ["M9", 159.500, 68.437], ["M9", 159.500, 73.770], ["M9", 159.500, 79.103], ["M9", 169.500, 168.437], ["M9", 169.500, 173.770], ["M9", 169.500, 179.103], ["M9", 164.500, 168.437], ["M9", 164.500, 173.770], ["M9", 164.500, 179.103], ["M9", 159.500, 168.437], ["M9", 159.500, 173.770], ["M9", 159.500, 179.103], ["M9", 169.500, 268.437], ["M9", 169.500, 273.770], ["M9", 169.500, 279.103], ["M9", 164.500, 268.437], ["M9", 164.500, 273.770], ["M9", 164.500, 279.103], ["M9", 159.500, 268.437], ["M9", 159.500, 273.770], ["M9", 159.500, 279.103], ["M9", 219.500, 18.437], ["M9", 219.500, 23.770], ["M9", 219.500, 29.103], ["M9", 214.500, 18.437], ["M9", 214.500, 23.770], ["M9", 214.500, 29.103], ["M9", 209.500, 18.437], ["M9", 209.500, 23.770], ["M9", 209.500, 29.103], ["M9", 219.500, 118.437], ["M9", 219.500, 123.770], ["M9", 219.500, 129.103], ["M9", 214.500, 118.437], ["M9", 214.500, 123.770], ["M9", 214.500, 129.103], ["M9", 209.500, 118.437], ["M9", 209.500, 123.770], ["M9", 209.500, 129.103], ["M9", 219.500, 218.437], ["M9", 219.500, 223.770], ["M9", 219.500, 229.103], ["M9", 214.500, 218.437], ["M9", 214.500, 223.770], ["M9", 214.500, 229.103], ["M9", 209.500, 218.437], ["M9", 209.500, 223.770], ["M9", 209.500, 229.103], ["M9", 269.500, 68.437], ["M9", 269.500, 73.770], ["M9", 269.500, 79.103], ["M9", 264.500, 68.437], ["M9", 264.500, 73.770], ["M9", 264.500, 79.103], ["M9", 259.500, 68.437], ["M9", 259.500, 73.770], ["M9", 259.500, 79.103], ["M9", 269.500, 168.437], ["M9", 269.500, 173.770], ["M9", 269.500, 179.103], ["M9", 264.500, 168.437], ["M9", 264.500, 173.770], ["M9", 264.500, 179.103], ["M9", 259.500, 168.437], ["M9", 259.500, 173.770], ["M9", 259.500, 179.103], ["M9", 269.500, 268.437], ["M9", 269.500, 273.770], ["M9", 269.500, 279.103], ["M9", 264.500, 268.437], ["M9", 264.500, 273.770], ["M9", 264.500, 279.103], ["M9", 259.500, 268.437], ["M9", 259.500, 273.770], ["M9", 259.500, 279.103], ["M9", 319.500, 18.437], ["M9", 319.500, 23.770], ["M9", 319.500, 29.103], ["M9", 314.500, 18.437], ["M9", 314.500, 23.770], ["M9", 314.500, 29.103], ["M9", 309.500, 18.437], ["M9", 309.500, 23.770], ["M9", 309.500, 29.103], ["M9", 319.500, 118.437], ["M9", 319.500, 123.770], ["M9", 319.500, 129.103], ["M9", 314.500, 118.437], ["M9", 314.500, 123.770], ["M9", 314.500, 129.103], ["M9", 309.500, 118.437], ["M9", 309.500, 123.770], ["M9", 309.500, 129.103], ["M9", 319.500, 218.437], ["M9", 319.500, 223.770], ["M9", 319.500, 229.103], ["M9", 314.500, 218.437], ["M9", 314.500, 223.770], ["M9", 314.500, 229.103], ["M9", 309.500, 218.437], ["M9", 309.500, 223.770], ["M9", 309.500, 229.103]]
+sources.VSS = [["M9", 22.000, 68.437], ["M9", 22.000, 73.770], ["M9", 22.000, 79.103], ["M9", 17.000, 68.437], ["M9", 17.000, 73.770], ["M9", 17.000, 79.103], ["M9", 12.000, 68.437], ["M9", 12.000, 73.770], ["M9", 12.000, 79.103], ["M9", 22.000, 168.437], ["M9", 22.000, 173.770], ["M9", 22.000, 179.103], ["M9", 17.000, 168.437], ["M9", 17.000, 173.770], ["M9", 17.000, 179.103], ["M9", 12.000, 168.437], ["M9", 12.000, 173.770], ["M9", 12.000, 179.103], ["M9", 22.000, 268.437], ["M9", 22.000, 273.770], ["M9", 22.000, 279.103], ["M9", 17.000, 268.437], ["M9", 17.000, 273.770], ["M9", 17.000, 279.103], ["M9", 12.000, 268.437], ["M9", 12.000, 273.770], ["M9", 12.000, 279.103], ["M9", 72.000, 18.437], ["M9", 72.000, 23.770], ["M9", 72.000, 29.103], ["M9", 67.000, 18.437], ["M9", 67.000, 23.770], ["M9", 67.000, 29.103], ["M9", 62.000, 18.437], ["M9", 62.000, 23.770], ["M9", 62.000, 29.103], ["M9", 72.000, 118.437], ["M9", 72.000, 123.770], ["M9", 72.000, 129.103], ["M9", 67.000, 118.437], ["M9", 67.000, 123.770], ["M9", 67.000, 129.103], ["M9", 62.000, 118.437], ["M9", 62.000, 123.770], ["M9", 62.000, 129.103], ["M9", 72.000, 218.437], ["M9", 72.000, 223.770], ["M9", 72.000, 229.103], ["M9", 67.000, 218.437], ["M9", 67.000, 223.770], ["M9", 67.000, 229.103], ["M9", 62.000, 218.437], ["M9", 62.000, 223.770], ["M9", 62.000, 229.103], ["M9", 122.000, 68.437], ["M9", 122.000, 73.770], ["M9", 122.000, 79.103], ["M9", 117.000, 68.437], ["M9", 117.000, 73.770], ["M9", 117.000, 79.103], ["M9", 112.000, 68.437], ["M9", 112.000, 73.770], ["M9", 112.000, 79.103], ["M9", 122.000, 168.437], ["M9", 122.000, 173.770], ["M9", 122.000, 179.103], ["M9", 117.000, 168.437], ["M9", 117.000, 173.770], ["M9", 117.000, 179.103], ["M9", 112.000, 168.437], ["M9", 112.000, 173.770], ["M9", 112.000, 179.103], ["M9", 122.000, 268.437], ["M9", 122.000, 273.770], ["M9", 122.000, 279.103], ["M9", 117.000, 268.437], ["M9", 117.000, 273.770], ["M9", 117.000, 279.103], ["M9", 112.000, 268.437], ["M9", 112.000, 273.770], ["M9", 112.000, 279.103], ["M9", 172.000, 18.437], ["M9", 172.000, 23.770], ["M9", 172.000, 29.103], ["M9", 167.000, 18.437], ["M9", 167.000, 23.770], ["M9", 167.000, 29.103], ["M9", 162.000, 18.437], ["M9", 162.000, 23.770], ["M9", 162.000, 29.103], ["M9", 172.000, 118.437], ["M9", 172.000, 123.770], ["M9", 172.000, 129.103], ["M9", 167.000, 118.437], ["M9", 167.000, 123.770], ["M9", 167.000, 129.103], ["M9", 162.000, 118.437], ["M9", 162.000, 123.770], ["M9", 162.000, 129.103], ["M9", 172.000, 218.437], ["M9", 172.000, 223.770], ["M9", 172.000, 229.103], ["M9", 167.000, 218.437], ["M9", 167.000, 223.770], ["M9", 167.000, 229.103], ["M9", 162.000, 218.437], ["M9", 162.000, 223.770], ["M9", 162.000, 229.103], ["M9", 222.000, 68.437], ["M9", 222.000, 73.770], ["M9", 222.000, 79.103], ["M9", 217.000, 68.437], ["M9", 217.000, 73.770], ["M9", 217.000, 79.103], ["M9", 212.000, 68.437], ["M9", 212.000, 73.770], ["M9", 212.000, 79.103], ["M9", 222.000, 168.437], ["M9", 222.000, 173.770], ["M9", 222.000, 179.103], ["M9", 217.000, 168.437], ["M9", 217.000, 173.770], ["M9", 217.000, 179.103], ["M9", 212.000, 168.437], ["M9", 212.000, 173.770], ["M9", 212.000, 179.103], ["M9", 222.000, 268.437], ["M9", 222.000, 273.770], ["M9", 222.000, 279.103], ["M9", 217.000, 268.437], ["M9", 217.000, 273.770], ["M9", 217.000, 279.103], ["M9", 212.000, 268.437], ["M9", 212.000, 273.770], ["M9", 212.000, 279.103], ["M9", 272.000, 18.437], ["M9", 272.000, 23.770], ["M9", 272.000, 29.103], ["M9", 267.000, 18.437], ["M9", 267.000, 23.770], ["M9", 267.000, 29.103], ["M9", 262.000, 18.437], ["M9", 262.000, 23.770], ["M9", 262.000, 29.103], ["M9", 272.000, 118.437], ["M9", 272.000, 123.770], ["M9", 272.000, 129.103], ["M9", 267.000, 118.437], ["M9", 267.000, 123.770], ["M9", 267.000, 129.103], ["M9", 262.000, 118.437], ["M9", 262.000, 123.770], ["M9", 262.000, 129.103], ["M9", 272.000, 218.437], ["M9", 272.000, 223.770], ["M9", 272.000, 229.103], ["M9", 267.000, 218.437], ["M9", 267.000, 223.770], ["M9", 267.000, 229.103], ["M9", 262.000, 218.437], ["M9", 262.000, 223.770], ["M9", 262.000, 229.103], ["M9", 322.000, 68.437], ["M9", 322.000, 73.770], ["M9", 322.000, 79.103], ["M9", 317.000, 68.437], ["M9", 317.000, 73.770], ["M9", 317.000, 79.103], ["M9", 312.000, 68.437], ["M9", 312.000, 73.770], ["M9", 312.000, 79.103], ["M9", 322.000, 168.437], ["M9", 322.000, 173.770], ["M9", 322.000, 179.103], ["M9", 317.000, 168.437], ["M9", 317.000, 173.770], ["M9", 317.000, 179.103], ["M9", 312.000, 168.437], ["M9", 312.000, 173.770], ["M9", 312.000, 179.103], ["M9", 322.000, 268.437], ["M9", 322.000, 273.770], ["M9", 322.000, 279.103], ["M9", 317.000, 268.437], ["M9", 317.000, 273.770], ["M9", 317.000, 279.103], ["M9", 312.000, 268.437], ["M9", 312.000, 273.770], ["M9", 312.000, 279.103]]
 
 # AHB-Lite inputs that the slave never needs
 [[allow]]

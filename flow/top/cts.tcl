@@ -94,7 +94,16 @@ report_clock_latency > $::stage_dir/reports/4_cts.latency.rpt
 
 # repair behind the tree
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Hold buffers in SLVT alone. The voxel input's pin flops have a window of a
+# few ps between setup at SS and hold at FF, and an SLVT buffer costs 1.74
+# times its FF delay at SS against 2.10 for RVT (run top-area-1.5-c55, where
+# RVT hold buffers left hold 3 ps short with setup at +6 ps).
+set rvt_lvt_buffers [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}]
+set_dont_use $rvt_lvt_buffers
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_dont_use $rvt_lvt_buffers
+set_dont_use $::env(DONT_USE)
 keep_port_buffers
 detailed_placement
 check_placement

@@ -68,15 +68,15 @@ for {set column 0} {$column < 4} {incr column} {
 
 # slab buffers
 # Each set is two facing pairs: the west SRAM of a pair is mirrored (MY), so
-# both turn their pin edges to the logic channel between them. Set 0 lies west
-# of the broadcast root in the middle of the spine, set 1 east of it.
+# both turn their pin edges to the logic channel between them. Set 0 lies
+# behind the ingress zone, west of the broadcast root, and set 1 east of it;
+# the egress zone takes the rest of the spine's length.
 lassign [master_size fakeram_256x64] slab_width slab_height
 set sram_channel $::env(SRAM_CHANNEL)
 set pair_width [expr {2 * $slab_width + $sram_channel}]
-set middle [expr {$die_width / 2}]
 set set_starts [list \
-  [snap [expr {$middle - $::env(ROOT_WIDTH) / 2 - 2 * $pair_width}] 0.27] \
-  [snap [expr {$middle + $::env(ROOT_WIDTH) / 2}] 0.27]]
+  [snap $::env(INGRESS_WIDTH) 0.27] \
+  [snap [expr {$::env(INGRESS_WIDTH) + 2 * $pair_width + $::env(ROOT_WIDTH)}] 0.27]]
 # SRAM rows on a 0.24 um step keep their M4 pins on track and on the macro grid.
 set slab_y [snap [expr {$spine_low + ($spine_height - $slab_height) / 2}] 0.24]
 set slab_buffers [instances_of fakeram_256x64]

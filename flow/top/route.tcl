@@ -22,7 +22,13 @@ global_route -congestion_report_file $::stage_dir/reports/5_route.congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# hold buffers in SLVT alone, as behind the tree
+set rvt_lvt_buffers [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L}]
+set_dont_use $rvt_lvt_buffers
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+unset_dont_use $rvt_lvt_buffers
+set_dont_use $::env(DONT_USE)
 keep_port_buffers
 detailed_placement
 check_placement
@@ -37,6 +43,9 @@ detailed_route -output_drc $::stage_dir/reports/5_route.drc.rpt -verbose 1
 # 34 ps (the tiles' scan inputs and the SRAMs' data inputs), so the router's
 # own repair on extracted parasitics, with routing of what it changes, runs
 # from the hook.
+set_dont_use $rvt_lvt_buffers
 flow_hook routed
+unset_dont_use $rvt_lvt_buffers
+set_dont_use $::env(DONT_USE)
 
 save_stage

@@ -8,14 +8,17 @@ module fp_drain_join
 #(
   parameter int  NORTH = 0,
   parameter int  SOUTH = 4,
+  parameter bit  FIRST = 1'b0,
   localparam int TILE_BITS = $clog2(TILES),
   localparam int DATA_BITS = WINDOW_ROWS * SUM_BITS
 ) (
-  // bus from the west
+  // bus from the west, unused by the first join
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                        west_valid,
   input  logic [TILE_BITS-1:0]        west_tile,
   input  logic [COLUMN_BITS-1:0]      west_column,
   input  logic [DATA_BITS-1:0]        west_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // the column's tiles, north first
   input  logic [1:0]                  tile_valid,
@@ -34,11 +37,13 @@ module fp_drain_join
   assign tile_index[0] = TILE_BITS'(NORTH);
   assign tile_index[1] = TILE_BITS'(SOUTH);
 
+  // Synthesis keeps each join as a module, so the first one must not take a
+  // tied-off bus: its constants would not be folded away.
   always_comb begin
-    east_valid = west_valid;
-    east_tile = west_tile;
-    east_column = west_column;
-    east_data = west_data;
+    east_valid = FIRST ? 1'b0 : west_valid;
+    east_tile = FIRST ? '0 : west_tile;
+    east_column = FIRST ? '0 : west_column;
+    east_data = FIRST ? '0 : west_data;
     for (int side = 0; side < 2; side++) begin
       east_valid |= tile_valid[side];
       east_tile |= tile_valid[side] ? tile_index[side] : '0;

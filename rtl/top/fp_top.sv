@@ -470,7 +470,8 @@ module fp_top
   for (genvar column = 0; column < 4; column++) begin : g_drain_join
     fp_drain_join #(
       .NORTH (column),
-      .SOUTH (column + 4)
+      .SOUTH (column + 4),
+      .FIRST (column == 0)
     ) u_drain_join (
       .west_valid  (join_valid[column]),
       .west_tile   (join_tile[column]),
