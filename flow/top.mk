@@ -89,3 +89,11 @@ top_LIBS_FF += $(TOP_TILE_VIEWS)/fp_tile_ff.lib $(TOP_SRAM_LIBS)
 top-power-sources: $(BUILD)/fp_top/2_floorplan.odb
 	python3 flow/top/power_sources.py $(BUILD)/fp_top/power_sources.txt signoff/fp_top.layout.toml
 
+
+# the spine of a routed top, for a run record: make top-spine-image RUN=name
+# draws the routed DEF of the level's folder into runs/top-spine-RUN.png
+.PHONY: top-spine-image
+top-spine-image:
+	@test -n "$(RUN)" || { echo "give RUN=name"; exit 1; }
+	env $(top_ENV) QT_QPA_PLATFORM=offscreen INPUT=$(top_DIR)/6_final.def OUTPUT=runs/top-spine-$(RUN).png \
+	  IMAGE_GROUPS='$(top_IMAGE_GROUPS)' IMAGE_AREA=spine IMAGE_PIXELS=900 $(OPENROAD_RUN) flow/common/image.tcl > $(top_DIR)/logs/spine_image.log 2>&1

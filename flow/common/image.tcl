@@ -27,6 +27,28 @@ proc draw {routed} {
     set resolution [expr {$longer / $::env(IMAGE_PIXELS)}]
   }
   file mkdir [file dirname $::env(OUTPUT)]
-  save_image -resolution $resolution $::env(OUTPUT)
+  if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) eq "spine"} {
+    save_image -resolution $resolution -area [spine_area] $::env(OUTPUT)
+  } else {
+    save_image -resolution $resolution $::env(OUTPUT)
+  }
+}
+
+# The top's spine, between the facing edges of the two rows of tiles, with
+# a margin of 3 um
+proc spine_area {} {
+  set block [ord::get_db_block]
+  set scale [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  set low [$die yMin]
+  set high [$die yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fp_tile"} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= $middle} { set low [expr {max($low, [$box yMax])}] }
+    if {[$box yMin] >= $middle} { set high [expr {min($high, [$box yMin])}] }
+  }
+  list [expr {[$die xMin] / $scale}] [expr {$low / $scale - 3}] [expr {[$die xMax] / $scale}] [expr {$high / $scale + 3}]
 }
 gui::show "draw $routed" false
