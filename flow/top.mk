@@ -76,7 +76,7 @@ top_IMAGE_GROUPS = u_voxel_ingress/* u_slab_writer/* u_slab_buffers/* u_broadcas
 top_CHECK_SCRIPT = flow/top/check.tcl
 top_MUTATE_SCRIPT = flow/top/mutate.tcl
 top_CHECK_FAULTS = pin_side::pins chain_break::scan under_tile::keep-outs far_ingress::ingress \
-  none:MAX_LAYER=M8:settings
+  none:MAX_LAYER=M8:settings none:POWER_CONFIG=tests/cases/checks/fp_top_sources_1_4.toml:power
 
 $(eval $(call level_flow,top))
 

@@ -327,5 +327,23 @@ if {[file exists $::env(CHAIN)]} {
   verdict 0 scan "no chain record at $::env(CHAIN)"
 }
 
+# bump points: sign-off's power sources must be the ones that the floorplan
+# wrote for this die
+proc source_lines {path} {
+  set lines {}
+  if {![file exists $path]} { return $lines }
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^sources\.(VDD|VSS) = } $line]} { lappend lines [string trim $line] }
+  }
+  close $file
+  return [lsort $lines]
+}
+set power_config [expr {[info exists ::env(POWER_CONFIG)] ? $::env(POWER_CONFIG) : "signoff/fp_top.layout.toml"}]
+set floorplan_sources [source_lines $::env(LEVEL_DIR)/power_sources.txt]
+set config_sources [source_lines $power_config]
+verdict [expr {[llength $floorplan_sources] == 2 && $floorplan_sources eq $config_sources}] power \
+  "$power_config holds [llength $config_sources] of the floorplan's 2 source lists, equal: [expr {$floorplan_sources eq $config_sources}]"
+
 puts "check: $failures failed"
 exit [expr {$failures ? 1 : 0}]
