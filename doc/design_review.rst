@@ -913,3 +913,80 @@ S-R3   ``check-flat-timing`` runs at both periods, and the release record gives 
 S-R4   The specification gives chain 8 its own row.
 S-R5   Corrected.
 ====== ====================================================================================
+
+Review of the spine at 55 um
+----------------------------
+
+The plan of release 1.5 (specification, Floorplan, Spine height in release
+1.5), the changed RTL's interfaces, the floorplan and placement scripts, the
+cut report and the lockstep and proof targets were reviewed against the
+specification, the interface and release 1.4's reports. The review read the
+cut reports of release 1.4's top and of the 55 um attempt c55, and c55's
+stages up to the routed layout. It ran neither the flow nor sign-off, and no
+timing session of its own. The first routes of the attempts had run by
+then; the whole sign-off runs had not.
+
+====== ====================================================== ========= ============================================ =========================================
+id     failing case                                           severity  fix                                          covered by
+====== ====================================================== ========= ============================================ =========================================
+A-R1   The drain path fails at 800 ps through the four joins: major     Judge the drain class on every attempt;      the flow's final slack and sign-off
+       ``u_tile_4/drain_valid`` leaves at 558.6 ps and                  let repair size the joins up, or drop the    slack of each attempt; ``make
+       reaches ``u_result_collector/column_data[15]`` at                joins' hierarchy.                            path-classes`` on the whole runs
+       1,146.4 ps against 1,145.3 ps (c55's final). Each
+       kept join drives the next 85 um span with an AO221x1,
+       and the class had +87.9 ps in 1.4.
+A-R2   The cut report names the wrong worst cut: it ranks by  major     Rank by nets over tracks and print the       the report on c55 names set 0's fourth
+       nets alone, and on c55 names the broadcast root (691             share.                                       SRAM
+       nets against 2,823 tracks, 24%) where set 0's fourth
+       SRAM carries 666 against 1,202 (55%).
+A-R3   The plan's own count does not support 55 um:           minor     Restate the plan with the measured counts    the attempts' record
+       1,029 - 561 + 119 = 587 nets, above its rule of about            and the routes; the joined bus is 119 bits
+       520. The joined bus is not 119 bits at every cut:                only east of the last join.
+       join 3 sits 31.6 um west of its tiles, and 222 tile
+       outputs cross x = 238.32.
+A-R4   The "router capacity" line is the raw track count      minor     Print what the router finds free after       the report on c55: 415 free at the
+       (3,449 at every c55 cut, the root included); blockages           wires and blockages.                         fullest cut
+       count as use, so the router's headroom at the fullest
+       cut is 400 tracks (88% used), not 536.
+A-R5   Sign-off's power sources are release 1.4's: bump rows  major     Write them from the 55 um floorplan, and     the top's floorplan check, item power,
+       at y = 34.84 + 50j against the floorplan's 23.77 + 50j,          have the floorplan check compare the two.    with 1.4's points as its bad input
+       so a point such as (64.5, 184.84) lies over the north
+       tiles, 11 um from its bump.
+A-R6   ``flow/top.mk`` still builds a 77 um spine; c55 got    major     Set 55 um in the level's settings.           the floorplan log of the build
+       55 um on the command line.
+A-R7   The flow's own drop estimate rises at the west end:    major     Name the west end in the IR plan; judge by   sign-off ir on the whole runs
+       VDD from 0.93% to 1.30%, worst at the slab writer                sign-off ir with the new sources.
+       (x = 25.7 um). At 1.4's ratio of sign-off to flow
+       (1.53 / 0.93) that would be about 2.1%, over the 2.0%
+       share; an extrapolation, not a reading.
+A-R8   Stale figures: the result SRAMs are 67 um from the     minor     Correct them, and write the record.          reading the documents; ``make test-id``
+       east end (39.5 in 1.4), the root is no longer in the
+       middle, the ID reads 0x4650_0140 in four documents,
+       and the attempts' record does not exist yet.
+A-R9   Join 0 takes a tied-off bus: a kept module cannot fold minor     A first join without the west bus.           the netlist's tie count
+       constants, so 119 tie cells feed gates on A-R1's path.
+A-R10  The east region keeps the east ports' buffers out: they minor    Put those buffers into the region.           the routed layout
+       sit at a median x of 284.6 um against 329.3 in 1.4.
+====== ====================================================== ========= ============================================ =========================================
+
+Outcome in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+====== ====================================================================================
+id     outcome
+====== ====================================================================================
+A-R1   The joins stay kept as modules, so that each stays beside its tiles. With a setup
+       margin of 15 ps repair sizes the chain up: d55 and e55 met it (runs top-area-1.5-d55
+       and -e55), and the whole runs give the class by ``make path-classes``.
+A-R2   The report ranks by share and names the fullest cut.
+A-R3   The specification gives the measured counts and the routed attempts.
+A-R4   The report prints the router's tracks, what wires and blockages take and what is
+       free.
+A-R5   The sources come from the 55 um floorplan, and the top's floorplan check compares
+       them with the floorplan's own points (release 1.4's fail it).
+A-R6   ``flow/top.mk`` sets 55 um; the committed build gives e55's layout exactly.
+A-R7   Judged by sign-off's ir on the whole runs (release record).
+A-R8   Corrected; the record is ``runs/top-area-1.5.rst``.
+A-R9   The first join has no west bus (``FIRST``).
+A-R10  The east port buffers join the region.
+====== ====================================================================================

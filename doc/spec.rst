@@ -673,16 +673,20 @@ At that cut the spine offers 2,335 tracks at 77 um; by the same count it
 offers 1,756 at 66 um, 1,344 at 58 um and 1,189 at 55 um. The view table,
 which crossed with 315 nets in release 1.1, lay east of the slab sets in
 1.4 and crossed with none. Release 1.4 routed clean at 44% of the tracks
-(1,029 of 2,335), so 55 um needs the worst cut below about 520 nets, and 58 um
-below about 590.
+(1,029 of 2,335). The same share at 55 um would be about 520 nets, and at
+58 um about 590.
 
 The changes, with the nets that each removes at the worst cut:
 
 1. The drain buses are joined near the tiles (RTL, Top). The collector grants
    one tile at a time, so each column's two tiles are gated by their valids
    and ORed onto one 119-bit bus that runs east to the collector. This removes
-   about 560 nets and leaves 119, and the repair buffers of the eight long
-   buses go with them.
+   about 560 nets and leaves the 119 of the joined bus (plus the two tiles'
+   own where a join stands west of its column), and the repair buffers of the
+   eight long buses go with them. That leaves about 587 nets at 1.4's worst
+   cut, 49% of the tracks at 55 um: more than 1.4's share, so the plan was
+   judged on the global route and the routes of the attempts, not on the
+   count alone.
 2. The view table stays as it is in the RTL, but it must stay compact. With
    the drain joined and the spine at 55 um, the table and the distributor
    spread over set 1 and crossed its cuts with 200 to 300 nets (global route,
@@ -701,6 +705,15 @@ The broadcast root is no longer at the die's middle but 28 um west of it, so
 its rows reach the east tiles over 28 um more wire; the feeder paths had
 88 ps of slack at 800 ps in 1.4.
 
+Measured on the attempts (runs top-area-1.5, after the clock tree): with
+changes 1 and 2 the fullest cut is at set 0's fourth SRAM, 656 nets against
+1,202 tracks (55%), the router's global route leaves 415 of its tracks free
+there and no gcell edge over its adjusted capacity, and the detailed route
+ends with no violations. Its nets are the broadcast's rows (142), the slab
+writer (136), the SRAMs' read select and data (183), the drain bus (131) and
+the configuration bus (33). At 58 um the same design has 682 nets against
+1,359 tracks (50%).
+
 The spine becomes 55.08 um (204 rows) and the die 330.43 x 297.54 um
 (98,315 um2), an aspect of 1.11. Channels stay at 11.35 um, the tiles keep
 their outline and orientation, and the pins stay on the spine's west and east
@@ -712,7 +725,10 @@ at the top was 1.53% on VDD and 1.85% on VSS at 1.25 GHz, at the result
 SRAMs; they now stand 67 um from the east end instead of 39.5 um, and the
 drop there is expected to stay under the 2.0% share. If VSS goes
 over 1.9%, the result SRAMs' own M6 straps and the M7 straps over them are
-where the grid is strengthened.
+where the grid is strengthened. The flow's own estimate moved the worst VDD
+point to the west end (the slab writer, 25.7 um from the edge), from 0.93% to
+1.30%; there, the M5 and M6 straps of the ingress zone are the place to add
+copper.
 
 The clock tree serves the same sinks. The spine is 22 um lower and the view
 table no longer spreads over set 1, so the tree's insertion at the top
