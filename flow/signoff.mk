@@ -97,7 +97,7 @@ CHECKS_OWN_LINES = grep -v '^\[INFO\|^\[WARNING\|^read \|^generated-by\|^ *[A-Z0
 
 .PHONY: checks check-flat-timing check-scan check-reset check-layout check-accumulator checks-bad
 
-checks: check-layout check-reset check-scan check-accumulator check-flat-timing
+checks: check-layout check-reset check-scan check-accumulator check-flat-timing top-check
 
 # Setup is timed at SS, hold at SS and FF, in both modes, at each speed
 # grade's core period (the layouts are the same; the budgets differ).

@@ -164,7 +164,7 @@ design, passed again in this work.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (also `.ci/run`): the testbench with coverage and mutants, the tile's flow through placement with equivalence and the floorplan and scan check, the early sign-off of both levels at both grades, the ID test and the grades' design descriptions; about 18 minutes |
+| `make ci` | the test command (also `.ci/run`): the testbench with coverage and mutants, the tile's flow through placement with equivalence and the floorplan and scan check, the early sign-off of both levels at both grades, the ID test, the grades' design descriptions, the drain joins' proof and the lockstep bench against release 1.4's top; about 18 minutes |
 | `make signoff` | every level from the sources to GDS and views, the sign-off runs of both grades at both levels and the project's own checks |
 | `make handoff` | the hand-off views of both levels and their manifest, after `make signoff` |
 | `make checks` | the project's own checks: flat timing, scan shift, four-state reset, layout targets, accumulator report |
