@@ -183,6 +183,22 @@ review-tile-17, -18   tile  DRC           \         \        \        \         
                                                                                                  windows
 review-top-17, -18    top   DRC           \         \        \        \         0      \         more DRC
                                                                                                  windows
+top-area-1.5-base     top   flow          +1.5 ps   0        +0.7 ps  1 edge    \      3,331     1,029 nets
+                                                                                                 at the
+                                                                                                 fullest cut
+top-area-1.5-a55      top   tree          +0.7 ps   0        +4.2 ps  26 edges  \      \         table spreads
+                                                                                                 over set 1
+top-area-1.5-b55      top   tree          +2.3 ps   0        -2.0 ps  2 edges   \      \         sets moved
+                                                                                                 west
+top-area-1.5-c55      top   sign-off      +6.4 ps   0        -3.0 ps  1 edge    0      3,313     east region;
+                                                                                                 pin flops'
+                                                                                                 hold
+top-area-1.5-d55      top   sign-off      +5.6 ps   0        -4.4 ps  2 edges   \      3,309     setup margin
+                                                                                                 15 ps
+top-area-1.5-e55      top   sign-off      +2.4 ps   0        +3.7 ps  0         0      3,354     SLVT hold
+                                                                                                 buffers;
+                                                                                                 55 um chosen
+top-area-1.5-e58      top   sign-off      +9.1 ps   0        +9.2 ps  2 edges   0      3,435     fall-back
 ===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
 
 signoff-tile-1 is the first whole sign-off run of the tile (``make
@@ -329,3 +345,9 @@ signoff-top-9 are the four whole runs of 1.4's clean build, a fresh clone of
 commit d0dc899 with an empty build folder, ``make -j2 signoff
 SIGNOFF_ARGS=--record``; the release runs and DRC draws of 1.4 are in
 ``runs/release-1.4.rst``.
+
+top-area-1.5-base to -e58 are the attempts of ``runs/top-area-1.5.rst`` at
+spines of 77, 58 and 55 um: overflow is the count of gcell edges over the
+adjusted capacity in a global route after the tree, and sign-off figures are
+``--only slack,electrical`` at 800 ps on configurations of each attempt's
+files, in folders of their own.
