@@ -984,7 +984,9 @@ A-R4   The report prints the router's tracks, what wires and blockages take and 
        free.
 A-R5   The sources come from the 55 um floorplan, and the top's floorplan check compares
        them with the floorplan's own points (release 1.4's fail it).
-A-R6   ``flow/top.mk`` sets 55 um; the committed build gives e55's layout exactly.
+A-R6   ``flow/top.mk`` sets the spine. At 55 um the committed build gave e55's layout
+       exactly and passed all four whole runs, but its aspect (1.111) missed the layout
+       check's near-square bound, so the level sets 58 um (aspect 1.100, e58).
 A-R7   Judged by sign-off's ir on the whole runs (release record).
 A-R8   Corrected; the record is ``runs/top-area-1.5.rst``.
 A-R9   The first join has no west bus (``FIRST``).

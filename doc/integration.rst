@@ -80,8 +80,8 @@ Ports
 -----
 
 Every signal pin of the top is on M4, on the west or east edge of the spine.
-From release 1.5 the die is 330.43 x 297.54 um and the pins lie between
-y = 123.4 and 174.3 um; in release 1.4 the die was 330.43 x 319.68 um and
+From release 1.5 the die is 330.43 x 300.51 um and the pins lie between
+y = 123.4 and 177.2 um; in release 1.4 the die was 330.43 x 319.68 um and
 they lay between y = 123.4 and 196.4 um. The ports keep their edges, layers
 and order. Budgets are outside delays,
 in and out, from the mean clock arrival at the block's registers; every port

@@ -714,23 +714,29 @@ writer (136), the SRAMs' read select and data (183), the drain bus (131) and
 the configuration bus (33). At 58 um the same design has 682 nets against
 1,359 tracks (50%).
 
-The spine becomes 55.08 um (204 rows) and the die 330.43 x 297.54 um
-(98,315 um2), an aspect of 1.11. Channels stay at 11.35 um, the tiles keep
-their outline and orientation, and the pins stay on the spine's west and east
-ends, between 2 um from each tile edge: the west edge carries 152 pins in
-51 um, of which 30 um are used at the pin spacing. The power grid keeps its
-straps and pitches. The die is 22 um lower, so the 50 um bump checkerboard
-still has 7 x 6 bumps, and the power per area rises by 7%. The static drop
-at the top was 1.53% on VDD and 1.85% on VSS at 1.25 GHz, at the result
-SRAMs; they now stand 67 um from the east end instead of 39.5 um, and the
-drop there is expected to stay under the 2.0% share. If VSS goes
-over 1.9%, the result SRAMs' own M6 straps and the M7 straps over them are
-where the grid is strengthened. The flow's own estimate moved the worst VDD
-point to the west end (the slab writer, 25.7 um from the edge), from 0.93% to
-1.30%; there, the M5 and M6 straps of the ingress zone are the place to add
-copper.
+The plan aimed at 55 um, and the spine becomes 58.05 um (215 rows) with the
+die 330.43 x 300.51 um (99,297 um2), an aspect of 1.100. A 55.08 um spine
+routed and passed all four whole sign-off runs (run top-area-1.5-w55), but
+its die of 330.43 x 297.54 um has an aspect of 1.111, outside the
+near-square bound of 0.9 to 1.1 that the layout check holds. The die is
+330.43 um wide (four tiles and three channels), so it must be at least
+300.4 um tall, and 58.05 um is the lowest spine on the row grid that gives
+that. Channels stay at 11.35 um, the tiles keep their outline and
+orientation, and the pins stay on the spine's west and east ends, about 2 um
+from each tile edge: the west edge carries 152 pins in 54 um, of which 30 um
+are used at the pin spacing. The power grid keeps its straps and pitches.
+The die is 19 um lower, so the 50 um bump checkerboard still has 7 x 6
+bumps, and the power per area rises by 6%. The static drop at the top was
+1.53% on VDD and 1.85% on VSS at 1.25 GHz, at the result SRAMs; they now
+stand 67 um from the east end instead of 39.5 um, and the drop there is
+expected to stay under the 2.0% share. If VSS goes over 1.9%, the result
+SRAMs' own M6 straps and the M7 straps over them are where the grid is
+strengthened. The flow's own estimate moved the worst VDD point to the west
+end (the slab writer, 25.7 um from the edge), from 0.93% to 1.30% at 55 um;
+there, the M5 and M6 straps of the ingress zone are the place to add copper.
+At 55 um sign-off read 1.75% on VDD and 1.68% on VSS.
 
-The clock tree serves the same sinks. The spine is 22 um lower and the view
+The clock tree serves the same sinks. The spine is 19 um lower and the view
 table no longer spreads over set 1, so the tree's insertion at the top
 (about 430 ps in 1.4) should not grow. The ingress pin flops' window at
 1.25 GHz (+5.2 ps setup at SS, +1.0 ps hold at FF in 1.4) is set by the

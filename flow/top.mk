@@ -31,7 +31,7 @@ top_SETTINGS = TILE_CHANNEL SPINE_HEIGHT SRAM_CHANNEL ROOT_WIDTH INGRESS_WIDTH M
 
 # floorplan
 top_TILE_CHANNEL = 12
-top_SPINE_HEIGHT = 55
+top_SPINE_HEIGHT = 58
 top_SRAM_CHANNEL = 17
 top_ROOT_WIDTH = 17
 # The ingress zone at the west end holds the voxel input and the slab

@@ -196,9 +196,11 @@ top-area-1.5-c55      top   sign-off      +6.4 ps   0        -3.0 ps  1 edge    
 top-area-1.5-d55      top   sign-off      +5.6 ps   0        -4.4 ps  2 edges   \      3,309     setup margin
                                                                                                  15 ps
 top-area-1.5-e55      top   sign-off      +2.4 ps   0        +3.7 ps  0         0      3,354     SLVT hold
-                                                                                                 buffers;
-                                                                                                 55 um chosen
-top-area-1.5-e58      top   sign-off      +9.1 ps   0        +9.2 ps  2 edges   0      3,435     fall-back
+                                                                                                 buffers
+top-area-1.5-e58      top   sign-off      +9.1 ps   0        +9.2 ps  2 edges   0      3,435     58 um chosen
+top-area-1.5-w55      both  sign-off      +2.4 ps   0        +3.7 ps  \         0      3,354     all four
+                                                                                                 PASS; aspect
+                                                                                                 1.111 missed
 ===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
 
 signoff-tile-1 is the first whole sign-off run of the tile (``make
@@ -350,4 +352,6 @@ top-area-1.5-base to -e58 are the attempts of ``runs/top-area-1.5.rst`` at
 spines of 77, 58 and 55 um: overflow is the count of gcell edges over the
 adjusted capacity in a global route after the tree, and sign-off figures are
 ``--only slack,electrical`` at 800 ps on configurations of each attempt's
-files, in folders of their own.
+files, in folders of their own. top-area-1.5-w55 is ``make -j2 signoff
+SIGNOFF_ARGS=--record`` on a fresh clone of commit f09572b (55 um), whose
+four whole runs passed and whose layout check missed the aspect.

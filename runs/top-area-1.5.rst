@@ -108,13 +108,39 @@ Pictures of the spine at each height tried, routed: 77 um
 and 58 um (``runs/top-spine-1.5-e58.png``); the configuration units are the
 orange block at the east end.
 
+Whole runs at 55 um (run top-area-1.5-w55)
+------------------------------------------
+
+A fresh clone of commit f09572b (spine 55.08 um, e55's layout exactly) with
+an empty build folder ran ``make -j2 signoff SIGNOFF_ARGS=--record``::
+
+  SIGNOFF PASS fp_tile_g1250: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS fp_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS fp_top_g1250: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS fp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top read setup +2.4 ps and hold +3.7 ps at 800 ps (+90.4 ps and +3.7 ps
+at 888 ps), 169.32 mW at 1.25 GHz (release 1.4: 169.27 mW) and 152.7 mW at
+1.125 GHz, and a static drop of 1.75% on VDD and 1.68% on VSS at 1.25 GHz
+(1.58% and 1.51% at 1.125 GHz). Then the own checks stopped at the layout
+targets::
+
+  outline_aspect               MISS width/height 1.111, near-square within 0.9 to 1.1
+  layout_targets top: 1 missed
+
+The die is 330.43 um wide, so a near-square die within 1.1 must be at least
+300.4 um tall, and the lowest spine on the row grid that gives that is
+58.05 um (e58: aspect 1.100, all layout targets met on its DEF).
+
 Choice
 ------
 
-The spine is 55.08 um (e55): die 330.43 x 297.54 um, 98,315 um2, against
-105,630.6 um2 in release 1.4 (7% less). The build from ``flow/top.mk`` as
-committed gives e55's layout exactly (same DEF). 58 um (99,297 um2) has 7 ps
-more on each side of the pin flops' window and stays the fall-back.
+The spine is 58.05 um (e58): die 330.43 x 300.51 um, 99,297 um2, against
+105,630.6 um2 in release 1.4 (6% less). At 800 ps e58 has 9 ps on each side
+of the pin flops' window, against 2 to 4 ps at 55 um. Its fullest cut after
+the tree carries 682 nets against 1,359 tracks (50%), with 524 of the
+router's tracks free there: broadcast 146, slab writer 136, the SRAMs' read
+data and select 193, the drain bus 104, the configuration bus 34.
 
 Not run or not checked here: the drain class and the other classes by
 ``make path-classes`` (judged by the whole runs), IR, power and the 888 ps

@@ -84,8 +84,8 @@ output_ns = [0.0, 1.0]
 # straps under each 16 um pad, written by the top's floorplan and copied here
 # by flow/top/power_sources.py (make top-power-sources)
 [power]
-sources.VDD = [["M9", 19.500, 18.437], ["M9", 19.500, 23.770], ["M9", 19.500, 29.103], ["M9", 14.500, 18.437], ["M9", 14.500, 23.770], ["M9", 14.500, 29.103], ["M9", 9.500, 18.437], ["M9", 9.500, 23.770], ["M9", 9.500, 29.103], ["M9", 19.500, 118.437], ["M9", 19.500, 123.770], ["M9", 19.500, 129.103], ["M9", 14.500, 118.437], ["M9", 14.500, 123.770], ["M9", 14.500, 129.103], ["M9", 9.500, 118.437], ["M9", 9.500, 123.770], ["M9", 9.500, 129.103], ["M9", 19.500, 218.437], ["M9", 19.500, 223.770], ["M9", 19.500, 229.103], ["M9", 14.500, 218.437], ["M9", 14.500, 223.770], ["M9", 14.500, 229.103], ["M9", 9.500, 218.437], ["M9", 9.500, 223.770], ["M9", 9.500, 229.103], ["M9", 69.500, 68.437], ["M9", 69.500, 73.770], ["M9", 69.500, 79.103], ["M9", 64.500, 68.437], ["M9", 64.500, 73.770], ["M9", 64.500, 79.103], ["M9", 59.500, 68.437], ["M9", 59.500, 73.770], ["M9", 59.500, 79.103], ["M9", 69.500, 168.437], ["M9", 69.500, 173.770], ["M9", 69.500, 179.103], ["M9", 64.500, 168.437], ["M9", 64.500, 173.770], ["M9", 64.500, 179.103], ["M9", 59.500, 168.437], ["M9", 59.500, 173.770], ["M9", 59.500, 179.103], ["M9", 69.500, 268.437], ["M9", 69.500, 273.770], ["M9", 69.500, 279.103], ["M9", 64.500, 268.437], ["M9", 64.500, 273.770], ["M9", 64.500, 279.103], ["M9", 59.500, 268.437], ["M9", 59.500, 273.770], ["M9", 59.500, 279.103], ["M9", 119.500, 18.437], ["M9", 119.500, 23.770], ["M9", 119.500, 29.103], ["M9", 114.500, 18.437], ["M9", 114.500, 23.770], ["M9", 114.500, 29.103], ["M9", 109.500, 18.437], ["M9", 109.500, 23.770], ["M9", 109.500, 29.103], ["M9", 119.500, 118.437], ["M9", 119.500, 123.770], ["M9", 119.500, 129.103], ["M9", 114.500, 118.437], ["M9", 114.500, 123.770], ["M9", 114.500, 129.103], ["M9", 109.500, 118.437], ["M9", 109.500, 123.770], ["M9", 109.500, 129.103], ["M9", 119.500, 218.437], ["M9", 119.500, 223.770], ["M9", 119.500, 229.103], ["M9", 114.500, 218.437], ["M9", 114.500, 223.770], ["M9", 114.500, 229.103], ["M9", 109.500, 218.437], ["M9", 109.500, 223.770], ["M9", 109.500, 229.103], ["M9", 169.500, 68.437], ["M9", 169.500, 73.770], ["M9", 169.500, 79.103], ["M9", 164.500, 68.437], ["M9", 164.500, 73.770], ["M9", 164.500, 79.103], ["M9", 159.500, 68.437], ["M9", 159.500, 73.770], ["M9", 159.500, 79.103], ["M9", 169.500, 168.437], ["M9", 169.500, 173.770], ["M9", 169.500, 179.103], ["M9", 164.500, 168.437], ["M9", 164.500, 173.770], ["M9", 164.500, 179.103], ["M9", 159.500, 168.437], ["M9", 159.500, 173.770], ["M9", 159.500, 179.103], ["M9", 169.500, 268.437], ["M9", 169.500, 273.770], ["M9", 169.500, 279.103], ["M9", 164.500, 268.437], ["M9", 164.500, 273.770], ["M9", 164.500, 279.103], ["M9", 159.500, 268.437], ["M9", 159.500, 273.770], ["M9", 159.500, 279.103], ["M9", 219.500, 18.437], ["M9", 219.500, 23.770], ["M9", 219.500, 29.103], ["M9", 214.500, 18.437], ["M9", 214.500, 23.770], ["M9", 214.500, 29.103], ["M9", 209.500, 18.437], ["M9", 209.500, 23.770], ["M9", 209.500, 29.103], ["M9", 219.500, 118.437], ["M9", 219.500, 123.770], ["M9", 219.500, 129.103], ["M9", 214.500, 118.437], ["M9", 214.500, 123.770], ["M9", 214.500, 129.103], ["M9", 209.500, 118.437], ["M9", 209.500, 123.770], ["M9", 209.500, 129.103], ["M9", 219.500, 218.437], ["M9", 219.500, 223.770], ["M9", 219.500, 229.103], ["M9", 214.500, 218.437], ["M9", 214.500, 223.770], ["M9", 214.500, 229.103], ["M9", 209.500, 218.437], ["M9", 209.500, 223.770], ["M9", 209.500, 229.103], ["M9", 269.500, 68.437], ["M9", 269.500, 73.770], ["M9", 269.500, 79.103], ["M9", 264.500, 68.437], ["M9", 264.500, 73.770], ["M9", 264.500, 79.103], ["M9", 259.500, 68.437], ["M9", 259.500, 73.770], ["M9", 259.500, 79.103], ["M9", 269.500, 168.437], ["M9", 269.500, 173.770], ["M9", 269.500, 179.103], ["M9", 264.500, 168.437], ["M9", 264.500, 173.770], ["M9", 264.500, 179.103], ["M9", 259.500, 168.437], ["M9", 259.500, 173.770], ["M9", 259.500, 179.103], ["M9", 269.500, 268.437], ["M9", 269.500, 273.770], ["M9", 269.500, 279.103], ["M9", 264.500, 268.437], ["M9", 264.500, 273.770], ["M9", 264.500, 279.103], ["M9", 259.500, 268.437], ["M9", 259.500, 273.770], ["M9", 259.500, 279.103], ["M9", 319.500, 18.437], ["M9", 319.500, 23.770], ["M9", 319.500, 29.103], ["M9", 314.500, 18.437], ["M9", 314.500, 23.770], ["M9", 314.500, 29.103], ["M9", 309.500, 18.437], ["M9", 309.500, 23.770], ["M9", 309.500, 29.103], ["M9", 319.500, 118.437], ["M9", 319.500, 123.770], ["M9", 319.500, 129.103], ["M9", 314.500, 118.437], ["M9", 314.500, 123.770], ["M9", 314.500, 129.103], ["M9", 309.500, 118.437], ["M9", 309.500, 123.770], ["M9", 309.500, 129.103], ["M9", 319.500, 218.437], ["M9", 319.500, 223.770], ["M9", 319.500, 229.103], ["M9", 314.500, 218.437], ["M9", 314.500, 223.770], ["M9", 314.500, 229.103], ["M9", 309.500, 218.437], ["M9", 309.500, 223.770], ["M9", 309.500, 229.103]]
-sources.VSS = [["M9", 22.000, 68.437], ["M9", 22.000, 73.770], ["M9", 22.000, 79.103], ["M9", 17.000, 68.437], ["M9", 17.000, 73.770], ["M9", 17.000, 79.103], ["M9", 12.000, 68.437], ["M9", 12.000, 73.770], ["M9", 12.000, 79.103], ["M9", 22.000, 168.437], ["M9", 22.000, 173.770], ["M9", 22.000, 179.103], ["M9", 17.000, 168.437], ["M9", 17.000, 173.770], ["M9", 17.000, 179.103], ["M9", 12.000, 168.437], ["M9", 12.000, 173.770], ["M9", 12.000, 179.103], ["M9", 22.000, 268.437], ["M9", 22.000, 273.770], ["M9", 22.000, 279.103], ["M9", 17.000, 268.437], ["M9", 17.000, 273.770], ["M9", 17.000, 279.103], ["M9", 12.000, 268.437], ["M9", 12.000, 273.770], ["M9", 12.000, 279.103], ["M9", 72.000, 18.437], ["M9", 72.000, 23.770], ["M9", 72.000, 29.103], ["M9", 67.000, 18.437], ["M9", 67.000, 23.770], ["M9", 67.000, 29.103], ["M9", 62.000, 18.437], ["M9", 62.000, 23.770], ["M9", 62.000, 29.103], ["M9", 72.000, 118.437], ["M9", 72.000, 123.770], ["M9", 72.000, 129.103], ["M9", 67.000, 118.437], ["M9", 67.000, 123.770], ["M9", 67.000, 129.103], ["M9", 62.000, 118.437], ["M9", 62.000, 123.770], ["M9", 62.000, 129.103], ["M9", 72.000, 218.437], ["M9", 72.000, 223.770], ["M9", 72.000, 229.103], ["M9", 67.000, 218.437], ["M9", 67.000, 223.770], ["M9", 67.000, 229.103], ["M9", 62.000, 218.437], ["M9", 62.000, 223.770], ["M9", 62.000, 229.103], ["M9", 122.000, 68.437], ["M9", 122.000, 73.770], ["M9", 122.000, 79.103], ["M9", 117.000, 68.437], ["M9", 117.000, 73.770], ["M9", 117.000, 79.103], ["M9", 112.000, 68.437], ["M9", 112.000, 73.770], ["M9", 112.000, 79.103], ["M9", 122.000, 168.437], ["M9", 122.000, 173.770], ["M9", 122.000, 179.103], ["M9", 117.000, 168.437], ["M9", 117.000, 173.770], ["M9", 117.000, 179.103], ["M9", 112.000, 168.437], ["M9", 112.000, 173.770], ["M9", 112.000, 179.103], ["M9", 122.000, 268.437], ["M9", 122.000, 273.770], ["M9", 122.000, 279.103], ["M9", 117.000, 268.437], ["M9", 117.000, 273.770], ["M9", 117.000, 279.103], ["M9", 112.000, 268.437], ["M9", 112.000, 273.770], ["M9", 112.000, 279.103], ["M9", 172.000, 18.437], ["M9", 172.000, 23.770], ["M9", 172.000, 29.103], ["M9", 167.000, 18.437], ["M9", 167.000, 23.770], ["M9", 167.000, 29.103], ["M9", 162.000, 18.437], ["M9", 162.000, 23.770], ["M9", 162.000, 29.103], ["M9", 172.000, 118.437], ["M9", 172.000, 123.770], ["M9", 172.000, 129.103], ["M9", 167.000, 118.437], ["M9", 167.000, 123.770], ["M9", 167.000, 129.103], ["M9", 162.000, 118.437], ["M9", 162.000, 123.770], ["M9", 162.000, 129.103], ["M9", 172.000, 218.437], ["M9", 172.000, 223.770], ["M9", 172.000, 229.103], ["M9", 167.000, 218.437], ["M9", 167.000, 223.770], ["M9", 167.000, 229.103], ["M9", 162.000, 218.437], ["M9", 162.000, 223.770], ["M9", 162.000, 229.103], ["M9", 222.000, 68.437], ["M9", 222.000, 73.770], ["M9", 222.000, 79.103], ["M9", 217.000, 68.437], ["M9", 217.000, 73.770], ["M9", 217.000, 79.103], ["M9", 212.000, 68.437], ["M9", 212.000, 73.770], ["M9", 212.000, 79.103], ["M9", 222.000, 168.437], ["M9", 222.000, 173.770], ["M9", 222.000, 179.103], ["M9", 217.000, 168.437], ["M9", 217.000, 173.770], ["M9", 217.000, 179.103], ["M9", 212.000, 168.437], ["M9", 212.000, 173.770], ["M9", 212.000, 179.103], ["M9", 222.000, 268.437], ["M9", 222.000, 273.770], ["M9", 222.000, 279.103], ["M9", 217.000, 268.437], ["M9", 217.000, 273.770], ["M9", 217.000, 279.103], ["M9", 212.000, 268.437], ["M9", 212.000, 273.770], ["M9", 212.000, 279.103], ["M9", 272.000, 18.437], ["M9", 272.000, 23.770], ["M9", 272.000, 29.103], ["M9", 267.000, 18.437], ["M9", 267.000, 23.770], ["M9", 267.000, 29.103], ["M9", 262.000, 18.437], ["M9", 262.000, 23.770], ["M9", 262.000, 29.103], ["M9", 272.000, 118.437], ["M9", 272.000, 123.770], ["M9", 272.000, 129.103], ["M9", 267.000, 118.437], ["M9", 267.000, 123.770], ["M9", 267.000, 129.103], ["M9", 262.000, 118.437], ["M9", 262.000, 123.770], ["M9", 262.000, 129.103], ["M9", 272.000, 218.437], ["M9", 272.000, 223.770], ["M9", 272.000, 229.103], ["M9", 267.000, 218.437], ["M9", 267.000, 223.770], ["M9", 267.000, 229.103], ["M9", 262.000, 218.437], ["M9", 262.000, 223.770], ["M9", 262.000, 229.103], ["M9", 322.000, 68.437], ["M9", 322.000, 73.770], ["M9", 322.000, 79.103], ["M9", 317.000, 68.437], ["M9", 317.000, 73.770], ["M9", 317.000, 79.103], ["M9", 312.000, 68.437], ["M9", 312.000, 73.770], ["M9", 312.000, 79.103], ["M9", 322.000, 168.437], ["M9", 322.000, 173.770], ["M9", 322.000, 179.103], ["M9", 317.000, 168.437], ["M9", 317.000, 173.770], ["M9", 317.000, 179.103], ["M9", 312.000, 168.437], ["M9", 312.000, 173.770], ["M9", 312.000, 179.103], ["M9", 322.000, 268.437], ["M9", 322.000, 273.770], ["M9", 322.000, 279.103], ["M9", 317.000, 268.437], ["M9", 317.000, 273.770], ["M9", 317.000, 279.103], ["M9", 312.000, 268.437], ["M9", 312.000, 273.770], ["M9", 312.000, 279.103]]
+sources.VDD = [["M9", 19.500, 19.922], ["M9", 19.500, 25.255], ["M9", 19.500, 30.588], ["M9", 14.500, 19.922], ["M9", 14.500, 25.255], ["M9", 14.500, 30.588], ["M9", 9.500, 19.922], ["M9", 9.500, 25.255], ["M9", 9.500, 30.588], ["M9", 19.500, 119.922], ["M9", 19.500, 125.255], ["M9", 19.500, 130.588], ["M9", 14.500, 119.922], ["M9", 14.500, 125.255], ["M9", 14.500, 130.588], ["M9", 9.500, 119.922], ["M9", 9.500, 125.255], ["M9", 9.500, 130.588], ["M9", 19.500, 219.922], ["M9", 19.500, 225.255], ["M9", 19.500, 230.588], ["M9", 14.500, 219.922], ["M9", 14.500, 225.255], ["M9", 14.500, 230.588], ["M9", 9.500, 219.922], ["M9", 9.500, 225.255], ["M9", 9.500, 230.588], ["M9", 69.500, 69.922], ["M9", 69.500, 75.255], ["M9", 69.500, 80.588], ["M9", 64.500, 69.922], ["M9", 64.500, 75.255], ["M9", 64.500, 80.588], ["M9", 59.500, 69.922], ["M9", 59.500, 75.255], ["M9", 59.500, 80.588], ["M9", 69.500, 169.922], ["M9", 69.500, 175.255], ["M9", 69.500, 180.588], ["M9", 64.500, 169.922], ["M9", 64.500, 175.255], ["M9", 64.500, 180.588], ["M9", 59.500, 169.922], ["M9", 59.500, 175.255], ["M9", 59.500, 180.588], ["M9", 69.500, 269.922], ["M9", 69.500, 275.255], ["M9", 69.500, 280.588], ["M9", 64.500, 269.922], ["M9", 64.500, 275.255], ["M9", 64.500, 280.588], ["M9", 59.500, 269.922], ["M9", 59.500, 275.255], ["M9", 59.500, 280.588], ["M9", 119.500, 19.922], ["M9", 119.500, 25.255], ["M9", 119.500, 30.588], ["M9", 114.500, 19.922], ["M9", 114.500, 25.255], ["M9", 114.500, 30.588], ["M9", 109.500, 19.922], ["M9", 109.500, 25.255], ["M9", 109.500, 30.588], ["M9", 119.500, 119.922], ["M9", 119.500, 125.255], ["M9", 119.500, 130.588], ["M9", 114.500, 119.922], ["M9", 114.500, 125.255], ["M9", 114.500, 130.588], ["M9", 109.500, 119.922], ["M9", 109.500, 125.255], ["M9", 109.500, 130.588], ["M9", 119.500, 219.922], ["M9", 119.500, 225.255], ["M9", 119.500, 230.588], ["M9", 114.500, 219.922], ["M9", 114.500, 225.255], ["M9", 114.500, 230.588], ["M9", 109.500, 219.922], ["M9", 109.500, 225.255], ["M9", 109.500, 230.588], ["M9", 169.500, 69.922], ["M9", 169.500, 75.255], ["M9", 169.500, 80.588], ["M9", 164.500, 69.922], ["M9", 164.500, 75.255], ["M9", 164.500, 80.588], ["M9", 159.500, 69.922], ["M9", 159.500, 75.255], ["M9", 159.500, 80.588], ["M9", 169.500, 169.922], ["M9", 169.500, 175.255], ["M9", 169.500, 180.588], ["M9", 164.500, 169.922], ["M9", 164.500, 175.255], ["M9", 164.500, 180.588], ["M9", 159.500, 169.922], ["M9", 159.500, 175.255], ["M9", 159.500, 180.588], ["M9", 169.500, 269.922], ["M9", 169.500, 275.255], ["M9", 169.500, 280.588], ["M9", 164.500, 269.922], ["M9", 164.500, 275.255], ["M9", 164.500, 280.588], ["M9", 159.500, 269.922], ["M9", 159.500, 275.255], ["M9", 159.500, 280.588], ["M9", 219.500, 19.922], ["M9", 219.500, 25.255], ["M9", 219.500, 30.588], ["M9", 214.500, 19.922], ["M9", 214.500, 25.255], ["M9", 214.500, 30.588], ["M9", 209.500, 19.922], ["M9", 209.500, 25.255], ["M9", 209.500, 30.588], ["M9", 219.500, 119.922], ["M9", 219.500, 125.255], ["M9", 219.500, 130.588], ["M9", 214.500, 119.922], ["M9", 214.500, 125.255], ["M9", 214.500, 130.588], ["M9", 209.500, 119.922], ["M9", 209.500, 125.255], ["M9", 209.500, 130.588], ["M9", 219.500, 219.922], ["M9", 219.500, 225.255], ["M9", 219.500, 230.588], ["M9", 214.500, 219.922], ["M9", 214.500, 225.255], ["M9", 214.500, 230.588], ["M9", 209.500, 219.922], ["M9", 209.500, 225.255], ["M9", 209.500, 230.588], ["M9", 269.500, 69.922], ["M9", 269.500, 75.255], ["M9", 269.500, 80.588], ["M9", 264.500, 69.922], ["M9", 264.500, 75.255], ["M9", 264.500, 80.588], ["M9", 259.500, 69.922], ["M9", 259.500, 75.255], ["M9", 259.500, 80.588], ["M9", 269.500, 169.922], ["M9", 269.500, 175.255], ["M9", 269.500, 180.588], ["M9", 264.500, 169.922], ["M9", 264.500, 175.255], ["M9", 264.500, 180.588], ["M9", 259.500, 169.922], ["M9", 259.500, 175.255], ["M9", 259.500, 180.588], ["M9", 269.500, 269.922], ["M9", 269.500, 275.255], ["M9", 269.500, 280.588], ["M9", 264.500, 269.922], ["M9", 264.500, 275.255], ["M9", 264.500, 280.588], ["M9", 259.500, 269.922], ["M9", 259.500, 275.255], ["M9", 259.500, 280.588], ["M9", 319.500, 19.922], ["M9", 319.500, 25.255], ["M9", 319.500, 30.588], ["M9", 314.500, 19.922], ["M9", 314.500, 25.255], ["M9", 314.500, 30.588], ["M9", 309.500, 19.922], ["M9", 309.500, 25.255], ["M9", 309.500, 30.588], ["M9", 319.500, 119.922], ["M9", 319.500, 125.255], ["M9", 319.500, 130.588], ["M9", 314.500, 119.922], ["M9", 314.500, 125.255], ["M9", 314.500, 130.588], ["M9", 309.500, 119.922], ["M9", 309.500, 125.255], ["M9", 309.500, 130.588], ["M9", 319.500, 219.922], ["M9", 319.500, 225.255], ["M9", 319.500, 230.588], ["M9", 314.500, 219.922], ["M9", 314.500, 225.255], ["M9", 314.500, 230.588], ["M9", 309.500, 219.922], ["M9", 309.500, 225.255], ["M9", 309.500, 230.588]]
+sources.VSS = [["M9", 22.000, 69.922], ["M9", 22.000, 75.255], ["M9", 22.000, 80.588], ["M9", 17.000, 69.922], ["M9", 17.000, 75.255], ["M9", 17.000, 80.588], ["M9", 12.000, 69.922], ["M9", 12.000, 75.255], ["M9", 12.000, 80.588], ["M9", 22.000, 169.922], ["M9", 22.000, 175.255], ["M9", 22.000, 180.588], ["M9", 17.000, 169.922], ["M9", 17.000, 175.255], ["M9", 17.000, 180.588], ["M9", 12.000, 169.922], ["M9", 12.000, 175.255], ["M9", 12.000, 180.588], ["M9", 22.000, 269.922], ["M9", 22.000, 275.255], ["M9", 22.000, 280.588], ["M9", 17.000, 269.922], ["M9", 17.000, 275.255], ["M9", 17.000, 280.588], ["M9", 12.000, 269.922], ["M9", 12.000, 275.255], ["M9", 12.000, 280.588], ["M9", 72.000, 19.922], ["M9", 72.000, 25.255], ["M9", 72.000, 30.588], ["M9", 67.000, 19.922], ["M9", 67.000, 25.255], ["M9", 67.000, 30.588], ["M9", 62.000, 19.922], ["M9", 62.000, 25.255], ["M9", 62.000, 30.588], ["M9", 72.000, 119.922], ["M9", 72.000, 125.255], ["M9", 72.000, 130.588], ["M9", 67.000, 119.922], ["M9", 67.000, 125.255], ["M9", 67.000, 130.588], ["M9", 62.000, 119.922], ["M9", 62.000, 125.255], ["M9", 62.000, 130.588], ["M9", 72.000, 219.922], ["M9", 72.000, 225.255], ["M9", 72.000, 230.588], ["M9", 67.000, 219.922], ["M9", 67.000, 225.255], ["M9", 67.000, 230.588], ["M9", 62.000, 219.922], ["M9", 62.000, 225.255], ["M9", 62.000, 230.588], ["M9", 122.000, 69.922], ["M9", 122.000, 75.255], ["M9", 122.000, 80.588], ["M9", 117.000, 69.922], ["M9", 117.000, 75.255], ["M9", 117.000, 80.588], ["M9", 112.000, 69.922], ["M9", 112.000, 75.255], ["M9", 112.000, 80.588], ["M9", 122.000, 169.922], ["M9", 122.000, 175.255], ["M9", 122.000, 180.588], ["M9", 117.000, 169.922], ["M9", 117.000, 175.255], ["M9", 117.000, 180.588], ["M9", 112.000, 169.922], ["M9", 112.000, 175.255], ["M9", 112.000, 180.588], ["M9", 122.000, 269.922], ["M9", 122.000, 275.255], ["M9", 122.000, 280.588], ["M9", 117.000, 269.922], ["M9", 117.000, 275.255], ["M9", 117.000, 280.588], ["M9", 112.000, 269.922], ["M9", 112.000, 275.255], ["M9", 112.000, 280.588], ["M9", 172.000, 19.922], ["M9", 172.000, 25.255], ["M9", 172.000, 30.588], ["M9", 167.000, 19.922], ["M9", 167.000, 25.255], ["M9", 167.000, 30.588], ["M9", 162.000, 19.922], ["M9", 162.000, 25.255], ["M9", 162.000, 30.588], ["M9", 172.000, 119.922], ["M9", 172.000, 125.255], ["M9", 172.000, 130.588], ["M9", 167.000, 119.922], ["M9", 167.000, 125.255], ["M9", 167.000, 130.588], ["M9", 162.000, 119.922], ["M9", 162.000, 125.255], ["M9", 162.000, 130.588], ["M9", 172.000, 219.922], ["M9", 172.000, 225.255], ["M9", 172.000, 230.588], ["M9", 167.000, 219.922], ["M9", 167.000, 225.255], ["M9", 167.000, 230.588], ["M9", 162.000, 219.922], ["M9", 162.000, 225.255], ["M9", 162.000, 230.588], ["M9", 222.000, 69.922], ["M9", 222.000, 75.255], ["M9", 222.000, 80.588], ["M9", 217.000, 69.922], ["M9", 217.000, 75.255], ["M9", 217.000, 80.588], ["M9", 212.000, 69.922], ["M9", 212.000, 75.255], ["M9", 212.000, 80.588], ["M9", 222.000, 169.922], ["M9", 222.000, 175.255], ["M9", 222.000, 180.588], ["M9", 217.000, 169.922], ["M9", 217.000, 175.255], ["M9", 217.000, 180.588], ["M9", 212.000, 169.922], ["M9", 212.000, 175.255], ["M9", 212.000, 180.588], ["M9", 222.000, 269.922], ["M9", 222.000, 275.255], ["M9", 222.000, 280.588], ["M9", 217.000, 269.922], ["M9", 217.000, 275.255], ["M9", 217.000, 280.588], ["M9", 212.000, 269.922], ["M9", 212.000, 275.255], ["M9", 212.000, 280.588], ["M9", 272.000, 19.922], ["M9", 272.000, 25.255], ["M9", 272.000, 30.588], ["M9", 267.000, 19.922], ["M9", 267.000, 25.255], ["M9", 267.000, 30.588], ["M9", 262.000, 19.922], ["M9", 262.000, 25.255], ["M9", 262.000, 30.588], ["M9", 272.000, 119.922], ["M9", 272.000, 125.255], ["M9", 272.000, 130.588], ["M9", 267.000, 119.922], ["M9", 267.000, 125.255], ["M9", 267.000, 130.588], ["M9", 262.000, 119.922], ["M9", 262.000, 125.255], ["M9", 262.000, 130.588], ["M9", 272.000, 219.922], ["M9", 272.000, 225.255], ["M9", 272.000, 230.588], ["M9", 267.000, 219.922], ["M9", 267.000, 225.255], ["M9", 267.000, 230.588], ["M9", 262.000, 219.922], ["M9", 262.000, 225.255], ["M9", 262.000, 230.588], ["M9", 322.000, 69.922], ["M9", 322.000, 75.255], ["M9", 322.000, 80.588], ["M9", 317.000, 69.922], ["M9", 317.000, 75.255], ["M9", 317.000, 80.588], ["M9", 312.000, 69.922], ["M9", 312.000, 75.255], ["M9", 312.000, 80.588], ["M9", 322.000, 169.922], ["M9", 322.000, 175.255], ["M9", 322.000, 180.588], ["M9", 317.000, 169.922], ["M9", 317.000, 175.255], ["M9", 317.000, 180.588], ["M9", 312.000, 169.922], ["M9", 312.000, 175.255], ["M9", 312.000, 180.588], ["M9", 322.000, 269.922], ["M9", 322.000, 275.255], ["M9", 322.000, 280.588], ["M9", 317.000, 269.922], ["M9", 317.000, 275.255], ["M9", 317.000, 280.588], ["M9", 312.000, 269.922], ["M9", 312.000, 275.255], ["M9", 312.000, 280.588]]
 
 # AHB-Lite inputs that the slave never needs
 [[allow]]
