@@ -122,24 +122,25 @@ Clocks
 crossing goes through the apply handshake or a two-flop synchronizer (the
 specification, Configuration and apply). Arrival at every sink was measured
 at SS with the final parasitics and propagated clocks by ``make
-tile-clock-tree`` and ``make top-clock-tree`` (run clock-trees):
+tile-clock-tree`` and ``make top-clock-tree`` on release 1.5's layouts (the
+tile's is release 1.4's):
 
 =================================== ======= ================ =========
 sinks, from the level's clock port  count   arrival ps       spread ps
 =================================== ======= ================ =========
-tile flops, from the tile's pin     4,402   211.6 to 236.9   25.2
-top clk_core flops                  2,726   454.2 to 473.1   18.9
-tile clock pins at the top          8       224.7 to 254.7   30.0
-SRAM clock pins                     10      473.4 to 500.9   27.5
-top clk_fabric flops                1,790   292.3 to 313.3   21.0
+tile flops, from the tile's pin     4,444   204.0 to 241.3   37.2
+top clk_core flops                  2,739   424.9 to 435.7   10.8
+tile clock pins at the top          8       188.1 to 212.4   24.3
+SRAM clock pins                     10      435.2 to 448.7   13.5
+top clk_fabric flops                1,793   222.4 to 230.7   8.3
 =================================== ======= ================ =========
 
-A tile's flops are clocked 436.3 to 491.6 ps after the top's ``clk_core``
+A tile's flops are clocked 392.1 to 453.7 ps after the top's ``clk_core``
 port. The chip's tree must deliver each clock to the top's port pin with the
 skew that its own constraints allow between that pin and the chip's logic
 that talks to the block; the block's port budgets count from the mean arrival
-at its registers (431 ps for ``clk_core`` and 276 ps for ``clk_fabric``
-at SS, as the sign-off run signoff-top-7 computes it), so the chip should balance its registers that face
+at its registers, as sign-off computes it, so the chip should balance its
+registers that face
 the block to that insertion delay. The timing models carry these latencies.
 
 Resets
