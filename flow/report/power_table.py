@@ -107,6 +107,7 @@ TOP_UNITS = [
     ('u_voxel_ingress', 'ingress', r'^u_voxel_ingress$', whole_unit('ingress')),
     ('u_sum_egress', 'egress', r'^u_sum_egress$', whole_unit('egress')),
     ('u_result_collector', 'result collector', r'^u_result_collector$', whole_unit('result collector')),
+    ('drain', 'drain joins', r'^g_drain_join\[\d\]\.u_drain_join$', whole_unit('drain joins')),
     ('ahb+config', 'AHB, configuration, sequencer, buffers\' logic',
      r'^(u_ahb_slave|u_config_\w+|u_cfg_\w+_feeder|u_sequencer|u_slab_writer|u_result_buffers|u_slab_buffers)$',
      whole_unit('AHB and configuration')),
