@@ -949,9 +949,9 @@ A-R4   The "router capacity" line is the raw track count      minor     Print wh
        count as use, so the router's headroom at the fullest
        cut is 400 tracks (88% used), not 536.
 A-R5   Sign-off's power sources are release 1.4's: bump rows  major     Write them from the 55 um floorplan, and     the top's floorplan check, item power,
-       at y = 34.84 + 50j against the floorplan's 23.77 + 50j,          have the floorplan check compare the two.    with 1.4's points as its bad input
-       so a point such as (64.5, 184.84) lies over the north
-       tiles, 11 um from its bump.
+       at y = 34.84 + 50j against the floorplan's                       have the floorplan check compare the two.    with 1.4's points as its bad input
+       23.77 + 50j, so a point such as (64.5, 184.84) lies
+       over the north tiles, 11 um from its bump.
 A-R6   ``flow/top.mk`` still builds a 77 um spine; c55 got    major     Set 55 um in the level's settings.           the floorplan log of the build
        55 um on the command line.
 A-R7   The flow's own drop estimate rises at the west end:    major     Name the west end in the IR plan; judge by   sign-off ir on the whole runs
@@ -965,8 +965,9 @@ A-R8   Stale figures: the result SRAMs are 67 um from the     minor     Correct 
        and the attempts' record does not exist yet.
 A-R9   Join 0 takes a tied-off bus: a kept module cannot fold minor     A first join without the west bus.           the netlist's tie count
        constants, so 119 tie cells feed gates on A-R1's path.
-A-R10  The east region keeps the east ports' buffers out: they minor    Put those buffers into the region.           the routed layout
-       sit at a median x of 284.6 um against 329.3 in 1.4.
+A-R10  The east region keeps the east ports' buffers out:     minor     Put those buffers into the region.           the routed layout
+       they sit at a median x of 284.6 um against 329.3 in
+       1.4.
 ====== ====================================================== ========= ============================================ =========================================
 
 Outcome in release 1.5

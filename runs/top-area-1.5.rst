@@ -47,17 +47,17 @@ b58       58.05  and sets 28 um from the west edge    918 / 1,359      0     +76
 b55       55.08  and sets 28 um from the west edge    804 / 1,202      2     +41.9  +2.3/-2.0  \              \
 c58       58.05  and the east units held east         687 / 1,359      2     +47.1  +0.5/-8.2  +0.7/+0.2      22,024
 c55       55.08  and the east units held east         666 / 1,202      1     +52.2  +0.1/-5.6  -1.2/+0.7;     22,307
-                                                                                              sign-off
-                                                                                              +6.4/-3.0
+                                                                                               sign-off
+                                                                                               +6.4/-3.0
 d55       55.08  c55 with a setup margin of 15 ps     668 / 1,202      2     +61.4  +0.7/0.0   +0.7/-0.9;     22,346
-                                                                                              sign-off
-                                                                                              +5.6/-4.4
+                                                                                               sign-off
+                                                                                               +5.6/-4.4
 e55       55.08  d55, hold buffers in SLVT, port      656 / 1,202      0     +61.2  0.0/+4.6   +0.4/+4.4;     22,774
-                 nets held, first join without a                                              sign-off
-                 west bus                                                                     +2.4/+3.7
+                 nets held, first join without a                                               sign-off
+                 west bus                                                                      +2.4/+3.7
 e58       58.05  the same at 58 um                    682 / 1,359      2     +66.5  +0.5/+10.0 +11.9/+12.1;   23,688
-                                                                                              sign-off
-                                                                                              +9.1/+9.2
+                                                                                               sign-off
+                                                                                               +9.1/+9.2
 ========= ====== ==================================== ================ ===== ====== ========== ============== =======
 
 Drain joined (a58, a55). The four column joins took the drain buses off the
