@@ -201,6 +201,14 @@ top-area-1.5-e58      top   sign-off      +9.1 ps   0        +9.2 ps  2 edges   
 top-area-1.5-w55      both  sign-off      +2.4 ps   0        +3.7 ps  \         0      3,354     all four
                                                                                                  PASS; aspect
                                                                                                  1.111 missed
+signoff-tile-g1250-2  tile  sign-off      +34.5 ps  0        +9.4 ps  \         0      4,851     SIGNOFF
+                                                                                                 PASS, 1.5
+signoff-tile-11       tile  sign-off      +71.0 ps  0        +9.4 ps  \         0      4,851     SIGNOFF
+                                                                                                 PASS, 888 ps
+signoff-top-g1250-2   top   sign-off      +9.1 ps   0        +9.2 ps  \         0      3,435     SIGNOFF
+                                                                                                 PASS, 1.5
+signoff-top-10        top   sign-off      +97.1 ps  0        +9.2 ps  \         0      3,435     SIGNOFF
+                                                                                                 PASS, 888 ps
 ===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
 
 signoff-tile-1 is the first whole sign-off run of the tile (``make
@@ -355,3 +363,7 @@ adjusted capacity in a global route after the tree, and sign-off figures are
 files, in folders of their own. top-area-1.5-w55 is ``make -j2 signoff
 SIGNOFF_ARGS=--record`` on a fresh clone of commit f09572b (55 um), whose
 four whole runs passed and whose layout check missed the aspect.
+signoff-tile-g1250-2, signoff-tile-11, signoff-top-g1250-2 and signoff-top-10
+are the four whole runs of 1.5's clean build, a fresh clone of commit eb9850e
+with an empty build folder, ``make -j2 signoff SIGNOFF_ARGS=--record``; the
+release runs and DRC draws of 1.5 are in ``runs/release-1.5.rst``.
