@@ -209,6 +209,12 @@ signoff-top-g1250-2   top   sign-off      +9.1 ps   0        +9.2 ps  \         
                                                                                                  PASS, 1.5
 signoff-top-10        top   sign-off      +97.1 ps  0        +9.2 ps  \         0      3,435     SIGNOFF
                                                                                                  PASS, 888 ps
+release-tile-g1250-2  tile  sign-off      +34.5 ps  0        +9.4 ps  \         0      4,851     release 1.5
+release-tile-6        tile  sign-off      +71.0 ps  0        +9.4 ps  \         0      4,851     release 1.5
+release-top-g1250-2   top   sign-off      +9.1 ps   0        +9.2 ps  \         0      3,435     release 1.5
+release-top-6         top   sign-off      +97.1 ps  0        +9.2 ps  \         0      3,435     release 1.5
+review-top-19, -20    top   DRC           \         \        \        \         0      \         more DRC
+                                                                                                 windows
 ===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
 
 signoff-tile-1 is the first whole sign-off run of the tile (``make

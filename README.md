@@ -14,69 +14,83 @@ under the top `fp_top`, which also holds ten SRAMs.
 
 ## Status
 
-Release 1.4 is commit 5ba43e6. It is a second speed grade: the core clock at
-1.25 GHz (800 ps), built from the RTL as a full implementation at release
-1.3's outlines, floorplan, function and port budgets in nanoseconds, and the
-same layouts also signed off at 1.125 GHz (888 ps). One part serves both
-bins. Synthesis maps to LVT and RVT and layout's repair may use SLVT, which
-took 28.7% of the tile's cells and 2.2% of the top's (at most 32% at each
-level). The RTL is unchanged but for `ID`, which reads 0x4650_0140. A fresh
-clone of commit d0dc899 with an empty build folder ran `make signoff`
-(both levels built, whole runs of `fp_tile_g1250`, `fp_tile`,
-`fp_top_g1250` and `fp_top`, own checks): SIGNOFF PASS in all four (signoff-tile-g1250-1, signoff-tile-10,
-signoff-top-g1250-1, signoff-top-9), and every own check passed, with flat
-timing at both periods. On that build, at the record commit 5ba43e6, `signoff run --release` gave
-SIGNOFF PASS for all four (release-tile-g1250-1, release-tile-5,
-release-top-g1250-1, release-top-5), `make handoff` wrote its 24 files with a
-complete manifest, and DRC with new seeds (17 and 18 at each level) passed. The plan and the
-shortfall it started from are in the specification (Speed grades), its
-review in `doc/design_review.rst` (S-R1 to S-R5), the attempts in
-`runs/speed-1.4.rst` and the release in `runs/release-1.4.rst`.
+Release 1.5 is commit 8a63136. It recovers area at the top: the spine
+between the two rows of tiles is 58.05 um in place of 77.22 um, so the die is
+330.43 x 300.51 um (99,297 um2, 6.0% less than release 1.4's 105,630.6 um2)
+with the same function, tile, port budgets in nanoseconds and both speed
+grades. The eight drain buses are joined column by column near the tiles
+(`fp_drain_join`) instead of at the result collector, the slab sets start
+28 um from the west edge so that the egress zone holds the view table, and
+repair's hold buffers at the top are SLVT. The tile is release 1.4's: its
+RTL, flow and layout are unchanged, and its GDS, abstract and timing views
+came out byte for byte the same in a build of release 1.4's commit and in
+this release's clean build (`runs/release-1.5-tile.sha256`). `ID` reads
+0x4650_0150. A fresh clone of commit eb9850e with an empty build folder
+ran `make signoff` (both levels built, whole runs of `fp_tile_g1250`,
+`fp_tile`, `fp_top_g1250` and `fp_top`, own checks): SIGNOFF PASS in all
+four (signoff-tile-g1250-2, signoff-tile-11, signoff-top-g1250-2,
+signoff-top-10), and every own check passed. On that build, at the record
+commit 8a63136, `signoff run --release` gave SIGNOFF PASS for all four
+(release-tile-g1250-2, release-tile-6, release-top-g1250-2, release-top-6),
+`make handoff` wrote the hand-off with its manifest, and DRC with new seeds
+(19 and 20 at the top) passed. The plan is in
+the specification (Floorplan, Spine height in release 1.5), its review in
+`doc/design_review.rst` (A-R1 to A-R10), the attempts in
+`runs/top-area-1.5.rst` and the release in `runs/release-1.5.rst`.
 
-Release 1.3 (commit e5ff316) stays the 1.125 GHz grade's earlier release,
-made by an ECO on release 1.2's layouts; its ECO stages live at its commit,
-and a checkout of it with the current lock copied passes `signoff lock`.
+Release 1.4 (commit 5ba43e6) stays buildable: a checkout of it passes
+`signoff lock` with the lock as it is. Release 1.3 (commit e5ff316) is the
+1.125 GHz grade's earlier release, made by an ECO on release 1.2's layouts.
 
 The held bench, its cases, the model and the lock are unchanged. Own checks
-stand beside the bench as before: `make test-id`, `make tile-diff`, `make
-equiv-queue`, `make mapper-diff`, `make equiv-merge`. What stays open is
-listed below.
+stand beside the bench as before: `make test-id`, `make top-diff` (1.4's top
+beside the top, every output in every cycle), `make equiv-drain`, `make
+tile-diff`, `make equiv-queue`, `make mapper-diff`, `make equiv-merge`. What
+stays open is listed below.
 
 ## Targets and measured figures
 
-Release 1.4's figures come from the clean build of commit d0dc899, whose
-layouts the release runs judged, at both grades; release 1.3's from the clean
-build of commit a9e0c6a (only at 1.125 GHz; its layouts missed 1.25 GHz by
-the figures of the specification's Speed grades). Older releases' figures are
-in their records. Each names its run.
+Release 1.5's figures come from the clean build of commit eb9850e, whose
+layouts the release runs judged, at both grades; release 1.4's from the clean
+build of commit d0dc899. The tile is the same layout in both. Older
+releases' figures are in their records. Each names its run.
 
-| target | specification | release 1.4 | run | release 1.3 | run |
+| target | specification | release 1.5 | run | release 1.4 | run |
 |---|---|---|---|---|---|
-| tile at 1.25 GHz | 800 ps at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +34.5 ps, hold +9.4 ps | signoff-tile-g1250-1 | setup -52.6 ps (1.3's layout at 800 ps) | path-classes-1.3-800 |
-| tile at 1.125 GHz | 888 ps, the same | setup +71.0 ps, hold +9.4 ps | signoff-tile-10 | setup +35.4 ps, hold +10.8 ps | signoff-tile-9 |
-| top at 1.25 GHz | 800 ps; fabric clock 2.0 ns; port budgets in ns | setup +5.2 ps, hold +1.0 ps | signoff-top-g1250-1 | setup -58.7 ps (1.3's layout at 800 ps) | path-classes-1.3-800 |
-| top at 1.125 GHz | 888 ps, the same | setup +93.2 ps, hold +1.0 ps | signoff-top-9 | setup +29.6 ps, hold +13.2 ps | signoff-top-8 |
-| flat timing across both levels | no negative slack, func and shift | 800 ps: func setup +6.4 ps at SS (+50.4 ps across levels), hold +9.4 ps at FF (+46.1 ps across levels); 888 ps: setup +94.4 ps, hold +9.4 ps; shift met at both | check-flat-timing, clean build 1.4 | 888 ps: setup +30.1 ps, hold +10.8 ps | clean build 1.3 |
-| SLVT share | at most 32% of cells at each level | tile 28.7% (9,778 of 34,084), top 2.2% (505 of 22,754) | check-layout, clean build 1.4 | 0%, 0% | check-layout |
-| power on the workload at TT | 1.25 GHz: tile at most 11.5 mW, top at most 173 mW | tile 11.66 mW (miss, 1.4% over), top 169.3 mW; at 888 ps tile 10.52 mW, top 152.7 mW | signoff-tile-g1250-1, signoff-top-g1250-1, signoff-tile-10, signoff-top-9 | tile 9.89 mW, top 147.8 mW | signoff-tile-9, signoff-top-8 |
-| energy per update | beside 1.3's | 4.58 (4.59 at 1.125 GHz) pJ at 1.25 GHz | signoff-top-g1250-1 | 4.44 pJ at 1.125 GHz | signoff-top-8 |
-| sustained workload | at least 24 updates per cycle, bit-exact | 29.56 a cycle: 36.95 G a second at 1.25 GHz | signoff-top-g1250-1, `test=workload` | 29.56: 33.26 G a second at 1.125 GHz | signoff-top-8 |
-| tile size | requirements' estimate about 28,000 cells; size limit 56,000 | 30,719 synthesized, 315 spares, 4,850.9 um2 | signoff-tile-g1250-1 | 30,003 synthesized, 315 spares, 4,754.0 um2 | signoff-tile-9 |
-| top size | about 14,000 cells of its own; ceiling 28,000 | 16,543 synthesized, 22,754 placed with repair, 192 spares | signoff-top-g1250-1 | 16,568 synthesized, 192 spares | signoff-top-8 |
-| outline | tile at most 8,990 um2, top 105,700 um2 | 8,981.7 um2 (74.09 x 121.23 um), 105,630.6 um2 (330.43 x 319.68 um) | signoff-tile-g1250-1, signoff-top-g1250-1 | the same | signoff-tile-9, signoff-top-8 |
-| tile utilization | at most 58% | 57.1% | check-layout, clean build 1.4 | 56.0% | clean build 1.3 |
-| static IR drop | 1.0% in the tile, 2.0% per rail at the top | 1.25 GHz: tile 0.28%; top 1.53% VDD, 1.85% VSS. 1.125 GHz: tile 0.26%; top 1.38% VDD, 1.67% VSS | signoff-tile-g1250-1, signoff-top-g1250-1 | tile 0.18%; top 1.38% VDD, 1.67% VSS | signoff-tile-9, signoff-top-8 |
-| floorplan | channels at most 12 um | aspect 1.034, channels 11.35 um, spine 77 um | check-layout | the same | check-layout |
-| spare cells | about 1%; a flop within about 20 um (tile) and 40 um (top) of a cluster; ID ties beside their spares | tile 315, 19.4 um; top 192, 32.6 um; each ID tie 0.54 um or less from its spare | 3_place spare report, clean build 1.4 | tile 315, 18.5 um; top 192, 36.3 um; not reported | eco-tile-1, eco-top-6 |
-| ID register | 0x4650_0140, read OKAY, write ERROR | held bench `id_register`, `make test-id`, RTL and gate level | signoff-top-g1250-1 (bench, gatesim) | 0x4650_0130 | signoff-top-8 |
-| accumulator report | share of tile area, read-to-write slack per port at 800 ps | 21.5%; +101.6, +103.4, +102.0, +106.9 ps | check-accumulator, clean build 1.4 | 21.7% at 888 ps | clean build 1.3 |
-| coverage | 90% of lines and branches | top 100% and 100%; tile 99.5% and 98.8% | signoff-top-g1250-1, signoff-tile-g1250-1 | the same | signoff-top-8, signoff-tile-9 |
-| mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | signoff-top-g1250-1, signoff-tile-g1250-1 | top 30 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | signoff-top-8, signoff-tile-9 |
-| DRC and LVS | no class of error beyond a stock block's | pass at both levels on the windows drawn (tile six draws, 70 of 104 windows; top five draws, 409 of 1,088) | release-1.4 record | pass on the windows drawn | runs/release-1.3.rst |
+| tile at 1.25 GHz | 800 ps at SS, 5% OCV, 27 ps setup and 8 ps hold uncertainty | setup +34.5 ps, hold +9.4 ps (the same layout as 1.4's) | signoff-tile-g1250-2 | setup +34.5 ps, hold +9.4 ps | signoff-tile-g1250-1 |
+| tile at 1.125 GHz | 888 ps, the same | setup +71.0 ps, hold +9.4 ps | signoff-tile-11 | setup +71.0 ps, hold +9.4 ps | signoff-tile-10 |
+| top at 1.25 GHz | 800 ps; fabric clock 2.0 ns; port budgets in ns | setup +9.1 ps, hold +9.2 ps | signoff-top-g1250-2 | setup +5.2 ps, hold +1.0 ps | signoff-top-g1250-1 |
+| top at 1.125 GHz | 888 ps, the same | setup +97.1 ps, hold +9.2 ps | signoff-top-10 | setup +93.2 ps, hold +1.0 ps | signoff-top-9 |
+| flat timing across both levels | no negative slack, func and shift | 800 ps: func setup +9.5 ps at SS (+93.7 ps across levels), hold +8.8 ps at FF (+45.2 ps across levels); 888 ps: setup +97.5 ps, hold +8.8 ps; shift met at both | check-flat-timing, clean build 1.5 | 800 ps: setup +6.4 ps, hold +9.4 ps; 888 ps: setup +94.4 ps, hold +9.4 ps | clean build 1.4 |
+| outline of the top | near-square; at most 105,700 um2; issue's goal at most 102,000 um2 | 330.43 x 300.51 um, 99,297 um2, aspect 1.100, spine 58.05 um, channels 11.35 um | signoff-top-g1250-2, check-layout | 330.43 x 319.68 um, 105,630.6 um2, aspect 1.034, spine 77.22 um | signoff-top-g1250-1 |
+| nets across the spine | within the tracks at the fullest cut | 682 nets against 1,359 tracks (50%), no gcell edge over after routing | top-area-1.5-e58 | 1,029 against 2,335 (44%) | top-area-1.5-base |
+| SLVT share | at most 32% of cells at each level | tile 28.7% (9,778 of 34,084), top 20.6% (4,880 of 23,688; hold buffers) | check-layout, clean build 1.5 | tile 28.7%, top 2.2% (505 of 22,754) | check-layout, clean build 1.4 |
+| power on the workload at TT | 1.25 GHz: tile at most 11.5 mW, top at most 173 mW; the issue's goal: the top no more than 1.4's | tile 11.66 mW (miss, 1.4% over); top 169.45 mW (miss of the issue's goal by 0.18 mW, 0.1%); at 888 ps tile 10.52 mW, top 152.81 mW | signoff-tile-g1250-2, signoff-top-g1250-2, signoff-tile-11, signoff-top-10 | tile 11.66 mW, top 169.27 mW; 10.52 and 152.7 mW at 888 ps | signoff-*-g1250-1, signoff-tile-10, signoff-top-9 |
+| energy per update | beside 1.4's | 4.59 pJ at 1.25 GHz and at 1.125 GHz | signoff-top-g1250-2, signoff-top-10 | 4.58 pJ (4.59 at 1.125 GHz) | signoff-top-g1250-1 |
+| sustained workload | at least 24 updates per cycle, bit-exact | 29.56 a cycle: 36.95 G a second at 1.25 GHz | signoff-top-g1250-2, `test=workload` | the same | signoff-top-g1250-1 |
+| tile size | requirements' estimate about 28,000 cells; size limit 56,000 | 30,719 synthesized, 315 spares, 4,850.9 um2 | signoff-tile-g1250-2 | the same | signoff-tile-g1250-1 |
+| top size | about 14,000 cells of its own; ceiling 28,000 | 16,556 synthesized, 23,688 placed with repair, 3,435 um2, 192 spares | signoff-top-g1250-2 | 16,541 synthesized, 22,754 placed, 3,331.3 um2, 192 spares | signoff-top-g1250-1 |
+| tile utilization | at most 58% | 57.1% | check-layout, clean build 1.5 | 57.1% | clean build 1.4 |
+| static IR drop | 1.0% in the tile, 2.0% per rail at the top | 1.25 GHz: tile 0.28%; top 1.73% VDD, 1.57% VSS. 1.125 GHz: top 1.56% VDD, 1.42% VSS | signoff-tile-g1250-2, signoff-top-g1250-2, signoff-top-10 | 1.25 GHz: top 1.53% VDD, 1.85% VSS | signoff-top-g1250-1 |
+| spare cells | about 1%; a flop within about 20 um (tile) and 40 um (top) of a cluster; ID ties beside their spares | tile 315, 19.4 um; top 192, 30.2 um; each ID tie 0.49 um or less from its spare | 3_place spare report, clean build 1.5 | tile 315, 19.4 um; top 192, 32.6 um; 0.54 um | clean build 1.4 |
+| ID register | 0x4650_0150, read OKAY, write ERROR | held bench `id_register`, `make test-id`, RTL and gate level | signoff-top-g1250-2 (bench, gatesim) | 0x4650_0140 | signoff-top-g1250-1 |
+| accumulator report | share of tile area, read-to-write slack per port at 800 ps | 21.5%; +101.6, +103.4, +102.0, +106.9 ps | check-accumulator, clean build 1.5 | the same | clean build 1.4 |
+| coverage | 90% of lines and branches | top 100% and 100%; tile 99.5% and 98.8% | signoff-top-g1250-2, signoff-tile-g1250-2 | the same | signoff-top-g1250-1 |
+| mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20; tile 29 of 30 and 19 of 20 | signoff-top-g1250-2, signoff-tile-g1250-2 | the same | signoff-top-g1250-1 |
+| DRC and LVS | no class of error beyond a stock block's | pass at both levels on the windows drawn (top: 378 of 1,054 over the whole runs and seeds 19 and 20; the tile is 1.4's layout, 70 of 104) | release-1.5 record | pass on the windows drawn (tile 70 of 104, top 409 of 1,088) | release-1.4 record |
 
 ## Releases
 
 Each release is named by its commit; the repository holds no tags.
+
+Release 1.5 is commit 8a63136, the area-recovery release of the top at both
+speed grades, around release 1.4's tile. To rebuild it, clone the repository
+(with its history, which `make top-diff` and `make equiv-drain` read), `git
+checkout 8a63136`, link or make an empty build folder, and run `make -j2
+signoff` (both levels from the RTL, the four whole runs, own checks; about 90
+minutes on 15 cores), then `signoff run signoff/NAME.toml --release --out
+build/release/NAME` for `fp_tile_g1250`, `fp_tile`, `fp_top_g1250` and
+`fp_top`, and `make handoff` (runs/release-1.5.rst).
 
 Release 1.4 is commit 5ba43e6, the 1.25 GHz grade, whose layouts also serve
 the 1.125 GHz grade. To rebuild it, clone the repository, `git checkout
@@ -122,29 +136,39 @@ design, passed again in this work.
 
 ## Open items
 
-- The tile's power at 1.25 GHz is 11.66 mW on the workload (signoff-tile-g1250-1),
-  1.4% over the budget of 11.5 mW. Against 1.3's 9.89 mW scaled by the clock
-  (10.99 mW), the datapath logic that synthesis maps at 800 ps takes 17 to
-  25% more in the mapper, lanes and accumulator file, and leakage rose from
-  0.02 to 0.10 mW, mostly in the SLVT cells. Keeping the clock gates off SLVT
-  took 0.12 mW back; power recovery after the tree took another 0.07 mW but
-  spent the tile's port slack and broke the top, and was undone
-  (`runs/speed-1.4.rst`). The top meets its budget.
-- The top's port paths hold the thinnest margins of the 1.25 GHz grade: setup +5.2 ps and hold +1.0 ps at the top (signoff-top-g1250-1), +6.4 ps flat
-  on the ingress' pin flops. The window between setup at SS and hold at FF
-  there is set by the 5% clock derate on about 430 ps of the top's insertion
-  (review S-R1); a shorter trunk was not tried.
-- VSS drop at the top is 1.86% of its 2.0% share at 1.25 GHz (VDD 1.53%), at
-  the east result SRAMs.
-- The sign-off command's DRC runs the deck on windows it draws (36 of the
-  tile's 104 and 218 of the top's 1,088 in each whole run); with the release runs and seeds 17 and 18 at each level, all passing, the draws on the 1.4 layouts reached 70 of the tile's windows and 409 of the top's (runs/release-1.4.rst). The other
-  windows were not checked. It leaves out 11 or 12 rules in the tile and 15
-  at the top that stock blocks break too. The top's seed 16 on the 1.3
-  layouts never finished.
+- The top's power on the workload at 1.25 GHz is 169.45 mW (signoff-top-g1250-2),
+  0.18 mW (0.1%) more than release 1.4's 169.27 mW, which the area-recovery
+  release was to match; 152.81 mW against 152.7 mW at 1.125 GHz. The tiles and
+  SRAMs are unchanged; the top's own cells take 7.76 mW against 7.59 mW, of
+  which 0.33 mW in SLVT: the hold buffers of the pin flops' window are SLVT
+  (`runs/top-area-1.5.rst`), and 934 more cells were placed. Wire length fell
+  by 16% (335,420 um against 401,330 um). Energy per update is 4.59 pJ
+  against 4.58 pJ.
+- The tile's power at 1.25 GHz is 11.66 mW on the workload (signoff-tile-g1250-2),
+  1.4% over the budget of 11.5 mW, as in release 1.4 (`runs/speed-1.4.rst`).
+  The top meets its budget of 173 mW.
+- The spine is 58.05 um, not the plan's 55 um. A 55 um spine passed all four
+  whole runs (run top-area-1.5-w55), but its die's aspect of 1.111 is outside
+  the near-square bound of 0.9 to 1.1 that the layout check holds; a narrower
+  die (tile channels under 10.3 um) was not tried.
+- The checksums of release 1.4's hand-off were not kept in the repository, so
+  the tile's equality with 1.4's hand-off rests on a rebuild of 1.4's commit,
+  which gives this release's tile byte for byte, and on the same sign-off
+  figures; `runs/release-1.5-tile.sha256` now keeps the checksums.
+- The top's port paths hold its thinnest margins at 1.25 GHz: +9.1 ps setup
+  and +9.2 ps hold on the voxel input's pin flops (signoff-top-g1250-2),
+  against +5.2 and +1.0 ps in 1.4; the window is set by the clock derate on
+  about 430 ps of insertion, and a shorter trunk was not tried.
+- The sign-off command's DRC runs the deck on windows it draws; see the
+  release record for the windows drawn on the 1.5 top. The other windows were
+  not checked. It leaves out 11 or 12 rules in the tile and 15 at the top
+  that stock blocks break too.
 - Two mutants of the tile survive: 23 (the reset term of stage 1's
   clock-gate enable) and 106 (`row_valid` of the transaxial merge without
-  its reset). Neither was proved to change nothing at the ports; the
-  argument is in `tb/README.rst`.
+  its reset), and one control mutant of the top, 107 (the reset term of the
+  slab writer's `slab_close`, also alive in 1.4 as 102 and 106). Neither of
+  the tile's was proved to change nothing at the ports; the argument is in
+  `tb/README.rst`. The held bench cannot take a new test.
 - The SRAMs have typical timing views only, so every figure on an SRAM path
   is an estimate with a 10% derate, and their Liberty charges every clock
   edge whatever the chip select, on top of the limits' 3.34 mW each.
@@ -152,13 +176,10 @@ design, passed again in this work.
   per cycle, under the target of 24, which the sustained workload meets
   (the specification, Throughput).
 - The tile is 10% over the requirements' estimate of 28,000 cells (30,719
-  synthesized at 800 ps; 30,003 at 888 ps in 1.3); the mapper's products
-  remain most of it (`runs/tile-area.rst`).
-- The spine stays 77 um, which routing sets.
+  synthesized); the mapper's products remain most of it
+  (`runs/tile-area.rst`).
 - Spare flops are RVT, and the range of metal revisions (0 to 15) is stated,
-  not checked. Release 1.3's own open items (its ECO patch, the base's tool
-  versions, its trial without gate-level simulation) stay in
-  `runs/release-1.3.rst`.
+  not checked. Release 1.3's own open items stay in `runs/release-1.3.rst`.
 
 ## Using the repository
 
