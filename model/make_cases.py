@@ -20,11 +20,11 @@ ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "
 # the held cases were written. The bench takes only its time limit from it.
 META_MAPPER = "1.0"
 
-# ID register of release 1.5
+# ID register of release 1.6
 ID_ADDRESS = 0x010
 ID_CODE = 0x4650
 ID_MAJOR = 1
-ID_MINOR = 5
+ID_MINOR = 6
 
 
 def release_id(metal_revision):

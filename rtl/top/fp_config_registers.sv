@@ -50,7 +50,7 @@ module fp_config_registers
 `endif
   localparam logic [15:0] ID_CODE = 16'h4650;
   localparam logic [7:0] ID_MAJOR = 8'd1;
-  localparam logic [3:0] ID_MINOR = 4'd5;
+  localparam logic [3:0] ID_MINOR = 4'd6;
   localparam logic [3:0] ID_METAL = 4'(`FP_METAL_REVISION);
   localparam logic [15:0] ID_RELEASE = {ID_MAJOR, ID_MINOR, ID_METAL};
 

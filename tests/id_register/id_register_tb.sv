@@ -5,7 +5,7 @@ module id_register_tb;
   timeprecision 1ps;
 
   // The expected ID can be given as +id=HEX, for a metal revision's trial.
-  parameter logic [31:0] ID_EXPECTED = 32'h4650_0150;
+  parameter logic [31:0] ID_EXPECTED = 32'h4650_0160;
 
   localparam real CORE_PERIOD_NS = 0.888;
   localparam real FABRIC_PERIOD_NS = 2.0;
