@@ -9,7 +9,7 @@ ID_TEST_RTL = $(shell python3 -c 'import json; print(*json.load(open("designs/fp
 # with that revision and expects it in ID.
 ID_METAL_REVISION ?=
 ID_TEST_DEFINES = $(if $(ID_METAL_REVISION),-D FP_METAL_REVISION=$(ID_METAL_REVISION))
-ID_TEST_EXPECTED = $(if $(ID_METAL_REVISION),+id=$(shell printf '4650015%x' $(ID_METAL_REVISION)))
+ID_TEST_EXPECTED = $(if $(ID_METAL_REVISION),+id=$(shell printf '4650016%x' $(ID_METAL_REVISION)))
 
 # $(call id_test_files,LIST,RTL): the kit cells that the RTL instantiates,
 # the SRAM models, the RTL and the test
@@ -41,7 +41,7 @@ test-id: $$(CHECKS_CELLS) $(ID_TEST_BENCH) designs/fp_top.json
 # revision of the unchanged RTL.
 ID_TEST_BAD_RUNS = \
   write_okay:bad::'write 0x[0-9a-f]* to 0x010 size 2: got OKAY, expected ERROR' \
-  metal_1:good:+id=46500151:'read of 0x010 size 2: data 0x46500150, expected 0x46500151'
+  metal_1:good:+id=46500161:'read of 0x010 size 2: data 0x46500160, expected 0x46500161'
 
 $(ID_TEST_DIR)/bad/fp_config_registers.sv: rtl/top/fp_config_registers.sv
 	@mkdir -p $(dir $@)
