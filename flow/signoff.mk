@@ -398,7 +398,7 @@ tile-diff-bad: $$(TILE_DIFF_BAD_FILES) $(TILE_DIFF_DESIGNS)
 	  echo "tile-diff-bad: the bad copy failed on differing cycles, as it must"; \
 	else cat $(TILE_DIFF_DIR)/bad.log; echo "tile-diff-bad: the bad copy failed on something else than differing cycles"; exit 1; fi
 
-# Lockstep bench of the top against release 1.4's. That release's top folder
+# Lockstep bench of the top against release 1.5's. That release's top folder
 # is taken from git with every module renamed, and tests/top_diff binds it
 # beside the bench's top, where it shares the package, rtl/lib and the tile.
 # Every output port is compared in every cycle, valid or not, over the same
@@ -406,22 +406,23 @@ tile-diff-bad: $$(TILE_DIFF_BAD_FILES) $(TILE_DIFF_DESIGNS)
 # sum egress loading its data register while valid is low, and the AHB slave
 # loading its read data on writes.
 TOP_DIFF_DIR = $(BUILD)/top-diff
+TOP_DIFF_COMMIT = 8a63136
 TOP_DIFF_SHARED = rtl/tile rtl/lib rtl/fp_pkg.sv
-TOP_DIFF_FILES = $(BENCH_FILES) $(TOP_DIFF_DIR)/fp_top_1_4.sv tests/top_diff/top_shadow.sv
+TOP_DIFF_FILES = $(BENCH_FILES) $(TOP_DIFF_DIR)/fp_top_1_5.sv tests/top_diff/top_shadow.sv
 
-# The 1.4 top takes the current tile, which is only right while the shared
-# folders hold what they held in 1.4, untracked files included.
-$(TOP_DIFF_DIR)/fp_top_1_4.sv: FORCE
-	@git diff --quiet $(TOP_REFERENCE_COMMIT) -- $(TOP_DIFF_SHARED) && [ -z "$$(git ls-files --others -- $(TOP_DIFF_SHARED))" ] \
-	  || { echo "top-diff: $(TOP_DIFF_SHARED) differ from $(TOP_REFERENCE_COMMIT), whose top would share them"; \
-	    git diff --stat $(TOP_REFERENCE_COMMIT) -- $(TOP_DIFF_SHARED); git ls-files --others -- $(TOP_DIFF_SHARED); exit 1; }
+# The 1.5 top takes the current tile, which is only right while the shared
+# folders hold what they held in 1.5, untracked files included.
+$(TOP_DIFF_DIR)/fp_top_1_5.sv: FORCE
+	@git diff --quiet $(TOP_DIFF_COMMIT) -- $(TOP_DIFF_SHARED) && [ -z "$$(git ls-files --others -- $(TOP_DIFF_SHARED))" ] \
+	  || { echo "top-diff: $(TOP_DIFF_SHARED) differ from $(TOP_DIFF_COMMIT), whose top would share them"; \
+	    git diff --stat $(TOP_DIFF_COMMIT) -- $(TOP_DIFF_SHARED); git ls-files --others -- $(TOP_DIFF_SHARED); exit 1; }
 	@mkdir -p $(TOP_DIFF_DIR)
-	@for file in $$(git ls-tree --name-only $(TOP_REFERENCE_COMMIT) rtl/top/ | grep '\.sv$$'); do \
-	  git show $(TOP_REFERENCE_COMMIT):$$file; done > $@.source
+	@for file in $$(git ls-tree --name-only $(TOP_DIFF_COMMIT) rtl/top/ | grep '\.sv$$'); do \
+	  git show $(TOP_DIFF_COMMIT):$$file; done > $@.source
 	@modules=$$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' $@.source | paste -sd '|'); \
-	  sed -E "s/\<($$modules)\>/\1_1_4/g" $@.source > $@.new; rm $@.source
-	@grep -q '^module fp_top_1_4$$' $@.new && ! grep '^module ' $@.new | grep -v '^module [a-z0-9_]*_1_4\>' \
-	  || { echo "top-diff: no 1.4 top in $(TOP_REFERENCE_COMMIT)"; exit 1; }
+	  sed -E "s/\<($$modules)\>/\1_1_5/g" $@.source > $@.new; rm $@.source
+	@grep -q '^module fp_top_1_5$$' $@.new && ! grep '^module ' $@.new | grep -v '^module [a-z0-9_]*_1_5\>' \
+	  || { echo "top-diff: no 1.5 top in $(TOP_DIFF_COMMIT)"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # bad copies, one a clock domain
@@ -437,8 +438,8 @@ $(TOP_DIFF_DIR)/bad/fp_ahb_slave.sv: rtl/top/fp_ahb_slave.sv
 
 # $(call top_diff,FILES,DIR): one line a run, then the verdict. A run passes
 # on the bench's BENCH PASS with one report from the shadow, both domains
-# compared in some cycle and no cycle differing. The cycles that hold 1.5's
-# ID against 1.4's are counted apart.
+# compared in some cycle and no cycle differing. The cycles that hold 1.6's
+# ID against 1.5's are counted apart.
 TOP_DIFF_REPORT = ^top diff: [0-9]+ core cycles compared, [0-9]+ differing, [0-9]+ words; [0-9]+ fabric cycles compared, [0-9]+ differing, [0-9]+ holding the ID$$
 
 define top_diff

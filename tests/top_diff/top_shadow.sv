@@ -1,4 +1,4 @@
-// Release 1.4's top beside the bench's top, every output compared
+// Release 1.5's top beside the bench's top, every output compared
 module top_shadow (
   input logic         clk_core,
   input logic         rst_core_n,
@@ -34,10 +34,10 @@ module top_shadow (
   localparam int VALUE_BITS = 64;
   localparam int REPORTED = 3;
 
-  // ID of 1.5 and of 1.4, without the metal revision
+  // ID of 1.6 and of 1.5, without the metal revision
   localparam logic [23:0] ID_HIGH = 24'h4650_01;
-  localparam logic [3:0] MINOR = 4'h5;
-  localparam logic [3:0] REFERENCE_MINOR = 4'h4;
+  localparam logic [3:0] MINOR = 4'h6;
+  localparam logic [3:0] REFERENCE_MINOR = 4'h5;
 
   // reference top
   logic         reference_vox_in_ready;
@@ -49,7 +49,7 @@ module top_shadow (
   logic         reference_ahb_hresp;
   logic [8:0]   reference_scan_out;
 
-  fp_top_1_4 u_reference (
+  fp_top_1_5 u_reference (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .clk_fabric    (clk_fabric),
@@ -119,7 +119,7 @@ module top_shadow (
     end
     if (reported[domain] < REPORTED) begin
       reported[domain]++;
-      $display("differs: %s cycle %0d, %s: top %0h, 1.4 %0h", domain, cycle, port, value, reference);
+      $display("differs: %s cycle %0d, %s: top %0h, 1.5 %0h", domain, cycle, port, value, reference);
     end
     return 1'b1;
   endfunction
@@ -141,8 +141,8 @@ module top_shadow (
   end
 
   // ahb_hrdata holds the last read until the next one, so after a read of
-  // ID it differs from 1.4's in every cycle up to the next read. Such a
-  // cycle is counted apart when the two words are 1.5's and 1.4's ID with
+  // ID it differs from 1.5's in every cycle up to the next read. Such a
+  // cycle is counted apart when the two words are 1.6's and 1.5's ID with
   // the same metal revision and the other outputs agree.
   logic id_read;
 
