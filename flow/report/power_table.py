@@ -493,6 +493,37 @@ class Design:
                         self.clock_cells.add(name)
                     pending += self.outputs(name)
 
+    def flop_clocks(self):
+        """Clock port of each flop, from the nets traced from each port alone."""
+        domain = {}
+        for port in CLOCK_PORTS:
+            if port not in self.netlist.ports:
+                continue
+            pending, seen = [port], set()
+            while pending:
+                net = pending.pop()
+                if net in seen:
+                    continue
+                seen.add(net)
+                if domain.get(net, port) != port:
+                    fail('clock net %s is reached from %s and %s' % (net, domain[net], port))
+                domain[net] = port
+                for name, pin in self.readers[net]:
+                    if name == 'port':
+                        continue
+                    cell_type = self.cell_of[name][0]
+                    if REPEATER.match(cell_type) or (GATE.match(cell_type) and pin == 'CLK'):
+                        pending += self.outputs(name)
+        clocks = {}
+        for name, (_, _, kind) in self.cell_class.items():
+            if kind != 'flop':
+                continue
+            nets = [net for pin, net in self.inputs(name) if pin == 'CLK']
+            if len(nets) != 1 or nets[0] not in domain:
+                fail('flop %s: its clock pin is on no net traced from a clock port' % name)
+            clocks[name] = domain[nets[0]]
+        return clocks
+
     def unit_key(self, name):
         if '/' not in name:
             return None, name
@@ -912,7 +943,9 @@ def read_clock_tables(folder, design):
     return clock_only
 
 
-def print_kind_table(design, clock_only, figures):
+def print_kind_table(design, clock_only, figures, outside=None):
+    """'outside' is, at the top, the label and power of the tiles and the
+    limits' macro_mw, which the run's own table leaves out."""
     kinds = defaultdict(lambda: [0.0, 0.0, 0.0])
     for name, (_, _, kind) in design.cell_class.items():
         internal, switching, leakage, _ = power_of(design, name)
@@ -952,7 +985,18 @@ def print_kind_table(design, clock_only, figures):
     print('\n%-46s %10s %7s' % ('kind, without leakage but in its own row', 'mW', '%'))
     for label, value in parts:
         print('%-46s %10.4f %6.1f%%' % (label, mw(value), 100.0 * value / grand))
-    check_sum('kinds', mw(sum(value for _, value in parts)), figure(figures, 'power_mw', design.run))
+    if outside is None:
+        check_sum('kinds', mw(sum(value for _, value in parts)), figure(figures, 'power_mw', design.run))
+    else:
+        label, tiles, allowance = outside
+        own = sum(figure(figures, name, design.run)
+                  for name in ('internal_power_mw', 'switching_power_mw', 'leakage_power_mw'))
+        print('macros: the SRAMs by Liberty; the tiles have no power in the top\'s own table')
+        check_sum('kinds (the run\'s internal, switching and leakage)', mw(sum(value for _, value in parts)), own)
+        print('outside the table: %s %.4f mW, the SRAMs by the limits\' macro_mw %.4f mW'
+              % (label, mw(tiles), mw(allowance)))
+        check_sum('kinds with these', mw(sum(value for _, value in parts) + tiles + allowance),
+                  figure(figures, 'power_mw', design.run))
 
     tree_and_gates = sum(sum(kinds[label]) for label in order[:2])
     print('\nclock tree and clock gates, with leakage: %.4f mW; run\'s clock_power_mw: %.4f mW'
@@ -963,13 +1007,20 @@ def print_kind_table(design, clock_only, figures):
           % (mw(sum(kinds['logic cells'])), figure(figures, 'combinational_power_mw', design.run)))
 
 
-def print_activity_table(design, rates, clock_only):
+def print_activity_table(design, rates, clock_only, flop_clocks=None):
+    """At the top, 'flop_clocks' gives each flop's clock port, and the duty
+    is taken against that clock."""
     clock = rates.get('clk_core')
     if clock is None:
         fail('no activity for clk_core')
     frequency = clock[0] / 2
-    per_unit = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
-    per_register = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    frequencies = {'clk_core': frequency}
+    for port in sorted(set((flop_clocks or {}).values())):
+        if port not in rates:
+            fail('no activity for %s' % port)
+        frequencies[port] = rates[port][0] / 2
+    per_unit = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, 0.0])
+    per_register = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, 0.0])
     for name, (row, _, kind) in design.cell_class.items():
         if kind != 'flop':
             continue
@@ -982,31 +1033,42 @@ def print_activity_table(design, rates, clock_only):
         clock_pin = clock_only[name][1]
         idle_power = clock_pin * max(0.0, 1 - changes / cycles) if cycles > 0 else 0.0
         register = re.sub(r'\[\d+\]', '[*]', register_base(name))
+        own = frequencies[flop_clocks[name]] if flop_clocks else frequency
         for table, label in ((per_unit, row), (per_register, register)):
-            table[label] = [a + b for a, b in zip(table[label], (1, cycles, changes, clock_pin, idle_power))]
+            table[label] = [a + b for a, b in zip(table[label], (1, cycles, changes, clock_pin, idle_power, own))]
 
     def share(cycles, changes):
         return 100.0 * (1 - changes / cycles) if cycles > 0 else 0.0
 
-    print('\nFlops clocked while their data stays (clock %.4g cycles a second)\n' % frequency)
-    print('%-42s %6s %10s %10s %7s %7s %9s %9s' % ('unit', 'flops', 'clocked/s', 'changes/s', 'idle', 'duty',
+    def duty(flops, cycles, available):
+        if flop_clocks is None:
+            return 100.0 * cycles / flops / frequency
+        return 100.0 * cycles / available
+
+    if flop_clocks is None:
+        print('\nFlops clocked while their data stays (clock %.4g cycles a second)\n' % frequency)
+    else:
+        print('\nFlops clocked while their data stays (%s; duty against the flop\'s own clock)\n'
+              % ', '.join('%s %.4g cycles a second' % item for item in sorted(frequencies.items())))
+    width = max([42] + [len(label_of(design, row)) for row in per_unit])
+    print('%-*s %6s %10s %10s %7s %7s %9s %9s' % (width, 'unit', 'flops', 'clocked/s', 'changes/s', 'idle', 'duty',
                                                   'clk pin mW', 'idle mW'))
-    line = '%-42s %6d %10.4g %10.4g %6.1f%% %6.1f%% %9.4f %9.4f'
+    line = '%-' + str(width) + 's %6d %10.4g %10.4g %6.1f%% %6.1f%% %9.4f %9.4f'
     for row in ordered(per_unit, unit_order(design)):
-        flops, cycles, changes, clock_pin, idle_power = per_unit[row]
+        flops, cycles, changes, clock_pin, idle_power, available = per_unit[row]
         print(line % (label_of(design, row), flops, cycles, changes, share(cycles, changes),
-                      100.0 * cycles / flops / frequency, mw(clock_pin), mw(idle_power)))
-    flops, cycles, changes, clock_pin, idle_power = [sum(column) for column in zip(*per_unit.values())]
-    print(line % ('all flops', flops, cycles, changes, share(cycles, changes), 100.0 * cycles / flops / frequency,
+                      duty(flops, cycles, available), mw(clock_pin), mw(idle_power)))
+    flops, cycles, changes, clock_pin, idle_power, available = [sum(column) for column in zip(*per_unit.values())]
+    print(line % ('all flops', flops, cycles, changes, share(cycles, changes), duty(flops, cycles, available),
                   mw(clock_pin), mw(idle_power)))
 
     print('\nRegisters with the most clocked cycles without a change\n')
     print('%-56s %6s %10s %7s %7s %9s' % ('register', 'flops', 'idle/cycle', 'idle', 'duty', 'idle mW'))
     ranked = sorted(per_register.items(), key=lambda item: item[1][2] - item[1][1])
-    for register, (flops, cycles, changes, clock_pin, idle_power) in ranked[:15]:
+    for register, (flops, cycles, changes, clock_pin, idle_power, available) in ranked[:15]:
+        idle_cycles = (cycles - changes) / frequency if flop_clocks is None else (cycles - changes) * flops / available
         print('%-56s %6d %10.1f %6.1f%% %6.1f%% %9.4f' % (
-            register, flops, (cycles - changes) / frequency, share(cycles, changes),
-            100.0 * cycles / flops / frequency, mw(idle_power)))
+            register, flops, idle_cycles, share(cycles, changes), duty(flops, cycles, available), mw(idle_power)))
 
 
 # the top
@@ -1097,11 +1159,13 @@ def main():
     parser.add_argument('run', help='sign-off output folder of the tile or the top')
     parser.add_argument('--lef', nargs='+', required=True, help='cell LEFs, for pin directions')
     parser.add_argument('--liberty', nargs='*', default=[], help='Liberty of the macros, for pin directions')
-    parser.add_argument('--clock-only', help='folder of power_clock.tcl\'s tables for the run (tile)')
+    parser.add_argument('--clock-only', help='folder of power_clock.tcl\'s tables for the run (tile, or top with --kinds)')
     parser.add_argument('--base', help='sign-off output of the tile to compare with (tile)')
     parser.add_argument('--labels', nargs=2, default=['base', 'run'], help='names of the base and the run')
     parser.add_argument('--tile-run', help='sign-off output of the tile (top)')
     parser.add_argument('--limits', help='the top\'s limits file (top)')
+    parser.add_argument('--kinds', action='store_true',
+                        help='the tables by kind and of flops clocked without new data at the top as well')
     args = parser.parse_args()
 
     top, figures = read_report(args.run)
@@ -1139,6 +1203,12 @@ def main():
         design.classify()
         macro_label, added, allowance = print_top_tables(design, figures, args.tile_run, args.limits, rates)
         print_threshold_table(design, figures, macro_label, added, allowance)
+        if args.kinds:
+            if not args.clock_only:
+                fail('the top\'s kind tables need --clock-only')
+            clock_only = read_clock_tables(args.clock_only, design)
+            print_kind_table(design, clock_only, figures, (macro_label, sum(added), allowance))
+            print_activity_table(design, rates, clock_only, design.flop_clocks())
     else:
         fail('%s: no tables for the level %s' % (args.run, top))
 
