@@ -12,6 +12,7 @@ module fp_broadcast
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   // set states
   input  logic [1:0]                            set_full,
@@ -95,6 +96,7 @@ module fp_broadcast
   logic                        credits_full;
 
   // root flops
+  logic                        root_clk;
   logic                        root_valid;
   logic                        root_last;
   logic [4*VOXEL_BITS-1:0]     root_data;
@@ -232,7 +234,16 @@ module fp_broadcast
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The payload has no reset and is read only with root_valid, so it loads
+  // on a send alone.
+  fp_clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (root_clk)
+  );
+
+  always_ff @(posedge root_clk) begin
     root_last <= send_token;
     root_data <= head_word;
     root_x <= span_x;
@@ -242,6 +253,8 @@ module fp_broadcast
 
   // one feeder stage for each tile
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
+    logic payload_clk;
+
     fp_feeder #(
       .WIDTH (1),
       .RESET (1'b1)
@@ -252,11 +265,20 @@ module fp_broadcast
       .q     (run_valid[tile])
     );
 
+    // The tile reads its payload only with run_valid, so the stage moves
+    // only behind a valid item and keeps it otherwise.
+    fp_clock_gate u_payload_gate (
+      .clk         (clk),
+      .enable      (root_valid),
+      .test_enable (scan_en),
+      .gated_clk   (payload_clk)
+    );
+
     fp_feeder #(
       .WIDTH (PAYLOAD_BITS),
       .RESET (1'b0)
     ) u_payload_feeder (
-      .clk   (clk),
+      .clk   (payload_clk),
       .rst_n (rst_n),
       .d     ({root_last, root_data, root_x, root_y, root_z}),
       .q     ({run_last[tile], run_data[tile], run_x[tile], run_y[tile], run_z[tile]})

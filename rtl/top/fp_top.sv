@@ -229,6 +229,7 @@ module fp_top
   fp_broadcast u_broadcast (
     .clk               (clk_core),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .set_full          (set_full),
     .set_words         (set_words),
     .set_pass_end      (set_pass_end),
