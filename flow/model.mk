@@ -18,7 +18,8 @@ model_diff = $(MODEL_PYTHON) flow/report/model_diff.py $(1) $(2) --design fp_til
 tile-model-diff:
 	@test -n "$(MODEL_BASE)" || { echo "tile-model-diff: give MODEL_BASE, the folder of the base views"; exit 1; }
 	@mkdir -p $(MODEL_DIR)
-	@$(call model_diff,$(MODEL_BASE),$(MODEL_NEW),$(MODEL_FAIL_WORSE)) 2>&1 | tee $(MODEL_DIR)/model_diff.txt
+	@$(call model_diff,$(MODEL_BASE),$(MODEL_NEW),$(MODEL_FAIL_WORSE)) > $(MODEL_DIR)/model_diff.txt 2>&1; \
+	  status=$$?; cat $(MODEL_DIR)/model_diff.txt; exit $$status
 
 # Bad copies of the base views: one pin loses its first timing group, the SS
 # view is cut in the middle, and every setup constraint of one input is raised
