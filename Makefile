@@ -102,7 +102,9 @@ $(1)_INPUTS ?=
 $(1)_CHECK_SCRIPT ?= flow/check/check.tcl
 $(1)_MUTATE_SCRIPT ?= flow/check/mutate.tcl
 $(1)_THREADS ?= $(THREADS)
-# the database that the finish stage takes: the full flow's routing
+# the databases that routing and the finish stage take: the tree's and the
+# routing's, or a level's own stage between them
+$(1)_ROUTE_FROM ?= 4_cts.odb
 $(1)_FINAL_FROM ?= 5_route.odb
 $(1)_IMAGE_PIXELS ?= 800
 
@@ -138,7 +140,7 @@ $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/1_synth.stamp
 $$(eval $$(call pnr_stage,$(1),2_floorplan,1_synth.v,flow/$(1)/floorplan.tcl))
 $$(eval $$(call pnr_stage,$(1),3_place,2_floorplan.odb,flow/$(1)/place.tcl))
 $$(eval $$(call pnr_stage,$(1),4_cts,3_place.odb,flow/$(1)/cts.tcl))
-$$(eval $$(call pnr_stage,$(1),5_route,4_cts.odb,flow/$(1)/route.tcl))
+$$(eval $$(call pnr_stage,$(1),5_route,$$($(1)_ROUTE_FROM),flow/$(1)/route.tcl))
 $$(eval $$(call pnr_stage,$(1),6_final,$$($(1)_FINAL_FROM),flow/$(1)/finish.tcl))
 
 # GDS: the kit's cells, then the level's own (LEVEL_GDS), merged into the

@@ -16,7 +16,7 @@ tile_CLOCK_GATE_BITS = 4
 
 tile_SETTINGS = CORE_SITES CORE_ROWS CORE_MARGIN STRAP_PITCH PIN_LAYER PIN_GROUPS REGION_SLACK \
   FAR_HALF PADDED WIRE_ESTIMATES PLACE_DENSITY SCAN_AVOID_END \
-  CTS_BUFFERS CTS_ROOT CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER HOLD_MARGIN SETUP_MARGIN MIN_LAYER MAX_LAYER ACCUMULATOR \
+  CTS_BUFFERS CTS_ROOT CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER CTS_GATES_AT_FLOPS HOLD_MARGIN SETUP_MARGIN RECOVER_MARGIN RECOVER_TREE_PASSES RECOVER_RESTORE_ROUNDS MIN_LAYER MAX_LAYER ACCUMULATOR \
   SPARE_CLUSTERS SPARE_SEEDS SPARE_DOUBLE
 
 # floorplan
@@ -57,10 +57,23 @@ tile_CTS_ROOT = BUFx12_ASAP7_75t_L
 tile_CTS_MAX_SKEW = 30
 tile_CTS_MAX_SLEW = 50
 tile_CTS_CLUSTER = 24 20
+# Clock gates go to the median of their flops before the tree is built: the
+# tree then gets nearer, better balanced sinks (19 fewer buffers, 0.13 mW
+# less clock power after routing, run power-1.6-tree).
+tile_CTS_GATES_AT_FLOPS = 1
 # The scan path between two flops behind clock gates is the tile's shortest;
 # at a margin of 10 ps sign-off read +9.0 ps on it, at 13 ps +10.7 ps.
 tile_HOLD_MARGIN = 13
 tile_SETUP_MARGIN = 5
+
+# power recovery after the tree and after routing: setup slack above this
+# margin (ps, at SS) goes back to slower threshold voltages and smaller drives,
+# away from the port paths (specification, Power)
+tile_RECOVER_MARGIN = 15
+tile_RECOVER_TREE_PASSES = vt
+tile_RECOVER_RESTORE_ROUNDS = 5000
+tile_ROUTE_FROM = 4_1_recover.odb
+tile_FINAL_FROM = 5_1_recover.odb
 
 # equivalence of the placed netlist with the RTL
 tile_EQUIV_CLOCKS = clk_core
@@ -81,6 +94,19 @@ tile_ACCUMULATOR = u_file
 
 
 $(eval $(call level_flow,tile))
+$(eval $(call pnr_stage,tile,4_1_recover,4_cts.odb,flow/tile/recover.tcl))
+$(eval $(call pnr_stage,tile,5_1_recover,5_route.odb,flow/tile/recover.tcl))
+
+# The recovery stage must fail when it leaves a path under its floor: with
+# no path given back, the routed stage's swaps leave setup under 15 ps.
+.PHONY: tile-recover-bad
+tile-recover-bad:
+	@if $(MAKE) --no-print-directory tile-run SCRIPT=flow/tile/recover.tcl STAGE=5_route \
+	    tile_RECOVER_RESTORE_ROUNDS=0 > $(tile_DIR)/logs/recover_bad.log 2>&1; then \
+	  echo "tile-recover-bad: the stage passed with no path given back"; exit 1; \
+	elif grep -q 'recover: max slack .* stays under its floor' $(tile_DIR)/logs/recover_bad.log; then \
+	  grep -m 1 -o 'recover: max slack.*' $(tile_DIR)/logs/recover_bad.log; echo "tile-recover-bad: failed, as it must"; \
+	else tail -3 $(tile_DIR)/logs/recover_bad.log; echo "tile-recover-bad: failed on something else"; exit 1; fi
 
 # cells and cell area of the synthesized tile by unit, and of its three
 # largest units by function (runs/tile-area.rst)

@@ -5,6 +5,34 @@ source [file join [file dirname [info script]] ../common/stage.tcl]
 load_stage
 apply_padding
 
+# Clock gates at their flops (CTS_GATES_AT_FLOPS=1): before the tree, each
+# gate moves to the median of the pins on its output and is legalised, which
+# gave the tile's tree fewer buffers and less skew.
+if {[info exists ::env(CTS_GATES_AT_FLOPS)] && $::env(CTS_GATES_AT_FLOPS)} {
+  set moved 0
+  foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {![llength $xs]} continue
+    set middle [expr {[llength $xs] / 2}]
+    set box [$inst getBBox]
+    $inst setLocation [expr {[lindex [lsort -integer $xs] $middle] - [$box getDX] / 2}] \
+      [expr {[lindex [lsort -integer $ys] $middle] - [$box getDY] / 2}]
+    incr moved
+  }
+  detailed_placement
+  puts "clock gates: $moved placed at their flops"
+}
+
 # The hook adds the limits on skew and slew (CTS_MAX_SKEW, CTS_MAX_SLEW) in
 # the layout tool's own words.
 lassign $::env(CTS_CLUSTER) sinks diameter
