@@ -27,7 +27,8 @@ top_EMPTY_CELLS = fakeram*
 
 top_SETTINGS = TILE_CHANNEL SPINE_HEIGHT SRAM_CHANNEL ROOT_WIDTH INGRESS_WIDTH MACRO_HALO \
   EAST_UNITS PLACE_DENSITY CTS_BUFFERS CTS_ROOT HOLD_MARGIN SETUP_MARGIN \
-  ROUTING_ADJUSTMENT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER SPARE_CLUSTERS SPARE_SEEDS SPARE_DOUBLE
+  ROUTING_ADJUSTMENT MIN_LAYER MIN_CLOCK_LAYER MAX_LAYER SPARE_CLUSTERS SPARE_SEEDS SPARE_DOUBLE \
+  CTS_TRUNK_STAGES CTS_TRUNK_BUFFER INGRESS_FLOPS WINDOW_FLOPS WINDOW_SETUP WINDOW_HOLD WINDOW_HOLD_REMOVE
 
 # floorplan
 top_TILE_CHANNEL = 12
@@ -57,8 +58,25 @@ top_SPARE_SEEDS = u_ahb_slave/* u_config_registers/* u_sequencer/* u_config_brid
 # clock tree
 top_CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 top_CTS_ROOT = BUFx12_ASAP7_75t_R
+# A trunk of one buffer ahead of the top's registers (CTS_TRUNK_STAGES = 1)
+# took 0.21 mW off the tree but left setup at +1.2 ps and hold at 9.3 ps
+# after routing, against +7.6 and 12.7 ps without it (run power-1.6-toptree),
+# so the registers hang on the tree builder's own tree.
+top_CTS_TRUNK_STAGES = 0
+top_CTS_TRUNK_BUFFER = BUFx4_ASAP7_75t_R
+# the voxel input's pin flops, clocked one level nearer the root
+top_INGRESS_FLOPS = u_voxel_ingress/pin_*
 top_HOLD_MARGIN = 10
 top_SETUP_MARGIN = 15
+
+# The voxel input's pin flops on the routed layout: a hold buffer out where
+# setup is short and hold stays positive, then each path balanced by the
+# threshold voltage of its hold buffers towards these floors (ps, the flow's)
+top_WINDOW_FLOPS = u_voxel_ingress/pin_*
+top_WINDOW_SETUP = 12
+top_WINDOW_HOLD = 12
+top_WINDOW_HOLD_REMOVE = 0
+top_FINAL_FROM = 5_1_window.odb
 
 # routing: signals on M2 to M7, power above
 top_ROUTING_ADJUSTMENT = 0.1
@@ -79,6 +97,7 @@ top_CHECK_FAULTS = pin_side::pins chain_break::scan under_tile::keep-outs far_in
   none:MAX_LAYER=M8:settings none:POWER_CONFIG=tests/cases/checks/fp_top_sources_1_4.toml:power
 
 $(eval $(call level_flow,top))
+$(eval $(call pnr_stage,top,5_1_window,5_route.odb,flow/top/window.tcl))
 
 top_LEFS += $(TOP_MACRO_LEFS)
 top_LIBS_SS += $(TOP_TILE_VIEWS)/fp_tile_ss.lib $(TOP_SRAM_LIBS)

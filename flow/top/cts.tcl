@@ -19,6 +19,43 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# register trunk
+# With CTS_TRUNK_STAGES above 0 the top's registers hang on a chain of that
+# many CTS_TRUNK_BUFFER cells. The chain carries once the delay that balances
+# the registers to the tiles' own, which the tree builder otherwise puts on
+# every branch of the register tree. The cells start beside the clock port,
+# and the builder moves them to where the register tree leaves the tiles'.
+if {[info exists ::env(CTS_TRUNK_STAGES)] && $::env(CTS_TRUNK_STAGES) > 0} {
+  set port [[block] findBTerm clk_core]
+  set net [$port getNet]
+  set registers {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [regexp {^(SDF|DFF|ICG)} [[[$pin getInst] getMaster] getName]]} {
+      lappend registers $pin
+    }
+  }
+  set master [[ord::get_db] findMaster $::env(CTS_TRUNK_BUFFER)]
+  set box [$port getBBox]
+  set core [[block] getCoreArea]
+  set x [expr {max([$box xMax], [$core xMin])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  for {set link 0} {$link < $::env(CTS_TRUNK_STAGES)} {incr link} {
+    set buffer [odb::dbInst_create [block] $master register_trunk_$link]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create [block] register_trunk_net_$link]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x + $link * [$master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+  }
+  foreach pin $registers {
+    $pin disconnect
+    $pin connect $net
+  }
+  puts "register trunk: [llength $registers] clock pins behind $::env(CTS_TRUNK_STAGES) $::env(CTS_TRUNK_BUFFER)"
+  detailed_placement
+}
+
 # tree
 set cts_options {}
 flow_hook cts
@@ -83,6 +120,51 @@ foreach entry $srams {
   $buffer setPlacementStatus PLACED
   puts [format "sram clock: %s from %s's net, %.1f um away" [[$pin getInst] getName] [$best getName] [um $best_distance]]
   incr index
+}
+
+# The voxel input's pin flops one level nearer the root
+# Their port budgets count from the registers' mean clock arrival, and the
+# tree clocks them after it; every ps they are late at FF is a ps of hold
+# buffer, which costs 1.7 ps of setup at SS. Each of their leaves gets a twin
+# fed from the net above its own driver, beside the pin flops, which then
+# skip that driver (run power-1.6-window).
+if {$::env(INGRESS_FLOPS) ne ""} {
+  set groups [dict create]
+  foreach inst [insts_matching $::env(INGRESS_FLOPS)] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    dict lappend groups [[$clock getNet] getName] $clock
+  }
+  set index 0
+  dict for {name pins} $groups {
+    set leaf [[[block] findNet $name] getFirstOutput]
+    if {$leaf eq "NULL"} continue
+    set upper [[[$leaf getInst] findITerm A] getNet]
+    if {$upper eq "NULL" || [$upper getFirstOutput] eq "NULL"} continue
+    set parent [[$upper getFirstOutput] getInst]
+    if {![string match BUF* [[$parent getMaster] getName]]} continue
+    set source [[$parent findITerm A] getNet]
+    set buffer [odb::dbInst_create [block] [[$leaf getInst] getMaster] ingress_clock_buffer_$index]
+    set net [odb::dbNet_create [block] ingress_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+      lassign [[$pin getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set middle [expr {[llength $xs] / 2}]
+    $buffer setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+    $buffer setPlacementStatus PLACED
+    puts "ingress clock: [llength $pins] pin flops of $name on [$source getName] through [$buffer getName]"
+    incr index
+  }
+  detailed_placement
 }
 global_connect
 
