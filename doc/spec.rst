@@ -374,10 +374,11 @@ synchroniser. Every flop is scanned and chains never mix clock domains. Each
 tile has one chain. At the top, chain t (0 to 7) is tile t's chain followed by
 a share of the top's core flops, and chain 8 holds the fabric flops. The RTL's
 clock gates are the ICGx1 cell behind ``fp_clock_gate``. They gate accumulator
-columns, mapper stages and configuration registers. From release 1.2,
-synthesis also turns every register enable of four bits or more in the tile
-into a clock gate (153 gates over 2,232 bits, ICGx4 to ICGx8 cells after
-sizing). Every gate has SE on ``scan_en``, so shift clocks every flop.
+columns, mapper stages, configuration registers and, from release 1.6, the
+broadcast's payload (the root flops and each tile's feeder stage). From
+release 1.2, synthesis also turns every register enable of four bits or more
+in the tile into a clock gate (153 gates over 2,232 bits, ICGx4 to ICGx8
+cells after sizing). Every gate has SE on ``scan_en``, so shift clocks every flop.
 
 Timing budgets
 --------------
@@ -569,6 +570,125 @@ On the workload at TT and 1.25 GHz: a tile at most 11.5 mW and the top at
 most 173 mW, which are 1.3's 9.89 mW and 147.8 mW scaled by the clock, with
 about 5% for SLVT and repair. At 29.56 updates a cycle, 1.3 spends 4.44 pJ
 an update (147.8 mW at 1.125 GHz); the budget allows 4.68 pJ at 1.25 GHz.
+
+Power in release 1.6
+--------------------
+
+Release 1.5's tile takes 11.66 mW on the workload at TT and 1.25 GHz
+(signoff-tile-g1250-2), 1.4% over its 11.5 mW budget, while it closes at
+800 ps with +34.5 ps of setup slack that nothing gives back. Release 1.6
+turns that slack into power in the tile, with the same RTL, outlines, pins,
+port budgets and both grades, and keeps the top's own cells at or under
+1.5's 7.76 mW. The ID reads 0x4650_0160.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The tables come from ``make power-table`` and ``make power-table-kinds`` on
+release 1.5's runs at 1.25 GHz (signoff-tile-g1250-2, signoff-top-g1250-2).
+A flop is counted idle in a cycle in which it is clocked and its data stays.
+
+========================== ========== ========== ========== ==========
+kind, mW                   tile       of it,     top's own  of it,
+                                      internal   cells      internal
+========================== ========== ========== ========== ==========
+clock tree buffers         1.19       0.42       2.39       0.87
+clock gates                0.87       0.38       0.003      0.002
+flops' clock pins          2.24       2.24       3.95       3.95
+flops, data                1.29       0.84       0.35       0.23
+logic                      6.07       2.60       1.07       0.31
+total                      11.66      6.49       7.76       5.36
+leakage in it              0.100                 0.065
+========================== ========== ========== ========== ==========
+
+By threshold voltage the tile has 10,330 LVT cells (4.47 mW), 13,976 RVT
+(4.24 mW) and 9,778 SLVT (2.96 mW, of it 0.087 mW leakage, which is 87% of
+the tile's leakage). By unit the mapper takes 3.57 mW, the multiply lanes
+1.98, the axial merge 1.70 and the accumulator file 1.65 mW. The tile's
+flops are idle in 73.8% of the cycles in which they are clocked (1.66 mW of
+their 2.24 mW clock-pin power). The largest idle registers are the segment
+queue's entries (537 flops, 0.30 mW idle) and the accumulator sums (672
+flops, 0.17 mW). At the top the flops are idle in 95.1% of their clocked
+cycles (3.76 of 3.95 mW), most of it in the broadcast's payload feeders
+(760 flops, 0.98 mW), which are clocked in every cycle.
+
+The slack is spread wide. ``make tile-slack-cells`` on the same run counts,
+at SS and 800 ps, 34,084 cells: 1,466 on port paths, 406 on the clock
+network and 32,212 on paths between registers only. The tile's worst setup
+slack is +34.4 ps, so every timed cell has more than 30 ps. Of the cells
+between registers, 30,514 have more than 50 ps, 12,405 more than 100 ps and
+6,913 more than 200 ps, and all but 4 have more than 10 ps of hold slack at
+FF. Of the 9,773 SLVT cells between registers, 9,028 have more than 50 ps.
+
+Levers
+~~~~~~
+
+Each lever was estimated before any run. The attempts and the measured
+figures are in the run record of release 1.6.
+
+1. Slack back to power in the tile. A stage after the tree and one after
+   routing swap cells, one at a time and most slack first, to a slower
+   threshold voltage (SLVT to LVT, LVT to RVT). A change is kept only where
+   the worst paths through the cell and through its drivers keep 15 ps at
+   SS. A path that still ends under 15 ps, or under its slack before the
+   stage, at setup or at hold, then gets its changed cells back one at a
+   time. The cells of the port paths, with the loads of their nets, are
+   held, so that the timing models that the top reads keep 1.5's port
+   timing. After routing no footprint changes, so the wiring stands.
+   Estimate: swapping every SLVT logic cell to LVT, whatever the timing,
+   takes the tile from 11.66 to 11.18 mW, and every LVT logic cell to RVT on
+   top to 10.82 mW. With about 90% of the cells over 50 ps, we expect 0.3 to
+   0.5 mW. Smaller drives after the tree were tried as well. Most cells are
+   already at x1, the smallest size that the kit's barred list leaves, and
+   the few kept changes made global routing 5 ps worse with no power gained,
+   so drives are not changed.
+2. The tile's clock tree (Clock trees below). Estimate: 0.05 to 0.15 mW of
+   the tree's 1.19 mW from fewer buffers and shorter gated nets. The gates'
+   0.87 mW and the flops' 2.24 mW stay.
+3. Synthesis at 800 ps for every unit. Mapping the accumulator file (+100
+   ps a port) for area would save about the file's share of the 716 cells
+   that 800 ps added over 888 ps, under 0.05 mW. Not taken: the tile is
+   synthesized flat under one constraint, and lever 1 gives the same slack
+   back after layout, where it is known.
+4. RTL. In the tile, the segment queue moving only valid entries and a
+   clock gate per accumulator entry in place of one per column would save
+   about 0.15 and 0.10 mW of clock-pin power, less the new gates' own. At
+   the top, the broadcast's payload flops (the root and the eight feeder
+   stages, 855 flops clocked in every cycle) gated by the send and by the
+   root's valid save about 0.8 mW of the top's own cells. The tile reads
+   its payload only while ``run_valid`` is high, so no output can change.
+5. The top's clock. The top balances its own flops to the tiles' flops
+   (424.9 to 435.7 ps in 1.5), and its tree takes 2.39 mW. A lower
+   insertion at the top would follow only from a lower one in the tile:
+   the drain paths into the collector (+93.7 ps flat at 800 ps) and the
+   feeders into the tile pins (+123.9 ps) cross between the levels, so the
+   top's flops must move with the tiles' flops, and the tile's insertion is
+   set by its flops' spread over the tile (Clock trees below). What the
+   top's tree can save is the delay that balances its flops, which the tree
+   builder puts on every branch. Estimate: 0.1 to 0.3 mW.
+
+Levers 1, 2 and the top's part of 4 are kept. Lever 1 is where the slack
+is, and it touches neither the RTL nor the port timing. Lever 2 costs
+nothing in timing. The top's gating is the largest single saving at the top
+and is proved by the lockstep bench against 1.5. The tile's RTL changes are
+left for a later release: with levers 1 and 2 the tile meets its budget,
+and its RTL, bench figures, mutants and coverage stay those of 1.4 and 1.5.
+
+Clock trees
+~~~~~~~~~~~
+
+The tile's tree is built after its clock gates are moved to the median of
+their flops. It starts with a BUFx12 root and a trunk of about 50 um from
+the pin, on LVT BUFx4, BUFx8 and BUFx12, with sink clusters of 24 within
+20 um, at most 30 ps of skew and 50 ps of slew at the sinks, routed on M4
+to M6. 166 of the 184 gates drive their 12 to 24 flops directly. The
+target insertion is 1.5's (about 236 ps at the flops at SS, estimated at
+the tree stage), because the top balances its flops to it. The spread is
+set by the flops of one gate, which lie up to 63 um apart. In 1.5, gates
+stood 7.4 um on average (29.6 um at most) from the middle of their flops.
+A tree of RVT buffers came out twice as large, with 150 ps more insertion,
+and a looser slew or skew bound gave no less power, so neither is used.
+
 
 Floorplan
 ---------
