@@ -320,6 +320,45 @@ def point(table, position):
     return ' at (%g, %g)' % (table.indices[0][position // columns], table.indices[1][position % columns])
 
 
+def point_at(table, position):
+    if len(table.indices) == 1:
+        return (table.indices[0][position],)
+    columns = len(table.indices[1])
+    return (table.indices[0][position // columns], table.indices[1][position % columns])
+
+
+def bracket(axis, value):
+    """Two neighbouring points of an index around value, and the weight of the second;
+    None outside the index, where a view would be extrapolated."""
+    if len(axis) == 1:
+        return (0, 0, 0.0) if abs(value - axis[0]) <= 1e-9 * max(abs(value), 1.0) else None
+    if value < axis[0] - 1e-9 * max(abs(value), 1.0) or value > axis[-1] + 1e-9 * max(abs(value), 1.0):
+        return None
+    upper = 1
+    while upper < len(axis) - 1 and axis[upper] < value:
+        upper += 1
+    lower = upper - 1
+    return lower, upper, (value - axis[lower]) / (axis[upper] - axis[lower])
+
+
+def lookup(table, where):
+    spans = [bracket(axis, value) for axis, value in zip(table.indices, where)]
+    if None in spans:
+        return None
+    if len(table.indices) == 1:
+        low, high, weight = spans[0]
+        return table.values[low] + weight * (table.values[high] - table.values[low])
+    columns = len(table.indices[1])
+    (row_low, row_high, row_weight), (column_low, column_high, column_weight) = spans
+
+    def at(row, column):
+        return table.values[row * columns + column]
+
+    low = at(row_low, column_low) + column_weight * (at(row_low, column_high) - at(row_low, column_low))
+    high = at(row_high, column_low) + column_weight * (at(row_high, column_high) - at(row_high, column_low))
+    return low + row_weight * (high - low)
+
+
 def same(one, other):
     return len(one) == len(other) and all(abs(a - b) <= 1e-9 * max(abs(a), abs(b), 1.0)
                                           for a, b in zip(one, other))
@@ -387,13 +426,23 @@ def compare_corner(corner, base, new, tolerance, errors):
                 continue
             differing = [axis for axis, (one, other) in enumerate(zip(before.indices, after.indices), 1)
                          if not same(one, other)]
-            if len(before.indices) != len(after.indices) or differing:
+            if len(before.indices) != len(after.indices):
                 mismatch('arc %s %s: index_%d differs' % (arc_name(key), table, (differing or [0])[0]))
                 continue
+            # Where the new view's indices moved (a clock pin's slew, say), its
+            # table is read at the base's points, as the top would read it.
+            if differing:
+                values = [lookup(after, point_at(before, position)) for position in range(len(before.values))]
+                row['moved'] = row.get('moved', 0) + 1
+            else:
+                values = after.values
             sign = worse_sign(kind, table)
-            for position, (one, other) in enumerate(zip(before.values, after.values)):
+            for position, (one, other) in enumerate(zip(before.values, values)):
+                if other is None:
+                    row['outside'] = row.get('outside', 0) + 1
+                    continue
                 change = other - one
-                where = table + point(after, position)
+                where = table + point(before, position)
                 row['points'] += 1
                 row['extreme'].add(change, '%s, %s' % (arc_name(key), where))
                 if sign and (largest is None or sign * change > largest[0]):
@@ -458,6 +507,11 @@ def main():
                      signed(capacitance.increase[0], 'fF'), capacitance.increase[1],
                      signed(capacitance.decrease[0], 'fF'), capacitance.decrease[1], '-'])
         print_table(rows)
+        moved = sum(summary[kind].get('moved', 0) for kind in KINDS)
+        if moved:
+            outside = sum(summary[kind].get('outside', 0) for kind in KINDS)
+            print('tables with moved indices, read at the base\'s points: %d; points outside the new index, left out: %d'
+                  % (moved, outside))
         for amount, arc, where, change in sorted(worse, reverse=True)[:10]:
             print('  worse: %s, %s %s ps' % (arc, where, signed(change, '').strip()))
         if len(worse) > 10:
