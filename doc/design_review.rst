@@ -993,3 +993,82 @@ A-R8   Corrected; the record is ``runs/top-area-1.5.rst``.
 A-R9   The first join has no west bus (``FIRST``).
 A-R10  The east port buffers join the region.
 ====== ====================================================================================
+
+Review of the power recovery plan (release 1.6)
+-----------------------------------------------
+
+The plan of release 1.6 (specification, Power in release 1.6 and Clock
+trees), the changed RTL (the ID and the broadcast's payload gates), the new
+flow (the tile's recovery stages and gate placement, the top's trunk
+option) and the clock trees' description were read against the
+specification, the interface notes and release 1.5's reports before the
+first whole run, hunting for the faults that the plan could bring. The
+reader ran no flow stage and no sign-off; the findings rest on the attempts'
+own reports.
+
+====== ====================================================== ========= ============================================ =========================================
+id     finding and failing case                               severity  action                                       settled by
+====== ====================================================== ========= ============================================ =========================================
+P-R1   The top's register trunk closes the voxel input's      blocks    Route the top with and without the trunk     top16t against top16a, routed
+       window: with it, global routing reads -9.0 ps on
+       ``vox_in_data[81]`` to its pin flop, without it +6.6
+P-R2   The recovery after the tree spends slack that global   measure   Measure power at each stage; drop the stage  the attempts t4 and t5, sign-off power
+       routing does not confirm: +15.0 ps at the stage,                 if routing undoes its gain                   on t5
+       -31.5 ps at global routing, and routing's repair
+       puts cells back
+P-R3   "The views keep 1.5's port timing" is claimed, not     measure   Compare the views arc by arc; time the       ``make tile-model-diff`` on t5; the top's
+       shown: the gates' move changes every port flop's                 gate enables behind ``run_valid`` and        slack and flat timing in the whole runs
+       clock, and a launching flop's other loads may swap               ``cfg_valid``
+P-R4   The enables of the top's new gates (``send`` into the  measure   Time the gating checks at SS and FF          sign-off's slack, gating checks, in the
+       root gate, one ``root_valid`` into eight gates across                                                         whole runs
+       the die) are in no report; the gated feeders are the
+       top's latest sinks (498.7 ps)
+P-R5   The recovery stage saves its database even when a      note      End the stage with an error; show it fail    ``make tile-recover-bad``
+       path stays under its floor
+P-R6   Three files say that drives are changed; the setting   note      Say that the drive pass exists and is off    reading
+       is off
+P-R7   Runs cited for 1.6 do not exist yet                    blocks    Write the run record and the release record  ``runs/power-1.6.rst``,
+                                                              the record                                             ``runs/release-1.6.rst``
+P-R8   The new flow is in no commit; CI runs the tile only    blocks    Commit the flow before the clean build       the clean build's ``make signoff``
+       to placement, so no new stage runs there
+P-R9   The stage-by-stage power is read by the layout tool's  measure   Hold only sign-off's power against the       sign-off's power check
+       own extraction (10.36 mW for 1.5's tile, 11.66 at                budget
+       sign-off)
+P-R10  The integration notes' clock table is 1.5's            note      Write 1.6's arrivals                         ``make tile-clock-tree``, ``top-clock-tree``
+P-R11  Spare cells move up to 2.05 um between placement and   note      List it (not new in 1.6)                     the spare report
+       the final stage
+P-R12  The SLVT share at the top is not yet counted           measure   Count it against 1.5's 20.6%                 the layout targets check
+====== ====================================================== ========= ============================================ =========================================
+
+Outcome in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+====== ====================================================================================
+id     outcome
+====== ====================================================================================
+P-R1   The trunk stays an option, off (top16t +1.2/+9.3 ps routed against top16a's
+       +7.6/+12.7). The window turned out to move from build to build with or without
+       it; the top's flow now clocks the pin flops one level nearer the root and balances
+       their hold buffers on the routed layout (``runs/power-1.6.rst``).
+P-R2   Measured: global routing reads 30 to 40 ps under the margin after the tree stage,
+       and routing's repair puts 300 to 440 cells back; sign-off reads the tile at
+       11.133 mW. The flow without the tree stage was not finished, so the split between
+       the two stages is not known (listed open).
+P-R3   The views changed: ``make tile-model-diff`` against 1.5's views reads input hold
+       constraints up to 24 ps larger at SS where the tables' indices match, and the
+       top's ingress window moved with them. The claim is withdrawn from the documents;
+       the top's timing is judged in the whole runs.
+P-R4   Judged by sign-off's gating checks in the whole runs (release record).
+P-R5   The stage fails with ``recover: max slack ... stays under its floor``;
+       ``make tile-recover-bad`` shows it on the routed tile with no path given back.
+P-R6   ``flow/tile/recover.tcl``, ``flow/README.rst`` and ``flow/tile.mk`` say that the
+       drive pass is a setting and is off.
+P-R7   ``runs/power-1.6.rst`` holds the attempts; the release record follows the release.
+P-R8   Committed before the clean build. CI still builds the tile to placement only, as
+       in earlier releases; the new stages run in ``make signoff``.
+P-R9   The records hold sign-off's figures against the budget and give the layout tool's
+       own figures only side by side.
+P-R10  Written from the clean build (integration notes, Clocks).
+P-R11  Listed open.
+P-R12  Counted by the layout targets check in ``make signoff`` (release record).
+====== ====================================================================================

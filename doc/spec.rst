@@ -633,8 +633,7 @@ figures are in the run record of release 1.6.
    SS. A path that still ends under 15 ps, or under its slack before the
    stage, at setup or at hold, then gets its changed cells back one at a
    time. The cells of the port paths, with the loads of their nets, are
-   held, so that the timing models that the top reads keep 1.5's port
-   timing. After routing no footprint changes, so the wiring stands.
+   held. After routing no footprint changes, so the wiring stands.
    Estimate: swapping every SLVT logic cell to LVT, whatever the timing,
    takes the tile from 11.66 to 11.18 mW, and every LVT logic cell to RVT on
    top to 10.82 mW. With about 90% of the cells over 50 ps, we expect 0.3 to
@@ -688,6 +687,22 @@ set by the flops of one gate, which lie up to 63 um apart. In 1.5, gates
 stood 7.4 um on average (29.6 um at most) from the middle of their flops.
 A tree of RVT buffers came out twice as large, with 150 ps more insertion,
 and a looser slew or skew bound gave no less power, so neither is used.
+
+The top's tree is the tree builder's, balanced to the tiles' flops through
+their views, with the SRAMs on the register tree as before. The voxel
+input's pin flops are the exception. Their port budgets count from the
+registers' mean clock arrival, and every ps by which the tree clocks them
+after it at FF must be paid in hold buffers, each of which costs about 1.7
+times its FF delay in setup at SS. Their window came out between 13 and 31
+ps from one build to the next. So each of their leaves gets a twin fed from
+the net above its own driver, which clocks them one level nearer the root.
+On the routed layout, a path to a pin flop whose setup is under 12 ps then
+gives back the hold buffer nearest the flop where hold stays positive, and
+the nets are routed again; then each path is balanced by the threshold
+voltage of its hold buffers. A trunk of one buffer ahead of the top's
+registers took 0.21 mW off the tree at the tree stage but closed the window
+after routing, so it is not used. The gated payload feeders are the top's
+latest sinks.
 
 
 Floorplan

@@ -67,8 +67,9 @@ tile_HOLD_MARGIN = 13
 tile_SETUP_MARGIN = 5
 
 # power recovery after the tree and after routing: setup slack above this
-# margin (ps, at SS) goes back to slower threshold voltages and smaller drives,
-# away from the port paths (specification, Power)
+# margin (ps, at SS) goes back to slower threshold voltages, away from the port
+# paths (specification, Power in release 1.6); smaller drives after the tree
+# gained nothing (run power-1.6-t2), so the tree stage swaps Vt alone
 tile_RECOVER_MARGIN = 15
 tile_RECOVER_TREE_PASSES = vt
 tile_RECOVER_RESTORE_ROUNDS = 5000

@@ -172,3 +172,36 @@ budgets count from. In release 1.5 they were clocked with the reference at
 FF (229.7 against 209.2 ps, both derated); in the main run 37 ps after it
 (238.6 against 201.3 ps), and the hold buffers that this asked for (four to
 five a path) took the setup.
+
+Two changes came out of this, both in the committed flow (run
+power-1.6-window, on the top with tile t5):
+
+1. At the tree stage, the pin flops of each of their leaves move to a twin
+   of the leaf's buffer fed from the net above that buffer, one level nearer
+   the root. Routed, hold at the pin flops rose from -0.8 to +10.8 ps, but
+   setup stayed at +0.1 ps, because the routed paths kept hold buffers that
+   the estimates had asked for (hold 15 ps where the margin is 10).
+2. A stage on the routed layout (``flow/top/window.tcl``): where a pin
+   flop's setup is under 12 ps, its hold buffer nearest the flop comes out if
+   hold stays positive, and the nets are routed again (102 buffers, no
+   router violation); then each path is balanced by the threshold voltage of
+   its hold buffers (275 changed). The flow read +1.7/+5.6 ps after it.
+
+================================ ============ =============
+top, 800 ps                      flow         sign-off
+                                 setup/hold   setup/hold
+================================ ============ =============
+release 1.5                      +11.9/+12.1  +9.1/+9.2
+1.6, pin flops nearer the root   +0.1/+10.8   \
+and the routed stage             +1.7/+5.6    +3.7/+4.6
+================================ ============ =============
+
+Sign-off's slack check passes on it (``--only slack``, run
+power-1.6-top-slack), but at +3.7 and +4.6 ps the top is under release
+1.5's +9.1 and +9.2 ps, a target of the release that is missed. The worst
+setup path left, ``vox_in_data[116]``, keeps an RVT hold buffer whose
+threshold voltage the balancing did not lower, because its hold sat exactly
+on the 12 ps floor that the loop's condition asks it to exceed; the worst
+hold path, ``vox_in_data[112]``, is balanced at +9.0/+5.6 ps in the flow.
+A pin-flop clock designed to a target arrival, rather than one level up,
+was not tried.
