@@ -122,21 +122,25 @@ Clocks
 crossing goes through the apply handshake or a two-flop synchronizer (the
 specification, Configuration and apply). Arrival at every sink was measured
 at SS with the final parasitics and propagated clocks by ``make
-tile-clock-tree`` and ``make top-clock-tree`` on release 1.5's layouts (the
-tile's is release 1.4's):
+tile-clock-tree`` and ``make top-clock-tree`` on release 1.6's layouts, with
+release 1.5's beside them:
 
-=================================== ======= ================ =========
-sinks, from the level's clock port  count   arrival ps       spread ps
-=================================== ======= ================ =========
-tile flops, from the tile's pin     4,444   204.0 to 241.3   37.2
-top clk_core flops                  2,739   424.9 to 435.7   10.8
-tile clock pins at the top          8       188.1 to 212.4   24.3
-SRAM clock pins                     10      435.2 to 448.7   13.5
-top clk_fabric flops                1,793   222.4 to 230.7   8.3
-=================================== ======= ================ =========
+=================================== ======= ================ ========= ================ =========
+sinks, from the level's clock port  count   1.6 arrival ps   spread ps 1.5 arrival ps   spread ps
+=================================== ======= ================ ========= ================ =========
+tile flops, from the tile's pin     4,444   206.7 to 236.8   30.1      204.0 to 241.3   37.2
+top clk_core flops                  2,739   377.2 to 445.8   68.6      424.9 to 435.7   10.8
+tile clock pins at the top          8       214.1 to 219.6   5.5       188.1 to 212.4   24.3
+SRAM clock pins                     10      440.1 to 477.4   37.3      435.2 to 448.7   13.5
+top clk_fabric flops                1,793   203.3 to 213.2   9.9       222.4 to 230.7   8.3
+=================================== ======= ================ ========= ================ =========
 
-A tile's flops are clocked 392.1 to 453.7 ps after the top's ``clk_core``
-port. The chip's tree must deliver each clock to the top's port pin with the
+In 1.6 the voxel input's pin flops are clocked one level nearer the root
+(about 377 ps), ahead of the top's other flops, so that their hold at the
+port budgets costs fewer buffers (specification, Clock trees).
+
+A tile's flops are clocked 420.8 to 456.4 ps after the top's ``clk_core``
+port in 1.6 (392.1 to 453.7 ps in 1.5). The chip's tree must deliver each clock to the top's port pin with the
 skew that its own constraints allow between that pin and the chip's logic
 that talks to the block; the block's port budgets count from the mean arrival
 at its registers, as sign-off computes it, so the chip should balance its

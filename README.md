@@ -14,6 +14,24 @@ under the top `fp_top`, which also holds ten SRAMs.
 
 ## Status
 
+Release 1.6, the power-recovery release at the 1.25 GHz grade, is in
+progress and not made yet; release 1.5 (commit 8a63136) stays the release.
+The tile of 1.6 is done: its clock gates stand at the median of their flops
+before the tree, and two flow stages give setup slack back as slower
+threshold voltages after the tree and after routing, away from the port
+paths. A fresh clone of commit 32d6ec9 with an empty build folder ran `make
+signoff`: SIGNOFF PASS for `fp_tile_g1250` (11.133 mW on the workload at TT
+and 1.25 GHz against 1.5's 11.663 mW and the budget of 11.5 mW; setup
++17.5 ps, hold +11.7 ps, IR 0.21%, SLVT 10.1% of the cells) and for
+`fp_tile`. The top of that build gates the broadcast's payload feeders
+(`make top-diff` against 1.5's top passes) and failed one item of its whole
+run at 1.25 GHz, the clocks check's port skew: the voxel input's pin flops,
+which the flow now clocks one level nearer the root to open their window,
+came out 49 ps ahead of the registers' mean arrival against a limit of 40
+ps. The plan is in the specification (Power in release 1.6, Clock trees),
+its review in `doc/design_review.rst` (P-R1 to P-R12) and the attempts in
+`runs/power-1.6.rst`.
+
 Release 1.5 is commit 8a63136. It recovers area at the top: the spine
 between the two rows of tiles is 58.05 um in place of 77.22 um, so the die is
 330.43 x 300.51 um (99,297 um2, 6.0% less than release 1.4's 105,630.6 um2)
@@ -136,6 +154,21 @@ design, passed again in this work.
 
 ## Open items
 
+- Release 1.6 is not made. Its top failed the clocks check's port skew at
+  1.25 GHz in the clean build of commit 32d6ec9 (49 ps against 40 ps, the
+  voxel input's pin flops); on the same layout the top's slack was +3.7 ps
+  setup and +4.6 ps hold at 800 ps, under release 1.5's +9.1 and +9.2 ps
+  (`runs/power-1.6.rst`). The voxel input's window came out between 13 and
+  31 ps from one build of the top to the next with the same flow.
+- The 1.6 tile's timing views differ from 1.5's: the clock gates' move and
+  the recovery change input hold constraints by up to 24 ps at SS where the
+  tables' indices match (`make tile-model-diff`, design review P-R3).
+- The split of the tile's saving between the recovery after the tree and the
+  one after routing is not measured; routing's repair puts 300 to 440 cells
+  back after the tree stage.
+- The tile's RTL levers (the segment queue's valid-only moves, a clock gate
+  per accumulator entry) were tried on a worktree and not kept
+  (`runs/power-1.6.rst`).
 - The top's power on the workload at 1.25 GHz is 169.45 mW (signoff-top-g1250-2),
   0.18 mW (0.1%) more than release 1.4's 169.27 mW, which the area-recovery
   release was to match; 152.81 mW against 152.7 mW at 1.125 GHz. The tiles and
