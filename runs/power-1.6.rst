@@ -205,3 +205,38 @@ on the 12 ps floor that the loop's condition asks it to exceed; the worst
 hold path, ``vox_in_data[112]``, is balanced at +9.0/+5.6 ps in the flow.
 A pin-flop clock designed to a target arrival, rather than one level up,
 was not tried.
+
+Clean build and the port skew
+-----------------------------
+
+A fresh clone of commit 32d6ec9 with an empty build folder ran ``make -j2
+signoff SIGNOFF_ARGS=--record``. The tile passed both whole runs (SIGNOFF
+PASS, runs signoff-tile-g1250-3 and signoff-tile-12) with the figures of t5:
+11.133 mW at TT and 1.25 GHz, setup +17.5 ps, hold +11.7 ps, IR 0.21%.
+The top was the layout above (+3.7/+4.6 ps at 800 ps), and its whole run at
+1.25 GHz failed one item (run signoff-top-g1250-3):
+
+::
+
+    FAIL  clocks       15 of 16 items passed, 564 s
+            fail port_skew/func/SS/clk_core: 0.049387 ns (at most 0.04),
+            u_voxel_ingress/pin_valid$_SDFF_PP0_/CLK at 0.3525, mean 0.4019;
+            8 of 210 port registers over
+
+Every other check of that run passed, among them power (164.01 mW against
+1.5's 169.45 mW, with the tiles at 11.133 mW each) and IR. Sign-off holds
+each register at a port within 40 ps of the registers' mean arrival, and the
+move one level nearer the root took seven pin flops on a twin of few loads
+and ``pin_valid`` on a twin of its own 49 ps ahead. So ``make signoff``
+stopped there: the top's run at 1.125 GHz, the own checks and the record
+were not run, and no release was made.
+
+One more attempt (run power-1.6-window-2, not committed): a BUFx2 ahead of
+each twin, and a group taken back to its own leaf when the estimate at the
+tree put it more than 30 ps ahead of the mean (``pin_valid`` alone). The
+groups then stood 8 to 9 ps ahead of the mean at the tree, but the routed
+top read -0.6 ps setup and +3.7 ps hold after the routed stage, on
+``pin_valid``'s path among others. The flow stays at commit 32d6ec9's
+state. What is left to try is a pin-flop clock built to a target arrival
+within the port-skew limit, in a run of its own, with sign-off's clocks and
+slack checks on it before the next clean build.
