@@ -704,6 +704,12 @@ registers took 0.21 mW off the tree at the tree stage but closed the window
 after routing, so it is not used. The gated payload feeders are the top's
 latest sinks.
 
+The move one level nearer the root does not hold in release 1.6's clean
+build: sign-off keeps every register at a port within 40 ps of the mean
+arrival, and the move put ``pin_valid`` 49 ps ahead of it. A pin-flop clock
+built to a target arrival inside that limit is still to be designed, and
+release 1.6 waits for it (``runs/power-1.6.rst``).
+
 
 Floorplan
 ---------

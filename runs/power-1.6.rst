@@ -237,6 +237,10 @@ tree put it more than 30 ps ahead of the mean (``pin_valid`` alone). The
 groups then stood 8 to 9 ps ahead of the mean at the tree, but the routed
 top read -0.6 ps setup and +3.7 ps hold after the routed stage, on
 ``pin_valid``'s path among others. The flow stays at commit 32d6ec9's
-state. What is left to try is a pin-flop clock built to a target arrival
+state. A run without the move (``top_INGRESS_FLOPS`` empty, run
+power-1.6-window-3) left the routed top at +0.6/-0.8 ps, and the routed
+stage took 55 hold buffers out and changed 160 to reach +1.3/+0.5 ps: the
+window of that build is too narrow for sign-off's corners either way. What
+is left to try is a pin-flop clock built to a target arrival
 within the port-skew limit, in a run of its own, with sign-off's clocks and
 slack checks on it before the next clean build.
