@@ -244,3 +244,36 @@ window of that build is too narrow for sign-off's corners either way. What
 is left to try is a pin-flop clock built to a target arrival
 within the port-skew limit, in a run of its own, with sign-off's clocks and
 slack checks on it before the next clean build.
+
+Power of the clean build
+------------------------
+
+From the clean build's whole runs (signoff-tile-g1250-3, signoff-tile-12,
+signoff-top-g1250-3), on the workload at TT, and ``make power-table`` and
+``make power-table-kinds`` on them. The top's run failed its clocks check,
+so its figures are measured, not signed off.
+
+=================================== ============== ==============
+figure                              release 1.5    1.6 clean build
+=================================== ============== ==============
+tile at 1.25 GHz                    11.663 mW      11.133 mW
+tile at 1.125 GHz                   10.52 mW       10.036 mW
+tile: clock tree, gates, flop pins  1.193, 0.872,  1.076, 0.855,
+                                    2.239 mW       2.240 mW
+tile: logic                         6.066 mW       5.680 mW
+tile: SLVT cells                    9,778 (28.7%)  3,430 (10.1%)
+top at 1.25 GHz                     169.45 mW      164.01 mW
+top: eight tiles                    93.30 mW       89.07 mW
+top: SRAMs by Liberty and limits    34.98 + 33.40  34.98 + 33.40
+top's own cells                     7.76 mW        6.57 mW
+of them clock tree and gates        2.39 mW        2.05 mW
+of them flops' clock pins           3.95 mW        3.10 mW
+top: SLVT cells                     4,880 (20.6%)  4,488 (19.3%)
+energy per update, 1.25 GHz         4.59 pJ        4.44 pJ
+static IR drop, tile / top          0.28% / 1.73%  0.21% / 1.72%
+=================================== ============== ==============
+
+The top's bound of the issue, 169.45 mW less eight times the tile's saving
+(4.24 mW), is 165.21 mW; the build's 164.01 mW is under it, with its own
+cells 1.19 mW under 1.5's. The energy is the run's workload energy (3,046 nJ
+over 23,217 cycles at 29.56 updates a cycle).
