@@ -218,7 +218,7 @@ design, passed again in this work.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (also `.ci/run`): the testbench with coverage and mutants, the tile's flow through placement with equivalence and the floorplan and scan check, the early sign-off of both levels at both grades, the ID test, the grades' design descriptions, the drain joins' proof and the lockstep bench against release 1.4's top; about 18 minutes |
+| `make ci` | the test command (also `.ci/run`): the testbench with coverage and mutants, the tile's flow through placement with equivalence and the floorplan and scan check, the early sign-off of both levels at both grades, the ID test, the grades' design descriptions, the drain joins' proof and the lockstep bench against release 1.5's top (`make top-diff`, with its bad input `make top-diff-bad`); about 18 minutes |
 | `make signoff` | every level from the sources to GDS and views, the sign-off runs of both grades at both levels and the project's own checks |
 | `make handoff` | the hand-off views of both levels and their manifest, after `make signoff` |
 | `make checks` | the project's own checks: flat timing, scan shift, four-state reset, layout targets, accumulator report |
@@ -227,7 +227,12 @@ design, passed again in this work.
 | `make tile-diff` | the tile beside release 1.1's in every distinct bench run, all outputs compared in every cycle, valid or not; with its bad input (`make tile-diff-bad`) |
 | `make area-table`, `make path-classes` | the tile's area by unit and function at synthesis; the worst slack by class of path on the sign-off netlists |
 | `make power-table` | a sign-off run's power by unit, function and kind, and the flops clocked without new data (`POWER_RUN`, `POWER_BASE`); with its bad input (`make power-table-bad`) |
+| `make power-table-kinds` | the same tables by kind, and the flops clocked without new data, for a top run as well |
+| `make tile-slack-cells` | the tile's cells by worst setup slack at SS and hold slack at FF, by threshold voltage and drive, port paths apart (`SLACK_RUN`, `SLACK_SETUP_PS`); with its bad inputs (`make tile-slack-cells-bad`) |
+| `make tile-model-diff` | the tile's timing views against a base release's, arc by arc at each corner (`MODEL_BASE`); with its bad inputs (`make tile-model-diff-bad`) |
+| `make tile-recover-bad` | the tile's recovery stage run with no path given back, which must fail |
 | `make tile-clock-tree`, `make top-clock-tree` | clock arrival at every sink of the final layout |
+| `make tile-clock-image RUN=name`, `make top-clock-image RUN=name` | a picture of the level's clock tree as built, in `runs/` |
 | `make tile-gate-enables` | setup and hold slack into the clock gates' enables at the placed stage |
 | `make grade-designs`, `make grade-designs-check` | the 1.25 GHz grade's design descriptions, written from the levels' own, and their check |
 | `make tile-route`, `make top-place`, ... | single stages; see `flow/README.rst` |
