@@ -61,7 +61,7 @@ Release 1.4 (commit 5ba43e6) stays buildable: a checkout of it passes
 1.125 GHz grade's earlier release, made by an ECO on release 1.2's layouts.
 
 The held bench, its cases, the model and the lock are unchanged. Own checks
-stand beside the bench as before: `make test-id`, `make top-diff` (1.4's top
+stand beside the bench as before: `make test-id`, `make top-diff` (1.5's top
 beside the top, every output in every cycle), `make equiv-drain`, `make
 tile-diff`, `make equiv-queue`, `make mapper-diff`, `make equiv-merge`. What
 stays open is listed below.
