@@ -37,8 +37,8 @@ levels). The tile's Liberty models (``fp_tile_ss.lib``, ``_tt``, ``_ff``)
 hold arcs, not a period, and are written once from the 800 ps constraints;
 the top's flow and both grades' top sign-off runs read the same files. The
 shift mode is the same at both grades, 100 MHz on both clocks. The ID
-register reads 0x4650_0150 (release 1.5) at both grades: the grade is a test-time
-binning of the same part, not a register.
+register reads the same value at both grades (interface, Registers): the grade
+is a test-time binning of the same part, not a register.
 
 Hand-off views
 --------------
@@ -156,13 +156,19 @@ Each domain may be reset alone; no order between them is needed.
 reset          sequencing
 ============== ===================================================================
 rst_core_n     asserted and released at any time, with no relation to either
-               clock, and held low for at least 6 ns. Both edges reach the core
+               clock, and held low for at least 6 ns and for at least three
+               clk_fabric cycles. clk_fabric must run during every core reset,
+               power-up included, or the apply handshake's fabric half keeps its
+               power-up state. Both edges reach the core
                flops through a two-flop synchronizer on clk_core (two cycles,
                one more in the tiles, which register it at their input), so a
                pulse shorter than that can be missed. ``vox_in_ready`` and
                ``sum_out_valid`` are forced low directly by the port as long as
                it is low. Core reset alone clears every core register except
                the view banks, and the apply handshake's fabric half.
+               Software learns of a core reset from the system that asserts
+               rst_core_n, and writes the view table and ``APPLY`` again for every
+               pass that it sends after the reset.
 rst_fabric_n   AHB-Lite HRESETn: asserted and released synchronously to
                clk_fabric, at least one clk_fabric cycle low. ``ahb_hreadyout``
                is high while it is low, and the first transfer after release is
@@ -238,10 +244,10 @@ with the traced order.
 Identification
 --------------
 
-From release 1.3 the register ``ID`` at 0x010 (interface, Registers) reads
-0x4650_0130: code 0x4650, major release 1, minor release 3, metal revision
-0. Software reads it before anything else to tell the release; a write gets
-ERROR. Bits 15:0 each come from a tie cell of their own
+From release 1.3 the register ``ID`` at 0x010 gives the block's code, release
+and metal revision, and its value is in the interface, Registers. Software
+reads it before anything else to tell the release; a write gets ERROR. Bits
+15:0 each come from a tie cell of their own
 (``u_config_registers/g_id_bit[N].u_tie/_1_``), with a spare tie cell of the
 other value beside it (``spare_id_N``), so that a change of the metal layers
 alone can raise the metal revision, or any of those bits.

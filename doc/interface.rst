@@ -92,21 +92,21 @@ address                      name    access function
 ============================ ======= ====== ====================================================
 0x000                        CTRL    W      bit 0 APPLY: 1 starts an apply of the view table
 0x004                        STATUS  R/W1C  see below
-0x010                        ID      R      identification, see below (from release 1.3)
+0x010                        ID      R      identification, 0x4650_0160 (0x4650_016m at metal
+                                            revision m), see below (from release 1.3)
 0x100 + 0x40 t + 4 p         VIEW    R/W    tile t (0 to 7), parameter p (0 to 8) in bits 23:0
 ============================ ======= ====== ====================================================
 
 ``CTRL`` reads 0. 0x008 and 0x00C are not decoded.
 
-ID bits (release 1.3 reads 0x4650_0130, release 1.4 0x4650_0140, release 1.5
-0x4650_0150):
+ID bits:
 
 ===== ============== ==========================================================
 bits  name           value
 ===== ============== ==========================================================
 31:16 CODE           0x4650, the block's code
 15:8  MAJOR          major release, 1
-7:4   MINOR          minor release, 5 (4 in release 1.4, 3 in release 1.3)
+7:4   MINOR          minor release, 6
 3:0   METAL          metal revision, 0; a change of the metal layers alone
                      raises it (specification, Identification)
 ===== ============== ==========================================================
@@ -123,12 +123,14 @@ bit name             meaning
 0   APPLY_PENDING    an apply is outstanding: requested and not yet acknowledged and
                      released
 1   CORE_RESET       the core domain is in reset
-2   CORE_BUSY        a pass is in flight in the core domain
+2   CORE_BUSY        1 from the first beat of a pass taken at vox_in until its last
+                     word is taken at sum_out, and 0 while the core domain is in reset
 3   OVERRUN          sticky: a slab exceeded 1024 words
 4   SATURATED        sticky: an update was clamped at 2^28 - 1 in some tile
 === ================ =============================================================
 
 Sticky bits are cleared by writing 1 to them at 0x004, and by the fabric reset.
+An event while ``rst_fabric_n`` is low is not recorded.
 When a clear and a new event meet in one cycle, the event wins and the bit
 stays 1. The other bits ignore writes.
 
@@ -170,6 +172,8 @@ APPLY during an outstanding apply        ERROR response, no second apply
 APPLY while the core is in reset         ERROR response, no apply
 fabric reset during an apply             the apply completes; the core gets the whole frozen
                                          table, and the request clears when acknowledged
+write whose data phase is cut by         may or may not take effect; an APPLY so cut is not
+``rst_fabric_n``                         made
 core reset during an apply               the apply is dropped on both sides, and nothing of it
                                          reaches the tiles' next pass
 apply with both banks in use             the apply waits, ``APPLY_PENDING`` stays 1, until the
@@ -179,7 +183,8 @@ configuration                            has been distributed
 voxel beat while both slab sets are full ``vox_in_ready`` is low until a set is free
 pass sums while both result buffers are  the collector grants no tile until a buffer is free
 full
-core reset shorter than 6 ns             not allowed; the apply handshake may then hang
+core reset shorter than 6 ns or than     not allowed; the apply handshake may then hang
+three clk_fabric cycles
 access in the first cycle after a reset  accepted: the first AHB transfer after
 ends                                     ``rst_fabric_n`` rises, and the first voxel beat after
                                          the core leaves reset

@@ -309,9 +309,9 @@ Result format
 
 A pass gives 4W sums a tile and 32W in all, 192 at W = 6, in 16W words. For tile t, column c and
 row pair h (rows 2h and 2h + 1), word index ``2W*t + 2c + h`` holds ``S[2h][c]`` zero-extended
-in bits 31:0 and ``S[2h+1][c]`` in bits 63:32. ``sum_out_last`` marks the
-pass's last word (word 95 at W = 6). The 128-word result buffer holds one pass,
-which bounds W to 8 in this format.
+in bits 31:0 and ``S[2h+1][c]`` in bits 63:32. Words leave in index order.
+``sum_out_last`` marks the pass's last word (word 95 at W = 6). The 128-word
+result buffer holds one pass, which bounds W to 8 in this format.
 
 Configuration and apply
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,7 +327,9 @@ and freeze state is reset by the core reset, synchronised into the fabric
 domain, and not by the fabric reset, so an outstanding apply completes across
 a fabric reset. After a core reset the core half takes no request until it has
 seen the request low, so a request from before the reset is never taken. For
-that, ``rst_core_n`` must stay low for at least three fabric cycles (6 ns).
+that, ``rst_core_n`` must stay low for at least 6 ns and for at least three
+clk_fabric cycles, and clk_fabric must run during every core reset, power-up
+included.
 Status events that cross to the fabric (busy, overrun, saturated) are levels
 held for at least four core cycles.
 
@@ -906,6 +908,27 @@ passes are at least two slabs long. The testbench prints
 ``FIGURE updates_per_cycle``, counted over the whole workload from the first
 accepted beat to the last sums word.
 
+The sustained workload (case ``workload``) is made of six passes of helical
+views, each pass with a table of its own. The figures below are counted from
+the case's rows with the reference model:
+
+========================= ====================================================
+property                  value
+========================= ====================================================
+views                     eight a pass, the source 0.0015 rad and 0.02 voxel
+                          apart from tile to tile, the passes at source angles
+                          0.25, 0.62, 1.93, 2.81, 4.07 and 5.36 rad
+T of a row that hits      1, 2 or 3 on 27%, 55% and 18% of them (1.9 on
+                          average)
+A of a row that hits      7 on 81% and 6 on 19% of them (6.8 on average)
+updates a row that hits   13.0
+rows that miss a tile     4.9% (4.7 to 5.0% by tile), all outside the window
+                          in u, none in v or on depth
+rows a span               1 to 36, 12 on average
+slabs a pass              two, of 1,024 words and of 152 to 261 words
+rows a pass               1,126 to 1,164, 6,853 in all
+========================= ====================================================
+
 Behind its second stage the mapper takes a row at most every second cycle
 (release 1.1). A row that hits keeps the issue stage busy about 2.5 cycles on
 the sustained workload, and the credits deliver at most a row every 1.5
@@ -931,9 +954,12 @@ The model puts the cost of the 1.1 mapper at 0.4% more cycles on both cases,
 and the bench at 0.5% and about 0.3% (the 1.0 run's report holds no cycle
 count for the clipped case).
 
-Stacks clipped by the window are the hard case. With voxels one detector row
-tall, a tile sees A = 1 and 7 (or 3 and 5) on alternate rows, and a 7 fills
-two cycles with one lane to spare. The throughput model of the clipped case
+Stacks clipped by the window are the hard case. In ``clipped_stacks`` the
+voxels are one detector row tall, and each of 27 lines y holds four runs of
+eight rows, each run sent as a span at z = 0 and then as one at z = 4. A tile
+then sees spans of eight rows with A = 1 and 7 (or 5 and 3) alternating span
+by span, with T = 2 on 80% of the rows, and a 7 fills two cycles with one lane
+to spare. The throughput model of the clipped case
 (``model/throughput.py clipped_stacks``) packs the lanes to 77% on the tiles
 with A = 1 and 7, which is about 24.5 updates per cycle between the pass's
 fill and its drain. That case is a single short pass, so with fill and drain
@@ -978,8 +1004,7 @@ Identification
 From release 1.3 the register ``ID`` at 0x010 tells software which release of
 the block it talks to (interface, Registers). Bits 31:16 hold the block's code
 0x4650, bits 15:8 the major release, bits 7:4 the minor release and bits 3:0
-the metal revision; release 1.3 reads 0x4650_0130, release 1.4 0x4650_0140
-and release 1.5 0x4650_0150.
+the metal revision. Its value is in the interface, Registers.
 
 Each bit of bits 15:0 comes from a module of its own, ``fp_id_tie``, which
 holds one constant. Synthesis keeps that module with the ports of its text,
