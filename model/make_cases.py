@@ -608,9 +608,9 @@ def clipped_workload():
     return case
 
 
-# Core cycles from the second apply to the clear. In the RTL simulation,
-# waits from 1300 to 3600 cycles all land after pass 0's first saturation
-# and before its drain.
+# Core cycles from the second apply to the clear. In the RTL simulation
+# tile 0 clamps in pass 0 from about 1,100 to 3,100 cycles after that apply,
+# so the clear and the read 100 cycles behind it both fall in that time.
 SATURATE_CLEAR_CYCLES = 2200
 
 
@@ -650,9 +650,9 @@ def saturate():
                         for _ in range(60)]) for x in range(0, 300, 60)]
     case.add_pass(views, spans)
 
-    # Pass 0 saturates from row 267 on, and the tiles hold their saturated
-    # level until its drain. A clear in that time must stick, since the
-    # bit is set only by a rising level.
+    # Pass 0 saturates from row 267 on and clamps until its last rows, so a
+    # clear in that time is followed by more clamped updates, and each of
+    # them sets the bit again.
     for number, table in enumerate(case.views[:2]):
         if number:
             case.wait_apply()
@@ -663,7 +663,8 @@ def saturate():
     case.wait_cycles(SATURATE_CLEAR_CYCLES)
     case.read(fp_model.STATUS_ADDRESS, 0x14)
     case.write(fp_model.STATUS_ADDRESS, 0x10)
-    case.read(fp_model.STATUS_ADDRESS, 0x04)
+    case.wait_cycles(100)
+    case.read(fp_model.STATUS_ADDRESS, 0x14)
     case.table(case.views[2])
     case.apply()
     case.wait_apply()
@@ -814,8 +815,212 @@ def mapper_edges():
     return case
 
 
+# STATUS bits that the host programs read
+CORE_BUSY = 0x04
+OVERRUN = 0x08
+SATURATED = 0x10
+
+# Core cycles from the last beat of an event to the STATUS read that must
+# show it: 50 ns at 800 ps, more at 888 ps.
+STATUS_SETTLE_CYCLES = 63
+
+# Core cycles from the apply to the clear in saturated_clear. In the RTL
+# simulation tile 0 clamps until 1,800 cycles after the apply and tile 1
+# from 3,290 on, at both core periods, which leaves about 700 cycles on
+# either side of the clear and the read behind it.
+SATURATED_CLEAR_CYCLES = 2600
+
+
+def light_views():
+    """The views of stream_edges' first pass, in which every row on y = 0 to 2 hits every tile."""
+    pitch = 4096
+    return [parallel_view(700 * t, 5, pitch, 2000, 600 * t - 300, pitch // 4)
+            for t in range(TILES)]
+
+
+def full_window_view(d0=4096, dy=0):
+    """With d = 4096 every row hits all 24 entries at a weight of 1022, and a
+    voxel of 0xFFFF adds 1,046,512, so each entry passes 2^28 - 1 at the
+    257th such row of a pass."""
+    return [d0, 0, dy, 0, 0, 0, COLUMNS * 4096, 0, 4096]
+
+
+def ones_span(x, y, count):
+    return (x, y, 0, [[0xFFFF] * 4 for _ in range(count)])
+
+
+def clamped_updates(views, slabs):
+    """Clamped updates in each tile, slab by slab, for the slabs of one pass."""
+    sums = [[[0] * COLUMNS for _ in range(fp_model.WINDOW_ROWS)] for _ in views]
+    counts = []
+    for spans in slabs:
+        clamped = [0] * len(views)
+        for x, y, z, rows in spans:
+            for i, voxels in enumerate(rows):
+                for t, view in enumerate(views):
+                    for j, c, value in fp_model.row_updates(view, (x + i) & 1023, y, z, voxels):
+                        total = sums[t][j][c] + value
+                        clamped[t] += total > fp_model.SUM_MAX
+                        sums[t][j][c] = min(total, fp_model.SUM_MAX)
+        counts.append(clamped)
+    return counts
+
+
+def assert_dropped_rows_hit(case, views, span, stored_rows):
+    x, y, z, rows = span
+    for i in range(stored_rows, len(rows)):
+        assert all(products(view, (x + i) & 1023, y, z) for view in views), \
+            "%s: a dropped row would miss" % case.name
+
+
+# The cases whose names end in _pause need a stream that waits for the host
+# program, which the stream pause test gives: it offers beats only up to the
+# count of the host's latest wait for beats, so that each such wait is also
+# a release.
+
+def core_busy_pause():
+    case = Case("core_busy_pause",
+                "a pass held 3,000 cycles between its slabs, every row missing on depth (paused stream)")
+    generator = random.Random(1313)
+    views = [[-1, 0, 0, 0, 0, 0, 0, 0, 0] for _ in range(TILES)]
+    slabs = [[crafted_span(0, 0, 0, 40, generator)], [crafted_span(40, 0, 0, 10, generator)]]
+    case.add_slabs(views, slabs)
+    for spans in slabs:
+        for x, y, z, rows in spans:
+            for i in range(len(rows)):
+                assert all(fp_model.map_row(view, x + i, y, z)["miss"] for view in views), \
+                    "a row makes updates"
+    assert case.beats_through(1) == 21 and case.beats_through(2) == 27, "slabs of 21 and 6 beats"
+
+    # no row is in the core while the stream waits, only the open pass
+    case.table(views)
+    case.apply()
+    case.wait_apply()
+    case.wait_beats(case.beats_through(1))
+    case.wait_cycles(3000)
+    for read in range(8):
+        if read:
+            case.wait_cycles(100)
+        case.read(fp_model.STATUS_ADDRESS, CORE_BUSY)
+    case.wait_beats(case.beats_through(2))
+    case.end()
+    return case
+
+
+def overrun_clear():
+    case = Case("overrun_clear",
+                "two slabs of 1,101 words waiting for their pass's apply, OVERRUN cleared between them")
+    generator = random.Random(1414)
+    case.overrun = True
+    views = light_views()
+    slabs = [[crafted_span(0, 0, 0, 1100, generator)], [crafted_span(0, 1, 0, 1100, generator)]]
+    case.add_slabs(views, slabs)
+    for spans in slabs:
+        assert_dropped_rows_hit(case, views, spans[0], fp_model.SLAB_WORDS - 1)
+    assert case.beats_through(1) == 551, "slab A is not 551 beats"
+
+    # Both slabs wait in their sets, so the stream runs on into slab B at
+    # once. Its first dropped word comes 512 beats after slab A's last,
+    # long after the clear and the read behind it.
+    case.wait_beats(case.beats_through(1))
+    case.wait_cycles(STATUS_SETTLE_CYCLES)
+    case.read(fp_model.STATUS_ADDRESS, CORE_BUSY | OVERRUN)
+    case.write(fp_model.STATUS_ADDRESS, OVERRUN)
+    case.read(fp_model.STATUS_ADDRESS, CORE_BUSY)
+    case.wait_beats(case.beats_through(2))
+    case.wait_cycles(STATUS_SETTLE_CYCLES)
+    case.read(fp_model.STATUS_ADDRESS, CORE_BUSY | OVERRUN)
+    case.table(views)
+    case.apply()
+    case.wait_apply()
+    case.end()
+    return case
+
+
+def overrun_pause():
+    case = Case("overrun_pause",
+                "a slab of 2,047 rows paused after word 1,119, OVERRUN cleared in the pause (paused stream)")
+    generator = random.Random(1515)
+    case.overrun = True
+    views = light_views()
+    span = crafted_span(0, 2, 0, 2047, generator)
+    case.add_slabs(views, [[span]])
+    assert_dropped_rows_hit(case, views, span, fp_model.SLAB_WORDS - 1)
+    paused_words = 1120
+    assert case.beats_through(1) == 1024, "the slab is not 1,024 beats"
+
+    # 96 words dropped before the pause and 928 after it
+    case.table(views)
+    case.apply()
+    case.wait_apply()
+    case.wait_beats(paused_words // 2)
+    case.wait_cycles(STATUS_SETTLE_CYCLES)
+    case.read(fp_model.STATUS_ADDRESS, CORE_BUSY | OVERRUN)
+    case.write(fp_model.STATUS_ADDRESS, OVERRUN)
+    case.read(fp_model.STATUS_ADDRESS, CORE_BUSY)
+    case.wait_beats(case.beats_through(1))
+    case.wait_cycles(STATUS_SETTLE_CYCLES)
+    case.read(fp_model.STATUS_ADDRESS, CORE_BUSY | OVERRUN)
+    case.end()
+    return case
+
+
+def saturated_pause():
+    case = Case("saturated_pause",
+                "every tile clamping, SATURATED cleared while the pass waits between its slabs (paused stream)")
+    views = [full_window_view() for _ in range(TILES)]
+    slabs = [[ones_span(0, 0, 300)], [ones_span(0, 1, 100)]]
+    case.add_slabs(views, slabs)
+    counts = clamped_updates(views, slabs)
+    assert counts == [[44 * 24] * TILES, [100 * 24] * TILES], "clamped updates %s" % counts
+
+    case.table(views)
+    case.apply()
+    case.wait_apply()
+    case.wait_beats(case.beats_through(1))
+    case.wait_cycles(4000)
+    case.read(fp_model.STATUS_ADDRESS, CORE_BUSY | SATURATED)
+    case.write(fp_model.STATUS_ADDRESS, SATURATED)
+    case.read(fp_model.STATUS_ADDRESS, CORE_BUSY)
+    case.wait_beats(case.beats_through(2))
+    case.wait_cycles(3000)
+    case.read(fp_model.STATUS_ADDRESS, SATURATED)
+    case.end()
+    return case
+
+
+def saturated_clear():
+    case = Case("saturated_clear",
+                "tile 0 clamping in slab A and tile 1 in slab B alone, SATURATED cleared between them")
+    views = [full_window_view(-4096) for _ in range(TILES)]
+    views[0] = full_window_view(4096, -4096)
+    views[1] = full_window_view(0, 4096)
+    slabs = [[ones_span(0, 0, 300)], [ones_span(0, 1, 300)]]
+    case.add_slabs(views, slabs)
+    counts = clamped_updates(views, slabs)
+    clamps = 44 * 24
+    assert counts == [[clamps] + [0] * 7, [0, clamps] + [0] * 6], "clamped updates %s" % counts
+
+    # The stream runs on, so the clear is timed after the apply, between
+    # tile 0's last clamp and tile 1's first.
+    case.table(views)
+    case.apply()
+    case.wait_apply()
+    case.wait_beats(case.beats_through(1))
+    case.wait_cycles(SATURATED_CLEAR_CYCLES)
+    case.read(fp_model.STATUS_ADDRESS, CORE_BUSY | SATURATED)
+    case.write(fp_model.STATUS_ADDRESS, SATURATED)
+    case.read(fp_model.STATUS_ADDRESS, CORE_BUSY)
+    case.wait_beats(case.beats_through(2))
+    case.wait_cycles(6000)
+    case.read(fp_model.STATUS_ADDRESS, SATURATED)
+    case.end()
+    return case
+
+
 BUILDERS = [small, full_drain, pass_end_miss, view_change, id_register, id_register_rev1,
-            clipped_stacks, saturate, stream_edges, mapper_edges, workload, clipped_workload]
+            clipped_stacks, saturate, stream_edges, mapper_edges, workload, clipped_workload,
+            core_busy_pause, overrun_clear, overrun_pause, saturated_pause, saturated_clear]
 
 
 def check_case(case):
@@ -853,6 +1058,10 @@ def check_case(case):
         assert any(case.results[0]["saturated"]), "saturate does not saturate"
         assert not any(case.results[1]["saturated"]), "second pass saturates"
         assert any(case.results[2]["saturated"]), "third pass does not saturate"
+    elif case.name in ("saturated_pause", "saturated_clear"):
+        clamped = 2 * COLUMNS * (TILES if case.name == "saturated_pause" else 2)
+        assert case.expect == [0x0FFFFFFF0FFFFFFF] * clamped + [0] * (fp_model.PASS_WORDS - clamped), \
+            "%s: sums other than 2^28 - 1 in the tiles that clamp and 0 elsewhere" % case.name
     elif any(any(result["saturated"]) for result in case.results):
         raise AssertionError("%s saturates" % case.name)
     if case.name == "workload":
