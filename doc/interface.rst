@@ -75,7 +75,8 @@ drain_valid         out   1       drain_column and drain_data hold a column
 drain_column        out   3       column index 0 to W - 1
 drain_data          out   112     sums of rows 0 to 3, row j in 28j+27:28j
 stat_busy           out   1       a row, token or sum is in the tile, or a drain is pending
-stat_saturated      out   1       an update was clamped since the last drain of this tile
+stat_saturated      out   1       an update was clamped in the cycle before (a one-cycle pulse
+                                    for each cycle with a clamp)
 scan_en             in    1       scan shift enable
 scan_in             in    1       chain input
 scan_out            out   1       chain output
@@ -125,11 +126,15 @@ bit name             meaning
 1   CORE_RESET       the core domain is in reset
 2   CORE_BUSY        1 from the first beat of a pass taken at vox_in until its last
                      word is taken at sum_out, and 0 while the core domain is in reset
-3   OVERRUN          sticky: a slab exceeded 1024 words
-4   SATURATED        sticky: an update was clamped at 2^28 - 1 in some tile
+3   OVERRUN          sticky: a slab exceeded 1024 words; every dropped word sets it
+4   SATURATED        sticky: an update was clamped at 2^28 - 1 in some tile; every
+                     clamped update sets it
 === ================ =============================================================
 
 Sticky bits are cleared by writing 1 to them at 0x004, and by the fabric reset.
+An event after the clear sets the bit again. Events reach the bit within
+about 30 core cycles and three fabric cycles, so an event up to that long
+before a clear can still set it after the clear.
 An event while ``rst_fabric_n`` is low is not recorded.
 When a clear and a new event meet in one cycle, the event wins and the bit
 stays 1. The other bits ignore writes.

@@ -330,8 +330,10 @@ seen the request low, so a request from before the reset is never taken. For
 that, ``rst_core_n`` must stay low for at least 6 ns and for at least three
 clk_fabric cycles, and clk_fabric must run during every core reset, power-up
 included.
-Status events that cross to the fabric (busy, overrun, saturated) are levels
-held for at least four core cycles.
+Busy crosses to the fabric as a level. An overrun or a clamp raises a level
+of its own for 12 core cycles, which then stays low for 12; an event in that
+time raises it once more afterwards, and the fabric side takes each rise as
+an event.
 
 Clocks, resets and modes
 ------------------------

@@ -328,8 +328,10 @@ equiv-drain: $(DRAIN_EQUIV_DIR)/fp_result_collector_1_4.sv $(DRAIN_EQUIV_DIR)/ba
 # That release's tile folder is taken from git with every module renamed, and
 # tests/tile_diff binds a copy beside each of the top's tiles that compares
 # every output port in every cycle, valid or not, over every distinct run of
-# both levels' bench lists. The bad copy of the accumulator file loads
-# drain_column and drain_data in every cycle and must fail.
+# both levels' bench lists. stat_saturated, a pulse for each clamp since
+# release 1.6, is held to 1.1's clamps and level (Tile lockstep bench,
+# Changed meaning). The bad copy of the accumulator file loads drain_column
+# and drain_data in every cycle and must fail.
 TILE_REFERENCE_COMMIT = fa26d30
 TILE_DIFF_DIR = $(BUILD)/tile-diff
 TILE_DIFF_TILES = 8
@@ -368,11 +370,11 @@ while read -r run; do \
   log=$(2)/$$(echo "$$run" | tr -d + | tr ' =' '_-').log; start=$$SECONDS; code=0; \
   $(CHECKS_TIMEOUT) $(CHECKS_SIM_RUN) -f $(2)/files.f --top fp_tb $$run +cases=tests/cases < /dev/null > $$log 2>&1 || code=$$?; \
   bench=$$(grep '^BENCH ' $$log | tail -1) || bench="no verdict"; \
-  read tiles cycles differing < <(awk '/^tile diff /{if (!tiles || $$4 < least) least = $$4; tiles++; differing += $$7} \
-    END{print tiles + 0, least + 0, differing + 0}' $$log); \
+  read tiles cycles differing clamps < <(awk '/^tile diff /{if (!tiles || $$4 < least) least = $$4; tiles++; differing += $$7; clamps += $$9} \
+    END{print tiles + 0, least + 0, differing + 0, clamps + 0}' $$log); \
   [ $$code -eq 0 ] && [ "$$bench" = "BENCH PASS" ] && [ $$tiles -eq $(TILE_DIFF_TILES) ] && [ $$cycles -gt 0 ] \
     && [ $$differing -eq 0 ] || status=1; \
-  echo "$$run: $$bench, $$tiles tiles, $$cycles cycles each, $$differing tile-cycles differ, exit $$code$$([ $$code -ne 124 ] || echo ' (time-out)'), $$((SECONDS - start)) s"; \
+  echo "$$run: $$bench, $$tiles tiles, $$cycles cycles each, $$differing tile-cycles differ, $$clamps with a clamp, exit $$code$$([ $$code -ne 124 ] || echo ' (time-out)'), $$((SECONDS - start)) s"; \
   grep -m 5 '^differs:' $$log || true; \
 done < $(2)/runs.txt; \
 if [ $$status -eq 0 ]; then echo "TILE DIFF PASS"; else echo "TILE DIFF FAIL, logs in $(2)"; fi; \
@@ -398,31 +400,40 @@ tile-diff-bad: $$(TILE_DIFF_BAD_FILES) $(TILE_DIFF_DESIGNS)
 	  echo "tile-diff-bad: the bad copy failed on differing cycles, as it must"; \
 	else cat $(TILE_DIFF_DIR)/bad.log; echo "tile-diff-bad: the bad copy failed on something else than differing cycles"; exit 1; fi
 
-# Lockstep bench of the top against release 1.5's. That release's top folder
-# is taken from git with every module renamed, and tests/top_diff binds it
-# beside the bench's top, where it shares the package, rtl/lib and the tile.
-# Every output port is compared in every cycle, valid or not, over the same
-# runs as tile-diff. Two bad copies must fail, one in each clock domain: the
-# sum egress loading its data register while valid is low, and the AHB slave
+# Lockstep bench of the top against release 1.5's. That release's top and
+# tile folders are taken from git with every module renamed, and
+# tests/top_diff binds them beside the bench's top, where they share the
+# package and rtl/lib. Every output port is compared in every cycle, valid or
+# not, over the same runs as tile-diff. STATUS reads may differ only in the
+# bits that release 1.6 mends, only in the direction of the mend and only in
+# the runs of TOP_DIFF_STATUS_RUNS (Top lockstep bench, Expected
+# differences). Two bad copies must fail, one in each clock domain: the sum
+# egress loading its data register while valid is low, and the AHB slave
 # loading its read data on writes.
 TOP_DIFF_DIR = $(BUILD)/top-diff
 TOP_DIFF_COMMIT = 8a63136
-TOP_DIFF_SHARED = rtl/tile rtl/lib rtl/fp_pkg.sv
+TOP_DIFF_SHARED = rtl/lib rtl/fp_pkg.sv
 TOP_DIFF_FILES = $(BENCH_FILES) $(TOP_DIFF_DIR)/fp_top_1_5.sv tests/top_diff/top_shadow.sv
 
-# The 1.5 top takes the current tile, which is only right while the shared
-# folders hold what they held in 1.5, untracked files included.
+# The runs in which 1.5's STATUS shows a fault that 1.6 mends, with the
+# words of a run joined by commas. In saturate the host clears SATURATED
+# while pass 0 still clamps, and 1.5 loses the clamps after the clear.
+TOP_DIFF_STATUS_RUNS = +test=saturate
+
+# The 1.5 top and tile take the current package and rtl/lib, which is only
+# right while these hold what they held in 1.5, untracked files included.
 $(TOP_DIFF_DIR)/fp_top_1_5.sv: FORCE
 	@git diff --quiet $(TOP_DIFF_COMMIT) -- $(TOP_DIFF_SHARED) && [ -z "$$(git ls-files --others -- $(TOP_DIFF_SHARED))" ] \
 	  || { echo "top-diff: $(TOP_DIFF_SHARED) differ from $(TOP_DIFF_COMMIT), whose top would share them"; \
 	    git diff --stat $(TOP_DIFF_COMMIT) -- $(TOP_DIFF_SHARED); git ls-files --others -- $(TOP_DIFF_SHARED); exit 1; }
 	@mkdir -p $(TOP_DIFF_DIR)
-	@for file in $$(git ls-tree --name-only $(TOP_DIFF_COMMIT) rtl/top/ | grep '\.sv$$'); do \
+	@for file in $$(git ls-tree --name-only $(TOP_DIFF_COMMIT) rtl/top/ rtl/tile/ | grep '\.sv$$'); do \
 	  git show $(TOP_DIFF_COMMIT):$$file; done > $@.source
 	@modules=$$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' $@.source | paste -sd '|'); \
 	  sed -E "s/\<($$modules)\>/\1_1_5/g" $@.source > $@.new; rm $@.source
-	@grep -q '^module fp_top_1_5$$' $@.new && ! grep '^module ' $@.new | grep -v '^module [a-z0-9_]*_1_5\>' \
-	  || { echo "top-diff: no 1.5 top in $(TOP_DIFF_COMMIT)"; exit 1; }
+	@grep -q '^module fp_top_1_5$$' $@.new && grep -q '^module fp_tile_1_5 (' $@.new \
+	  && ! grep '^module ' $@.new | grep -v '^module [a-z0-9_]*_1_5\>' \
+	  || { echo "top-diff: no 1.5 top and tile in $(TOP_DIFF_COMMIT)"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # bad copies, one a clock domain
@@ -439,8 +450,9 @@ $(TOP_DIFF_DIR)/bad/fp_ahb_slave.sv: rtl/top/fp_ahb_slave.sv
 # $(call top_diff,FILES,DIR): one line a run, then the verdict. A run passes
 # on the bench's BENCH PASS with one report from the shadow, both domains
 # compared in some cycle and no cycle differing. The cycles that hold 1.6's
-# ID against 1.5's are counted apart.
-TOP_DIFF_REPORT = ^top diff: [0-9]+ core cycles compared, [0-9]+ differing, [0-9]+ words; [0-9]+ fabric cycles compared, [0-9]+ differing, [0-9]+ holding the ID$$
+# ID against 1.5's are counted apart, and so are those that hold a STATUS
+# read with mended bits, which fail a run outside TOP_DIFF_STATUS_RUNS.
+TOP_DIFF_REPORT = ^top diff: [0-9]+ core cycles compared, [0-9]+ differing, [0-9]+ words; [0-9]+ fabric cycles compared, [0-9]+ differing, [0-9]+ holding the ID, [0-9]+ holding a mended STATUS$$
 
 define top_diff
 mkdir -p $(2); status=0; \
@@ -450,13 +462,14 @@ while read -r run; do \
   log=$(2)/$$(echo "$$run" | tr -d + | tr ' =' '_-').log; start=$$SECONDS; code=0; \
   $(CHECKS_TIMEOUT) $(CHECKS_SIM_RUN) -f $(2)/files.f --top fp_tb $$run +cases=tests/cases < /dev/null > $$log 2>&1 || code=$$?; \
   bench=$$(grep '^BENCH ' $$log | tail -1) || bench="no verdict"; \
-  read reports core core_differing fabric fabric_differing id words < <(awk '/^top diff/ {reports++} \
-    /$(TOP_DIFF_REPORT)/ {core = $$3; core_differing = $$7; words = $$9; fabric = $$11; fabric_differing = $$15; id = $$17} \
-    END {if (reports != 1) core = fabric = 0; print reports + 0, core + 0, core_differing + 0, fabric + 0, fabric_differing + 0, id + 0, words + 0}' $$log); \
+  read reports core core_differing fabric fabric_differing id mended words < <(awk '/^top diff/ {reports++} \
+    /$(TOP_DIFF_REPORT)/ {core = $$3; core_differing = $$7; words = $$9; fabric = $$11; fabric_differing = $$15; id = $$17; mended = $$21} \
+    END {if (reports != 1) core = fabric = 0; print reports + 0, core + 0, core_differing + 0, fabric + 0, fabric_differing + 0, id + 0, mended + 0, words + 0}' $$log); \
+  mended_allowed=0; for allowed in $(TOP_DIFF_STATUS_RUNS); do [ "$$allowed" != "$$(echo "$$run" | tr ' ' ,)" ] || mended_allowed=1; done; \
   [ $$code -eq 0 ] && [ "$$bench" = "BENCH PASS" ] && [ $$core -gt 0 ] && [ $$fabric -gt 0 ] \
-    && [ $$core_differing -eq 0 ] && [ $$fabric_differing -eq 0 ] || status=1; \
-  echo "$$run: $$bench, $$core core cycles ($$core_differing differ), $$fabric fabric cycles ($$fabric_differing differ, $$id hold the ID), $$words words$$([ $$reports -eq 1 ] || echo ", $$reports shadow reports"), exit $$code$$([ $$code -ne 124 ] || echo ' (time-out)'), $$((SECONDS - start)) s"; \
-  grep -h -m 3 '^differs: core' $$log || true; grep -h -m 3 '^differs: fabric' $$log || true; \
+    && [ $$core_differing -eq 0 ] && [ $$fabric_differing -eq 0 ] && { [ $$mended -eq 0 ] || [ $$mended_allowed -eq 1 ]; } || status=1; \
+  echo "$$run: $$bench, $$core core cycles ($$core_differing differ), $$fabric fabric cycles ($$fabric_differing differ, $$id hold the ID, $$mended a mended STATUS$$([ $$mended -eq 0 ] || [ $$mended_allowed -eq 1 ] || echo ', not allowed in this run')), $$words words$$([ $$reports -eq 1 ] || echo ", $$reports shadow reports"), exit $$code$$([ $$code -ne 124 ] || echo ' (time-out)'), $$((SECONDS - start)) s"; \
+  grep -h -m 3 '^differs: core' $$log || true; grep -h -m 3 '^differs: fabric' $$log || true; grep -h -m 3 '^mended: ' $$log || true; \
 done < $(2)/runs.txt; \
 if [ $$status -eq 0 ]; then echo "TOP DIFF PASS"; else echo "TOP DIFF FAIL, logs in $(2)"; fi; \
 exit $$status

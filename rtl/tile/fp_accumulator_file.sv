@@ -248,18 +248,21 @@ module fp_accumulator_file (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      saturated <= 1'b0;
       dirty <= 1'b0;
     end else if (drain_end) begin
-      saturated <= 1'b0;
       dirty <= 1'b0;
+    end else if (|port_write) begin
+      dirty <= 1'b1;
+    end
+  end
+
+  // A pulse for each cycle with a clamped update, not a sticky flag, so that
+  // the top sees every clamp and not only the first of a pass.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
     end else begin
-      if (|(port_write & port_saturated)) begin
-        saturated <= 1'b1;
-      end
-      if (|port_write) begin
-        dirty <= 1'b1;
-      end
+      saturated <= |(port_write & port_saturated);
     end
   end
 

@@ -117,8 +117,10 @@ module fp_config_bridge (
 
   // Status levels are synchronised under the core reset too, so a fabric
   // reset alone does not turn a level that is still high into a new event.
-  // The sequencer holds each event level for at least four core cycles
-  // (3.55 ns), longer than a fabric cycle, so no event slips between samples.
+  // The sequencer holds each event level high for at least four core cycles
+  // (3.2 ns at 800 ps), longer than a fabric cycle, so no event slips between
+  // samples. It then holds it low for at least eight (6.4 ns), over three
+  // fabric cycles, so that the next rise is seen as an edge of its own.
   fp_sync_bit u_busy_sync (
     .clk   (clk_fabric),
     .rst_n (rst_core_fabric_n),
@@ -180,6 +182,18 @@ module fp_config_bridge (
   saturated_held : assert property (
     @(posedge clk_core) disable iff (!rst_core_n || !rst_core_n_seen)
     $fell(saturated_level) |-> $past(saturated_level, 2) && $past(saturated_level, 3) && $past(saturated_level, 4)
+  );
+
+  overrun_low : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n || !rst_core_n_seen)
+    $rose(overrun_level) |-> !$past(overrun_level, 2) && !$past(overrun_level, 3) && !$past(overrun_level, 4)
+      && !$past(overrun_level, 5) && !$past(overrun_level, 6) && !$past(overrun_level, 7) && !$past(overrun_level, 8)
+  );
+
+  saturated_low : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n || !rst_core_n_seen)
+    $rose(saturated_level) |-> !$past(saturated_level, 2) && !$past(saturated_level, 3) && !$past(saturated_level, 4)
+      && !$past(saturated_level, 5) && !$past(saturated_level, 6) && !$past(saturated_level, 7) && !$past(saturated_level, 8)
   );
 
 endmodule

@@ -34,8 +34,7 @@ module fp_slab_writer
   output logic                                slab_close_set,
   output logic [WORD_BITS-1:0]                slab_words,
   output logic                                slab_pass_end,
-  output logic                                slab_overrun,
-  output logic                                slab_overrun_set
+  output logic                                slab_overrun
 );
 
   localparam int COUNT_BITS = 11;
@@ -157,7 +156,6 @@ module fp_slab_writer
     slab_close_set <= fill_set;
     slab_words <= stored_words;
     slab_pass_end <= done_0 ? pass_end_0 : pass_end_1;
-    slab_overrun_set <= fill_set;
   end
 
   // even buffers take word 0 of a beat, odd buffers word 1

@@ -76,7 +76,6 @@ module fp_top
   logic [WORD_BITS-1:0]                        slab_words;
   logic                                        slab_pass_end;
   logic                                        slab_overrun;
-  logic                                        slab_overrun_set;
   logic                                        pass_configured;
   logic                                        pass_sent;
   logic                                        broadcast_busy;
@@ -208,8 +207,7 @@ module fp_top
     .slab_close_set   (slab_close_set),
     .slab_words       (slab_words),
     .slab_pass_end    (slab_pass_end),
-    .slab_overrun     (slab_overrun),
-    .slab_overrun_set (slab_overrun_set)
+    .slab_overrun     (slab_overrun)
   );
 
   fp_slab_buffers u_slab_buffers (
@@ -551,7 +549,6 @@ module fp_top
     .slab_words           (slab_words),
     .slab_pass_end        (slab_pass_end),
     .slab_overrun         (slab_overrun),
-    .slab_overrun_set     (slab_overrun_set),
     .set_release          (set_release),
     .set_release_index    (set_release_index),
     .pass_sent            (pass_sent),

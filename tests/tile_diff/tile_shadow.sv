@@ -1,4 +1,10 @@
 // Release 1.1's tile beside a tile of the bench, every output compared
+//
+// From release 1.6 stat_saturated is a pulse for each cycle with a clamped
+// update, where 1.1 held a level from the first clamp to the end of the
+// drain. It must equal the clamp condition of 1.1's accumulator file,
+// registered as the level is, in every cycle. It is also held to 1.1's port:
+// a pulse only while 1.1's level is high, and a pulse at each of its rises.
 module tile_shadow (
   input logic                                            clk_core,
   input logic                                            rst_core_n,
@@ -85,10 +91,23 @@ module tile_shadow (
     end
   end
 
+  // 1.1's clamps, one flag a cycle, reset with its file
+  logic reference_clamped;
+
+  always @(posedge clk_core) begin
+    if (u_reference.u_file.rst_n === 1'b0) begin
+      reference_clamped <= 1'b0;
+    end else begin
+      reference_clamped <= |(u_reference.u_file.port_write & u_reference.u_file.port_saturated);
+    end
+  end
+
   // comparison, between the edges
   string tile_name;
   longint compared = 0;
   longint differing = 0;
+  longint clamps = 0;
+  logic reference_saturated_last = 1'b0;
   int reported = 0;
   bit differs;
 
@@ -114,16 +133,29 @@ module tile_shadow (
       compare("drain_column", VALUE_BITS'(drain_column), VALUE_BITS'(reference_drain_column));
       compare("drain_data", VALUE_BITS'(drain_data), VALUE_BITS'(reference_drain_data));
       compare("stat_busy", VALUE_BITS'(stat_busy), VALUE_BITS'(reference_stat_busy));
-      compare("stat_saturated", VALUE_BITS'(stat_saturated), VALUE_BITS'(reference_stat_saturated));
+      compare("stat_saturated", VALUE_BITS'(stat_saturated), VALUE_BITS'(reference_clamped));
+      if ((stat_saturated === 1'b1 && reference_stat_saturated !== 1'b1)
+          || (reference_stat_saturated === 1'b1 && reference_saturated_last === 1'b0 && stat_saturated !== 1'b1)) begin
+        differs = 1'b1;
+        if (reported < REPORTED) begin
+          reported++;
+          $display("differs: cycle %0d, %s, stat_saturated against 1.1's level: tile %0h, 1.1 %0h, before %0h",
+                   cycle, tile_name, stat_saturated, reference_stat_saturated, reference_saturated_last);
+        end
+      end
       compare("scan_out", VALUE_BITS'(scan_out), VALUE_BITS'(reference_scan_out));
       compared++;
       if (differs) begin
         differing++;
       end
+      if (reference_clamped === 1'b1) begin
+        clamps++;
+      end
+      reference_saturated_last = reference_stat_saturated;
     end
   end
 
-  final $display("tile diff %s: %0d cycles compared, %0d differing", tile_name, compared, differing);
+  final $display("tile diff %s: %0d cycles compared, %0d differing, %0d with a clamp", tile_name, compared, differing, clamps);
 
 endmodule
 

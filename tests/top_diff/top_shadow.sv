@@ -1,4 +1,9 @@
 // Release 1.5's top beside the bench's top, every output compared
+//
+// Release 1.6 mends three STATUS bits: CORE_BUSY holds for the whole pass,
+// and OVERRUN and SATURATED are set again by events after a clear. A read
+// of STATUS may therefore show 1 in bits 2 to 4 where 1.5 shows 0, and such
+// a cycle is counted apart. Every other difference counts.
 module top_shadow (
   input logic         clk_core,
   input logic         rst_core_n,
@@ -38,6 +43,10 @@ module top_shadow (
   localparam logic [23:0] ID_HIGH = 24'h4650_01;
   localparam logic [3:0] MINOR = 4'h6;
   localparam logic [3:0] REFERENCE_MINOR = 4'h5;
+
+  // STATUS: word address and the mended bits
+  localparam logic [9:0] STATUS_WORD = 10'h001;
+  localparam logic [31:0] MENDED_BITS = 32'h0000_001C;
 
   // reference top
   logic         reference_vox_in_ready;
@@ -97,10 +106,19 @@ module top_shadow (
     end
   end
 
+  // The read data flop loads on every accepted read, so it holds STATUS
+  // from the edge that takes a read of 0x004 until the next read.
+  logic status_held = 1'b0;
+  longint reads = 0;
+
   always @(posedge clk_fabric) begin
     fabric_cycle <= fabric_cycle + 1;
     if (rst_fabric_n === 1'b0) begin
       fabric_comparing <= 1'b1;
+    end
+    if (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1 && ahb_hwrite === 1'b0) begin
+      status_held <= ahb_haddr[11:2] === STATUS_WORD;
+      reads <= reads + 1;
     end
   end
 
@@ -110,6 +128,7 @@ module top_shadow (
   longint fabric_compared = 0;
   longint fabric_differing = 0;
   longint id_cycles = 0;
+  longint status_cycles = 0;
   int reported [string];
 
   function automatic bit compare(input string domain, input longint cycle, input string port,
@@ -149,13 +168,33 @@ module top_shadow (
   assign id_read = ahb_hrdata === {ID_HIGH, MINOR, reference_ahb_hrdata[3:0]}
                 && reference_ahb_hrdata === {ID_HIGH, REFERENCE_MINOR, reference_ahb_hrdata[3:0]};
 
+  // A STATUS word that differs in the mended bits alone, each of them 1 on
+  // the top and 0 on 1.5, with no X on either side. Both words must still be
+  // the ones of the cycle after the read, so that a word loaded since on one
+  // side counts as a difference.
+  longint captured_reads = 0;
+  logic [31:0] status_word;
+  logic [31:0] reference_status_word;
+
   always @(negedge clk_fabric) begin
     bit differs;
+    bit status_mended;
+    if (reads != captured_reads) begin
+      captured_reads = reads;
+      status_word = ahb_hrdata;
+      reference_status_word = reference_ahb_hrdata;
+    end
+    status_mended = status_held
+                 && ahb_hrdata === status_word && reference_ahb_hrdata === reference_status_word
+                 && !$isunknown(ahb_hrdata) && !$isunknown(reference_ahb_hrdata)
+                 && ahb_hrdata !== reference_ahb_hrdata
+                 && ((ahb_hrdata ^ reference_ahb_hrdata) & ~MENDED_BITS) == '0
+                 && (reference_ahb_hrdata & ~ahb_hrdata) == '0;
     if (fabric_comparing) begin
       differs = 1'b0;
       differs |= compare("fabric", fabric_cycle, "ahb_hreadyout", VALUE_BITS'(ahb_hreadyout), VALUE_BITS'(reference_ahb_hreadyout));
       differs |= compare("fabric", fabric_cycle, "ahb_hresp", VALUE_BITS'(ahb_hresp), VALUE_BITS'(reference_ahb_hresp));
-      if (!id_read) begin
+      if (!id_read && !status_mended) begin
         differs |= compare("fabric", fabric_cycle, "ahb_hrdata", VALUE_BITS'(ahb_hrdata), VALUE_BITS'(reference_ahb_hrdata));
       end
       fabric_compared++;
@@ -165,11 +204,18 @@ module top_shadow (
       else if (id_read) begin
         id_cycles++;
       end
+      else if (status_mended) begin
+        status_cycles++;
+        if (reported["status"] < REPORTED) begin
+          reported["status"]++;
+          $display("mended: fabric cycle %0d, STATUS: top %0h, 1.5 %0h", fabric_cycle, ahb_hrdata, reference_ahb_hrdata);
+        end
+      end
     end
   end
 
-  final $display("top diff: %0d core cycles compared, %0d differing, %0d words; %0d fabric cycles compared, %0d differing, %0d holding the ID",
-                 core_compared, core_differing, words, fabric_compared, fabric_differing, id_cycles);
+  final $display("top diff: %0d core cycles compared, %0d differing, %0d words; %0d fabric cycles compared, %0d differing, %0d holding the ID, %0d holding a mended STATUS",
+                 core_compared, core_differing, words, fabric_compared, fabric_differing, id_cycles, status_cycles);
 
 endmodule
 
