@@ -144,7 +144,7 @@ fi;
 endef
 
 BAD_DIR = $(CHECKS_DIR)/bad
-checks-bad: $(CHECKS_CELLS)
+checks-bad: $(CHECKS_CELLS) check-layout-bad
 	@rm -rf $(BAD_DIR); status=0; \
 	$(CHECKS_PYTHON) tests/cases/checks/bad_inputs.py $(BAD_DIR); \
 	$(call expect_failure,flat_timing,$(call flat_timing,func,SS,$(BAD_DIR)/foreign.spef,$(BAD_DIR)/flat_timing.log),$(BAD_DIR)/flat_timing.log,annotated no net) \
@@ -154,6 +154,17 @@ checks-bad: $(CHECKS_CELLS)
 	$(call expect_failure,reset,( $(call reset_run,$(BAD_DIR)/reset_tied.v,$(RESET_TILE_NETLIST),$(BAD_DIR)/reset) ) > $(BAD_DIR)/reset.log 2>&1,$(BAD_DIR)/reset.log,RESET unknown: u_tile_3) \
 	$(call expect_failure,layout,$(call layout_targets,tile,$(BAD_DIR)/slvt_heavy.def,$(CHECKS_LEFS),$(BAD_DIR)/layout.log),$(BAD_DIR)/layout.log,slvt_share  *MISS) \
 	$(call expect_failure,accumulator,$(call accumulator,$(BAD_DIR)/slvt_heavy.def,$(BAD_DIR)/foreign.spef,$(BAD_DIR)/accumulator.log),$(BAD_DIR)/accumulator.log,^accumulator: ) \
+	exit $$status
+
+# The tile's utilization ceiling, on a copy of the routed tile whose core is
+# cut by tests/cases/checks/shrunk_core.py. Its own folder, because
+# checks-bad empties its folder first.
+BAD_LAYOUT_DIR = $(CHECKS_DIR)/bad-layout
+.PHONY: check-layout-bad
+check-layout-bad:
+	@mkdir -p $(BAD_LAYOUT_DIR); status=0; \
+	$(CHECKS_PYTHON) tests/cases/checks/shrunk_core.py $(CHECKS_TILE_DEF) $(BAD_LAYOUT_DIR)/shrunk_core.def $(CHECKS_LEFS) || exit 1; \
+	$(call expect_failure,utilization,$(call layout_targets,tile,$(BAD_LAYOUT_DIR)/shrunk_core.def,$(CHECKS_LEFS),$(BAD_LAYOUT_DIR)/layout.log),$(BAD_LAYOUT_DIR)/layout.log,utilization  *MISS) \
 	exit $$status
 
 # Long runs of the testbench outside CI and sign-off: the RTL of both levels

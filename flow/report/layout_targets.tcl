@@ -85,14 +85,16 @@ figure cell_area_um2 [format %.1f $cell_area]
 figure macro_area_um2 [format %.1f $macro_area]
 figure die_um [format "%.2f x %.2f" [microns [$die dx]] [microns [$die dy]]]
 if {$level eq "tile"} {
-  # The tile is sized for 58% once routed. A band of five points either way
-  # separates a sizing miss from the spread of clock tree and repair.
-  set target 0.58
-  set band 0.05
+  # The specification's tile utilization of 58% (Floorplan) is a ceiling on
+  # the routed tile. No floor is held, because a larger outline fails
+  # sign-off's die area goal and fewer cells in the same outline are no miss.
+  set ceiling 0.58
   figure core_area_um2 [format %.1f $core_area]
-  require utilization [expr {abs($utilization - $target) <= $band}] \
-    [format "%.3f, target %.2f +/- %.2f" $utilization $target $band]
+  require utilization [expr {$utilization <= $ceiling}] \
+    [format "%.3f, at most %.2f" $utilization $ceiling]
 } else {
+  # The top has no utilization target, and its rows cover the spine alone, so
+  # its ratio of cell area to core area means nothing.
   figure core_um [format "%.2f x %.2f" [microns [$core dx]] [microns [$core dy]]]
 }
 
