@@ -18,8 +18,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # scan enable
-# Sign-off holds scan_en low in this mode. The flow's own runs set
-# FP_SDC_PURPOSE and leave it free, so that the shift paths get hold repair.
+# Sign-off holds scan_en low in this mode and times it in the shift mode. The
+# flow's own runs set FP_SDC_PURPOSE and leave it free, so that the shift
+# paths get hold repair. The timing views leave it free too, so that the
+# tile's model has arcs for the pin.
 if {![info exists ::env(FP_SDC_PURPOSE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -44,9 +46,10 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# The flow's layout runs leave scan_en free (above), but it changes only in
-# shift, where sign-off gives it the shift clock. Its setup paths at this
-# period are not real and are cut; its hold paths stay timed.
+# The flow times this mode alone, with scan_en free (above). In functional
+# operation scan_en stays low, so its setup paths at the core period are not
+# real and are cut here. Their setup at the shift period is timed by
+# sign-off's shift mode, and the hold paths stay timed in the flow.
 if {[info exists ::env(FP_SDC_PURPOSE)] && $::env(FP_SDC_PURPOSE) eq "flow"} {
   set_false_path -setup -from [get_ports scan_en]
 }

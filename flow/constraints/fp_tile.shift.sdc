@@ -11,13 +11,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan enable
-# Sign-off holds scan_en high in this mode. The flow's own runs set
-# FP_SDC_PURPOSE and leave it free, so that the shift paths get hold repair.
-if {![info exists ::env(FP_SDC_PURPOSE)]} {
-  set_case_analysis 1 [get_ports scan_en]
-}
-
 # outside drivers and loads
 set inputs [delete_from_list [all_inputs] [get_ports clk_core]]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
@@ -30,6 +23,9 @@ if {![info exists ::env(FP_SDC_PURPOSE)] || $::env(FP_SDC_PURPOSE) ne "views"} {
 }
 
 # port budgets, 60% of the period outside, from the mean clock arrival
+# scan_en is not held in this mode but is one of the inputs, so its setup and
+# hold to the SE pins of the scan flops and clock gates are timed at the shift
+# period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set budget [expr {0.6 * 10000}]
@@ -37,10 +33,3 @@ set_input_delay {*}$outside -max $budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
-
-# The flow's layout runs leave scan_en free (above), but it changes only in
-# shift, where sign-off gives it the shift clock. Its setup paths at this
-# period are not real and are cut; its hold paths stay timed.
-if {[info exists ::env(FP_SDC_PURPOSE)] && $::env(FP_SDC_PURPOSE) eq "flow"} {
-  set_false_path -setup -from [get_ports scan_en]
-}

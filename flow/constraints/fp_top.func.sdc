@@ -23,11 +23,13 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # scan controls
-# Sign-off holds scan_en and scan_mode at 0 in func and at 1 in shift. The
-# flow's own runs set FP_SDC_PURPOSE and leave them free, so that the shift
-# paths behind clock gates get hold repair.
-if {![info exists ::env(FP_SDC_PURPOSE)]} {
-  set_case_analysis $shift_mode [get_ports {scan_en scan_mode}]
+set scan_controls [get_ports {scan_en scan_mode}]
+# Sign-off holds scan_en and scan_mode at 0 in func. In shift they are inputs
+# with the scan budget (below), so that their paths are timed at the shift
+# period. The flow's own runs set FP_SDC_PURPOSE and leave them free, so that
+# the shift paths behind clock gates get hold repair.
+if {!$shift_mode && ![info exists ::env(FP_SDC_PURPOSE)]} {
+  set_case_analysis 0 $scan_controls
 }
 
 # outside drivers and loads
@@ -93,6 +95,19 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[8]}]
 
+# scan controls in shift
+# scan_en reaches the SE pins of the scan flops and clock gates in both clock
+# domains, and scan_mode the reset synchronizers' bypass in both, so each
+# gets the scan budget on both clocks. Their setup and hold are then timed
+# against the registers' own clock, and the crossing bound below covers the
+# other clock.
+if {$shift_mode} {
+  set_input_delay {*}$core_outside -max $core_scan_budget $scan_controls
+  set_input_delay {*}$core_outside -min 0 $scan_controls
+  set_input_delay {*}$fabric_outside -max $fabric_scan_budget -add_delay $scan_controls
+  set_input_delay {*}$fabric_outside -min 0 -add_delay $scan_controls
+}
+
 # core reset
 # rst_core_n is asserted asynchronously. It enters the reset synchronizer and
 # its scan bypass, and forces vox_in_ready and sum_out_valid low through a
@@ -101,16 +116,19 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # flow's own runs
-# There the scan controls are free (above) and get the scan budget as input
+# In func the scan controls are free (above) and get the scan budget as input
 # delay, so that every scan enable pin is timed and shift paths get hold
-# repair. They change only in shift, so their setup paths at the functional
-# period are not real and are cut. The core reset gets a delay of 0 on the
+# repair. Both stay low in functional operation, so their setup paths at the
+# functional period are not real and are cut. Sign-off's shift mode times
+# their setup at the shift period. The core reset gets a delay of 0 on the
 # core clock without a reference register, which its bound below overrides,
 # so that no input is left without a delay.
 if {[info exists ::env(FP_SDC_PURPOSE)]} {
-  set_input_delay {*}$core_outside -max $core_scan_budget [get_ports {scan_en scan_mode}]
-  set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_mode}]
-  set_false_path -setup -from [get_ports {scan_en scan_mode}]
+  if {!$shift_mode} {
+    set_input_delay {*}$core_outside -max $core_scan_budget $scan_controls
+    set_input_delay {*}$core_outside -min 0 $scan_controls
+    set_false_path -setup -from $scan_controls
+  }
   set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 }
 
