@@ -19,6 +19,7 @@ export FP_CORE_PERIOD ?= 800
 include tools/tools.mk
 include tools/checks.mk
 include tools/id_test.mk
+include tools/status_test.mk
 
 # open tools for pictures, checks and the GDS merge
 OPENROAD_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)

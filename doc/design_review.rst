@@ -49,9 +49,9 @@ R11  ``vox_in_ready`` and                  moderate Both are forced low directly
      ``sum_out_valid`` stay high for a              asynchronously asserted core reset.
      cycle after the reset is asserted.
 R12  With ``scan_en`` held at 1 the timer  moderate The flow's constraints leave ``scan_en`` and  sign-off timing, shift mode, fast corner
-     passes no edge through a clock gate,           ``scan_mode`` free. Sign-off modes hold them  hold
-     so shift paths behind gates get no             by case analysis.
-     hold repair.
+     passes no edge through a clock gate,           ``scan_mode`` free. Sign-off's func mode      hold
+     so shift paths behind gates get no             holds them at 0; its shift mode times them at
+     hold repair.                                   the shift clock.
 ==== ===================================== ======== ============================================= ==========================================
 
 Second review
@@ -1028,7 +1028,7 @@ P-R5   The recovery stage saves its database even when a      note      End the 
 P-R6   Three files say that drives are changed; the setting   note      Say that the drive pass exists and is off    reading
        is off
 P-R7   Runs cited for 1.6 do not exist yet                    blocks    Write the run record and the release record  ``runs/power-1.6.rst``,
-                                                              the record                                             ``runs/release-1.6.rst``
+                                                                                                                     ``runs/release-1.6.rst``
 P-R8   The new flow is in no commit; CI runs the tile only    blocks    Commit the flow before the clean build       the clean build's ``make signoff``
        to placement, so no new stage runs there
 P-R9   The stage-by-stage power is read by the layout tool's  measure   Hold only sign-off's power against the       sign-off's power check

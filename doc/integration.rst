@@ -68,7 +68,8 @@ file                            how it is made
 ``NAME_ss.spef``, ``_ff``       extraction of the final database by the kit's rules; the kit has
                                 one set of rules, so both files hold the same extraction
 ``NAME.func.sdc``,              each mode's constraints as the sign-off reads them (scan_en held
-                                by case analysis, a BUFx2 driver on every input), written from
+                                at 0 in func and timed at the shift clock in shift, a BUFx2
+                                driver on every input), written from
                                 the final database with every value resolved and no script
                                 sourced; port delays count from a register clock pin, which is
                                 how the constraints place them at the mean clock arrival;

@@ -7,7 +7,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early signoff signoff-tile signoff-top
 
-ci: ci-function tile-ci ci-early test-id test-id-bad grade-designs-check equiv-drain top-diff
+ci: ci-function tile-ci ci-early test-id test-id-bad test-status test-status-bad grade-designs-check equiv-drain top-diff
 
 ci-function:
 	$(SIGNOFF) run signoff/fp_top.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_JOBS) --out $(CI_DIR)/fp_top.function

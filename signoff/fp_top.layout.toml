@@ -33,8 +33,8 @@ reason = "the core reset is asserted asynchronously; it reaches the clk_core flo
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_bridge.acknowledge", "u_config_bridge.request", "u_sequencer.core_busy_level", "u_sequencer.overrun_level", "u_sequencer.saturated_level"]
-reason = "the apply handshake's request and acknowledge, and the status levels held for at least four core cycles, each through a two-flop synchronizer"
+from = ["u_config_bridge.acknowledge", "u_config_bridge.request", "u_sequencer.core_busy_level", "u_sequencer.event_level"]
+reason = "the apply handshake's request and acknowledge, the busy level, and the overrun and saturation levels, each held high and then low for 12 core cycles, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -92,3 +92,26 @@ sources.VSS = [["M9", 22.000, 69.922], ["M9", 22.000, 75.255], ["M9", 22.000, 80
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "a word slave with zero wait states treats NONSEQ and SEQ alike, so htrans[0] is unused, and every register is 24 bits or fewer, so hwdata[31:24] is reserved"
+
+# STATUS events beside the held bench's twelve runs: the paused cases run in
+# a wrapper that holds the stream to the host program's waits for beats
+# (tests/stream_pause), the others in the held bench as it stands
+[[extra_bench]]
+top = "stream_pause_tb"
+files = ["tb/fp_ahb_master.sv", "tb/fp_stream_sender.sv", "tb/fp_sums_checker.sv", "tb/fp_tb.sv",
+  "tests/stream_pause/stream_pause_tb.sv"]
+plusargs = ["+test=core_busy_pause", "+test=overrun_pause", "+test=saturated_pause"]
+
+[[extra_bench]]
+top = "fp_tb"
+files = ["tb/fp_ahb_master.sv", "tb/fp_stream_sender.sv", "tb/fp_sums_checker.sv", "tb/fp_tb.sv"]
+plusargs = ["+test=overrun_clear", "+test=saturated_clear"]
+
+# The voxel input's pin flops hang one level nearer the clock root than the
+# tree builder's leaves (flow/top/cts.tcl), which shortens the derated part
+# of their clock paths and so widens the input's window (specification,
+# Clock trees). They are clocked ahead of the registers' mean arrival by
+# design, and the other port registers keep sign-off's 40 ps.
+[[timing.offset]]
+name = ["u_voxel_ingress/pin_*"]
+reason = "the voxel input's 129 pin flops are clocked one level nearer the clock root than the other registers, 35 to 48 ps ahead of the registers' mean arrival at SS, 22 to 32 ps at TT and 16 to 23 ps at FF, so that the input's setup at SS and its hold at FF both hold within the port budgets"
