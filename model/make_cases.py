@@ -1018,9 +1018,57 @@ def saturated_clear():
     return case
 
 
+# Core cycles from the reference beat to each clear in late_clear. A clear
+# shows its bit as 0 only if it lands after the rising edge of the event's
+# last level pulse has been taken and no event follows. With the waits swept
+# in RTL simulation, that held for 33 to 42 cycles of the SATURATED wait and
+# 14 to 23 of the OVERRUN wait at 0.800 ns, and for 33 to 43 and 14 to 22 at
+# 0.888 ns. Earlier clears lose to the last rising edge.
+LATE_CLEAR_SATURATED_CYCLES = 38
+LATE_CLEAR_OVERRUN_CYCLES = 18
+
+
+def late_clear():
+    case = Case("late_clear",
+                "SATURATED and OVERRUN each cleared while the level of its last event is high, read back 0")
+    generator = random.Random(1616)
+    case.overrun = True
+    views = [full_window_view(-4096) for _ in range(TILES)]
+    views[0] = full_window_view(4096, -4096)
+    slabs = [[ones_span(0, 0, 300)], [crafted_span(0, 2, 0, 100, generator)],
+             [crafted_span(0, 3, 0, 1100, generator)]]
+    case.add_slabs(views, slabs)
+    counts = clamped_updates(views, slabs)
+    assert counts == [[44 * 24] + [0] * 7, [0] * TILES, [0] * TILES], "clamped updates %s" % counts
+    reference = case.beats_through(2) + 64
+    assert reference < case.beats_through(2) + fp_model.SLAB_WORDS // 2, \
+        "the reference beat is not ahead of slab C's first dropped word"
+
+    # Slab C waits behind the two full slab sets until slab A has been
+    # broadcast, so its beats after the first few are taken at the core's
+    # pace. Its 64th beat thus times the clamps of slab A, and its last beat
+    # its own dropped words, in core cycles however the clocks align.
+    case.table(views)
+    case.apply()
+    case.wait_apply()
+    case.wait_beats(reference)
+    case.wait_cycles(LATE_CLEAR_SATURATED_CYCLES)
+    case.write(fp_model.STATUS_ADDRESS, SATURATED)
+    case.read(fp_model.STATUS_ADDRESS, CORE_BUSY)
+    case.wait_beats(case.beats_through(3))
+    case.wait_cycles(LATE_CLEAR_OVERRUN_CYCLES)
+    case.write(fp_model.STATUS_ADDRESS, OVERRUN)
+    case.read(fp_model.STATUS_ADDRESS, CORE_BUSY)
+    case.wait_cycles(4000)
+    case.read(fp_model.STATUS_ADDRESS, 0)
+    case.end()
+    return case
+
+
 BUILDERS = [small, full_drain, pass_end_miss, view_change, id_register, id_register_rev1,
             clipped_stacks, saturate, stream_edges, mapper_edges, workload, clipped_workload,
-            core_busy_pause, overrun_clear, overrun_pause, saturated_pause, saturated_clear]
+            core_busy_pause, overrun_clear, overrun_pause, saturated_pause, saturated_clear,
+            late_clear]
 
 
 def check_case(case):
@@ -1058,8 +1106,9 @@ def check_case(case):
         assert any(case.results[0]["saturated"]), "saturate does not saturate"
         assert not any(case.results[1]["saturated"]), "second pass saturates"
         assert any(case.results[2]["saturated"]), "third pass does not saturate"
-    elif case.name in ("saturated_pause", "saturated_clear"):
-        clamped = 2 * COLUMNS * (TILES if case.name == "saturated_pause" else 2)
+    elif case.name in ("saturated_pause", "saturated_clear", "late_clear"):
+        tiles = {"saturated_pause": TILES, "saturated_clear": 2, "late_clear": 1}[case.name]
+        clamped = 2 * COLUMNS * tiles
         assert case.expect == [0x0FFFFFFF0FFFFFFF] * clamped + [0] * (fp_model.PASS_WORDS - clamped), \
             "%s: sums other than 2^28 - 1 in the tiles that clamp and 0 elsewhere" % case.name
     elif any(any(result["saturated"]) for result in case.results):
