@@ -11,6 +11,7 @@ STATUS_TEST_BENCH = tests/stream_pause/stream_pause_tb.sv
 STATUS_TEST_RUNS = \
   fp_tb:overrun_clear \
   fp_tb:saturated_clear \
+  fp_tb:late_clear \
   stream_pause_tb:core_busy_pause \
   stream_pause_tb:overrun_pause \
   stream_pause_tb:saturated_pause
@@ -18,14 +19,20 @@ STATUS_TEST_PERIODS = 0.800 0.888
 
 # the status logic before the mend, which every run must fail on
 STATUS_TEST_BAD_COMMIT = f6aa80a
+
+# late_clear is left out of the bad runs, because it passes on that logic.
+# It checks that a clear after the last event of a burst stays clear, and
+# before the mend a burst gave one rising edge at its start, so such a clear
+# stayed clear there too.
+STATUS_TEST_BAD_RUNS = $(filter-out fp_tb:late_clear,$(STATUS_TEST_RUNS))
 STATUS_TEST_BAD_RTL = rtl/top/fp_sequencer.sv rtl/top/fp_config_bridge.sv rtl/top/fp_slab_writer.sv \
   rtl/top/fp_top.sv rtl/tile/fp_accumulator_file.sv
 
-# $(call status_test_runs,FOLDER): every run with the files of FOLDER/files.f;
-# prints PASS or FAIL a run and sets result to 1 if any failed
+# $(call status_test_runs,FOLDER,RUNS): the runs with the files of
+# FOLDER/files.f; prints PASS or FAIL a run and sets result to 1 if any failed
 define status_test_runs
 result=0; \
-for run in $(STATUS_TEST_RUNS); do \
+for run in $(2); do \
   IFS=: read top name <<< "$$run"; \
   for period in $(STATUS_TEST_PERIODS); do \
     log=$(1)/$$name-$$period.log; status=0; \
@@ -41,7 +48,7 @@ endef
 test-status: $$(BENCH_FILES) $(STATUS_TEST_BENCH)
 	@mkdir -p $(STATUS_TEST_DIR)
 	@printf '%s\n' $(BENCH_FILES) $(STATUS_TEST_BENCH) > $(STATUS_TEST_DIR)/files.f
-	@$(call status_test_runs,$(STATUS_TEST_DIR)); exit $$result
+	@$(call status_test_runs,$(STATUS_TEST_DIR),$(STATUS_TEST_RUNS)); exit $$result
 
 # Every run must fail, and only on a read of STATUS.
 test-status-bad: $$(BENCH_FILES) $(STATUS_TEST_BENCH)
@@ -55,7 +62,7 @@ test-status-bad: $$(BENCH_FILES) $(STATUS_TEST_BENCH)
 	@printf '%s\n' $(filter-out $(STATUS_TEST_BAD_RTL),$(BENCH_FILES)) \
 	  $(addprefix $(STATUS_TEST_DIR)/bad/rtl/,$(notdir $(STATUS_TEST_BAD_RTL))) $(STATUS_TEST_BENCH) \
 	  > $(STATUS_TEST_DIR)/bad/files.f
-	@$(call status_test_runs,$(STATUS_TEST_DIR)/bad) > $(STATUS_TEST_DIR)/bad/verdicts.txt; cat $(STATUS_TEST_DIR)/bad/verdicts.txt
+	@$(call status_test_runs,$(STATUS_TEST_DIR)/bad,$(STATUS_TEST_BAD_RUNS)) > $(STATUS_TEST_DIR)/bad/verdicts.txt; cat $(STATUS_TEST_DIR)/bad/verdicts.txt
 	@passed=$$(grep -c '^PASS' $(STATUS_TEST_DIR)/bad/verdicts.txt || true); \
 	failed=$$(grep -c '^FAIL' $(STATUS_TEST_DIR)/bad/verdicts.txt || true); \
 	others=0; for log in $(STATUS_TEST_DIR)/bad/*.log; do \
