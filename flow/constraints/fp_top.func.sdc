@@ -48,9 +48,18 @@ set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
 
 # port budgets, from the registers' mean clock arrival
+# The flat timing of both levels (flow/report/flat_timing.tcl) names the
+# reference itself: there the tiles' flops are registers of the design too,
+# while the top's budgets count from the top's own registers, as in its
+# sign-off and hand-off.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk_core]
-set fabric_outside [at_mean_arrival clk_fabric]
+if {[llength [info commands flat_block_reference]]} {
+  set core_outside [flat_block_reference clk_core]
+  set fabric_outside [flat_block_reference clk_fabric]
+} else {
+  set core_outside [at_mean_arrival clk_core]
+  set fabric_outside [at_mean_arrival clk_fabric]
+}
 
 # voxel input, west edge
 set voxel_inputs [get_ports {vox_in_valid vox_in_data[*]}]

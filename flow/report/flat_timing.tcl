@@ -89,7 +89,44 @@ for {set t 0} {$t < $tiles} {incr t} {
 # constraints
 # The SDC places its port budgets against the registers' mean clock arrival,
 # which it takes from the built tree only when told that the tree exists.
+# The top's budgets count from the top's own registers, as in its sign-off,
+# where the tiles are macros; flat, the tiles' flops would move that mean
+# (by about 40 ps at SS on the 1.6 layouts), so the SDC asks this procedure
+# for the register nearest the mean of the top's own registers instead.
 set clock_tree_built 1
+proc flat_block_reference {clock} {
+  set_propagated_clock [get_clocks $clock]
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_tile_*/* $name] || [get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    # the middle of the early and the late arrival, which takes the derates
+    # out
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e20} {
+      stop "no clock arrival at $name"
+    }
+    lappend arrivals $pin [expr {($early + $late) / 2}]
+  }
+  if {[llength $arrivals] == 0} {
+    stop "no register of the top's own on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set nearest ""
+  set distance inf
+  dict for {pin arrival} $arrivals {
+    if {abs($arrival - $mean) < $distance} {
+      set distance [expr {abs($arrival - $mean)}]
+      set nearest $pin
+    }
+  }
+  puts [format "flat reference %s: %s at %.1f ps, mean %.1f ps of %d registers of the top" \
+    $clock [get_full_name $nearest] [dict get $arrivals $nearest] $mean [dict size $arrivals]]
+  return [list -clock $clock -reference_pin $nearest]
+}
 if {[catch {read_sdc $::env(SDC_FILE)} message]} {
   stop "read_sdc $::env(SDC_FILE): $message"
 }
