@@ -105,7 +105,7 @@ plusargs = ["+test=core_busy_pause", "+test=overrun_pause", "+test=saturated_pau
 [[extra_bench]]
 top = "fp_tb"
 files = ["tb/fp_ahb_master.sv", "tb/fp_stream_sender.sv", "tb/fp_sums_checker.sv", "tb/fp_tb.sv"]
-plusargs = ["+test=overrun_clear", "+test=saturated_clear"]
+plusargs = ["+test=overrun_clear", "+test=saturated_clear", "+test=late_clear"]
 
 # The voxel input's pin flops hang one level nearer the clock root than the
 # tree builder's leaves (flow/top/cts.tcl), which shortens the derated part
