@@ -123,25 +123,29 @@ Clocks
 crossing goes through the apply handshake or a two-flop synchronizer (the
 specification, Configuration and apply). Arrival at every sink was measured
 at SS with the final parasitics and propagated clocks by ``make
-tile-clock-tree`` and ``make top-clock-tree`` on release 1.6's layouts, with
-release 1.5's beside them:
+tile-clock-tree`` and ``make top-clock-tree`` on the layouts of the clean
+build of commit c40d241 (``runs/status-1.6.rst``), with release 1.5's beside
+them:
 
 =================================== ======= ================ ========= ================ =========
-sinks, from the level's clock port  count   1.6 arrival ps   spread ps 1.5 arrival ps   spread ps
+sinks, from the level's clock port  count   arrival ps       spread ps 1.5 arrival ps   spread ps
 =================================== ======= ================ ========= ================ =========
-tile flops, from the tile's pin     4,444   206.7 to 236.8   30.1      204.0 to 241.3   37.2
-top clk_core flops                  2,739   377.2 to 445.8   68.6      424.9 to 435.7   10.8
-tile clock pins at the top          8       214.1 to 219.6   5.5       188.1 to 212.4   24.3
-SRAM clock pins                     10      440.1 to 477.4   37.3      435.2 to 448.7   13.5
-top clk_fabric flops                1,793   203.3 to 213.2   9.9       222.4 to 230.7   8.3
+tile flops, from the tile's pin     4,444   211.2 to 236.3   25.2      204.0 to 241.3   37.2
+top clk_core flops                  2,746   370.5 to 459.3   88.8      424.9 to 435.7   10.8
+tile clock pins at the top          8       216.5 to 223.8   7.3       188.1 to 212.4   24.3
+SRAM clock pins                     10      427.7 to 452.6   24.9      435.2 to 448.7   13.5
+top clk_fabric flops                1,794   213.5 to 220.9   7.4       222.4 to 230.7   8.3
 =================================== ======= ================ ========= ================ =========
 
-In 1.6 the voxel input's pin flops are clocked one level nearer the root
-(about 377 ps), ahead of the top's other flops, so that their hold at the
-port budgets costs fewer buffers (specification, Clock trees).
+The voxel input's 129 pin flops are clocked one level nearer the root than
+the top's other flops (the earliest sinks above), so that their hold at the
+port budgets costs fewer buffers (specification, Clock trees). Without
+derates they are clocked 35 to 48 ps ahead of the registers' mean arrival
+at SS (the mean is 401.8 ps), 22 to 32 ps at TT (289.3 ps) and 16 to 23 ps
+at FF (223.7 ps). The voxel input's budgets still count from the mean.
 
-A tile's flops are clocked 420.8 to 456.4 ps after the top's ``clk_core``
-port in 1.6 (392.1 to 453.7 ps in 1.5). The chip's tree must deliver each clock to the top's port pin with the
+A tile's flops are clocked 427.7 to 460.1 ps after the top's ``clk_core``
+port (392.1 to 453.7 ps in 1.5). The chip's tree must deliver each clock to the top's port pin with the
 skew that its own constraints allow between that pin and the chip's logic
 that talks to the block; the block's port budgets count from the mean arrival
 at its registers, as sign-off computes it, so the chip should balance its
@@ -193,29 +197,34 @@ pad (``make top-power-sources`` writes them). A denser or wider bump map can
 only lower the drop.
 
 ================ ====================== =========================================
-level            share of the 3% drop   static drop at TT on the workload
+level            share of the 3% drop   static drop at TT on the workload, 1.25 GHz
 ================ ====================== =========================================
-fp_tile          1.0%                   0.18% (1.25 mV), run signoff-tile-8
-fp_top           2.0%                   1.37% on VDD and 1.67% on VSS, each at a
-                                        result SRAM, run signoff-top-7
+fp_tile          1.0%                   0.19% on VDD and 0.22% on VSS, run
+                                        signoff-tile-g1250-4
+fp_top           2.0%                   1.72% on VDD and 1.56% on VSS, each at a
+                                        result SRAM, run signoff-top-g1250-4
 ================ ====================== =========================================
 
-Power on the sustained workload at TT (20.6 us, ``+test=workload``) is
-9.86 mW a tile (run signoff-tile-8) and 147.5 mW for the top (run
-signoff-top-7). The top's figure counts each tile at its own run's power and
-each SRAM twice over: once by its Liberty, which charges 3.03 mW for the
-clock edges whatever the chip select, and once more by the 3 mW that the
+Power on the sustained workload at TT (``+test=workload``) is 11.30 mW a
+tile and 165.33 mW for the top at 1.25 GHz (runs signoff-tile-g1250-4,
+signoff-top-g1250-4), and 10.19 mW and 149.06 mW at 1.125 GHz (runs
+signoff-tile-13, signoff-top-11). The top's figure counts each tile at its
+own run's power and each SRAM twice over: once by its Liberty, which charges
+the clock edges whatever the chip select, and once more by the 3 mW that the
 limits add to each SRAM for the drop.
 
-==================================== ========== ==========
-part of the top                      1.2 mW     1.1 mW
-==================================== ========== ==========
-eight tiles at their own run's power 78.9       99.3
-ten SRAMs by their Liberty           31.6       31.6
-ten SRAMs by the limits, 3 mW each   30.0       30.0
-the top's own logic and clock tree   7.0        7.2
-total                                147.5      168.1
-==================================== ========== ==========
+==================================== ==========
+part of the top, 1.25 GHz            mW
+==================================== ==========
+eight tiles at their own run's power 90.43
+ten SRAMs by their Liberty           34.98
+ten SRAMs by the limits              33.40
+the top's own logic and clock tree   6.52
+total                                165.33
+==================================== ==========
+
+The SRAM figures are release 1.5's split (``make power-table`` on its run),
+which the unchanged SRAMs and clock keep; the top's own part is the rest.
 
 Release 1.1 took 12.4 mW a tile and 168.1 mW (runs signoff-tile-7,
 signoff-top-6), release 1.0 11.5 mW and 161 mW. From 1.2 the tile gates the

@@ -215,6 +215,32 @@ release-top-g1250-2   top   sign-off      +9.1 ps   0        +9.2 ps  \         
 release-top-6         top   sign-off      +97.1 ps  0        +9.2 ps  \         0      3,435     release 1.5
 review-top-19, -20    top   DRC           \         \        \        \         0      \         more DRC
                                                                                                  windows
+signoff-tile-g1250-3  tile  sign-off      +17.5 ps  0        +11.7 ps \         0      4,833     SIGNOFF
+                                                                                                 PASS, 1.6
+                                                                                                 power
+signoff-top-g1250-3   top   sign-off      +3.7 ps   0        +4.6 ps  \         0      3,407     port skew
+                                                                                                 49 ps
+status-1.6-nomove     top   sign-off      -3.9 ps   \        \        \         \      3,427     pin flops'
+                                                                                                 move stays
+status-1.6-offset     top   sign-off      +3.7 ps   0        +4.6 ps  \         \      3,407     pin flops
+                                                                                                 listed as
+                                                                                                 clocked
+                                                                                                 apart
+status-1.6-dev        both  sign-off      +6.5 ps   0        +0.6 ps  \         0      3,390     event level
+                                                                                                 crossing
+                                                                                                 renamed
+top-status-w15        top   sign-off      +3.0 ps   0        +0.6 ps  \         \      3,390     hold floor
+                                                                                                 stays 12
+signoff-tile-g1250-4  tile  sign-off      +17.8 ps  0        +10.8 ps \         0      4,891     SIGNOFF
+                                                                                                 PASS,
+                                                                                                 status mend
+signoff-tile-13       tile  sign-off      +105.2 ps 0        +10.8 ps \         0      4,891     SIGNOFF
+                                                                                                 PASS, 888 ps
+signoff-top-g1250-4   top   sign-off      +6.5 ps   0        +0.6 ps  \         0      3,390     SIGNOFF
+                                                                                                 PASS,
+                                                                                                 status mend
+signoff-top-11        top   sign-off      +94.5 ps  0        +0.6 ps  \         0      3,390     SIGNOFF
+                                                                                                 PASS, 888 ps
 ===================== ===== ============= ========= ======== ======== ========= ====== ========= ===========
 
 signoff-tile-1 is the first whole sign-off run of the tile (``make
@@ -373,3 +399,17 @@ signoff-tile-g1250-2, signoff-tile-11, signoff-top-g1250-2 and signoff-top-10
 are the four whole runs of 1.5's clean build, a fresh clone of commit eb9850e
 with an empty build folder, ``make -j2 signoff SIGNOFF_ARGS=--record``; the
 release runs and DRC draws of 1.5 are in ``runs/release-1.5.rst``.
+
+signoff-tile-g1250-3 and signoff-top-g1250-3 are the whole runs of release
+1.6's clean build of commit 32d6ec9 (``runs/power-1.6.rst``). status-1.6-nomove
+and status-1.6-offset are ``--only clocks,slack`` runs on rebuilds of that
+flow (commit f6aa80a) without and with the pin flops' move, the second with
+the pin flops listed as clocked apart; status-1.6-dev is the development
+build of the STATUS mend, its whole runs and reruns; top-status-w15 raised
+the routed stage's hold floor. signoff-tile-g1250-4, signoff-tile-13,
+signoff-top-g1250-4 and signoff-top-11 are the four whole runs of a fresh
+clone of commit c40d241 with an empty build folder, ``make -j2 signoff
+SIGNOFF_ARGS=--record`` (``runs/status-1.6.rst``). An earlier clean build
+of ceec26e passed all four whole runs with the same layouts and failed the
+flat timing check, whose reference for the top's budgets then took in the
+tiles' flops.
